@@ -1,0 +1,190 @@
+Design plan
+===========
+
+The corner detector is built in IHP SG13G2 for a 115 MHz core clock, as one top level and four copies of one
+hardened partition. This document is the specification of its structure: units, pipelines, clocking, test
+structures, floorplan and budgets. What is seen at the ports and registers is in ``interface.rst``, and the
+review findings against this plan are in ``design_review.rst``.
+
+Levels
+------
+
+========= ==================== ========================== ================ ==================================
+Level     Module               Instances                  Cells (planned)  Memories
+========= ==================== ========================== ================ ==================================
+top       ``corner_detector``  1                          14,000           4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+                                                                           (region store), ``event_readout``
+partition ``corner_strip``     ``u_strip0`` to            15,000 each      4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+                               ``u_strip3``, west to east                  (surface banks)
+========= ==================== ========================== ================ ==================================
+
+Kit cells are used only inside wrappers: ``region_ram`` and ``surface_ram`` for the memories, ``clock_gate`` for
+``sg13g2_slgcp_1``, ``reset_sync`` and ``bit_sync`` for synchronizers. The partition's package
+``corner_strip_pkg`` holds the sizing parameter ``SOBEL_POSITIONS`` (P), planned at 7. No instance overrides a
+parameter.
+
+Top level
+---------
+
+``event_ingress``
+  Captures the macro's event in a register just south of the macro's keep-out. ``event_ready`` is a register.
+  No logic lies between the macro's pins and these registers. Ready is withheld by credit: it is high only
+  while the skid buffer ahead of dispatch can take every event already in the region-store pipeline plus one.
+
+``region_store``
+  300 regions of 32 x 32 pixels, 20 across and 15 down. Region-store SRAM k serves the 75 regions of strip k.
+  Each region has a 4-bit head pointer and a wrap flag in registers. A memory word holds three 10-bit in-region
+  addresses ({y mod 32, x mod 32}). Slot s of local region r is word 6r + (s mod 6), lane s div 6. Port A reads
+  the head slot's word, and one cycle later port B writes the new address into that slot's lane under the bit
+  mask. Consecutive slots of a region never share a word, so a read and a write never meet on one address. The
+  slot read holds the evicted address once the region has wrapped. No SRAM clear is needed after reset, because
+  the wrap flags start at 0.
+
+``event_dispatch``
+  The owner strip is x div 160, and the local column is x - 160 k + 4. The owner gets a job message with the
+  event, its clear and its set. A clear or set in global columns 160k to 160k+3 (k above 0) is also sent to
+  strip k-1, and one in columns 160k+156 to 160k+159 (k below 3) to strip k+1, as one update message. A clear
+  and its set lie in one 32-column region, so at most one neighbour is involved. Dispatch is all or nothing: it
+  loads the message registers of every target and writes the owner's strip number into the order FIFO in one
+  cycle, once all target message registers are free and the FIFO has room.
+
+``result_merge`` and ``event_egress``
+  The order FIFO (64 entries of 2 bits) names the strip that holds the oldest event. The merge takes that strip's
+  next result, adds the sequence number (a 7-bit count of delivered words, equal to the acceptance count because
+  order is kept), and loads the egress register at the south pins.
+
+``control_regs``
+  AXI4-Lite slave on ``axi_clk`` with K, THRESHOLD and STATUS. K and THRESHOLD go to every partition as
+  ``cfg_k`` and ``cfg_threshold``. The clock gate that makes ``axi_clk`` and its enable register sit here.
+
+Partition
+---------
+
+Messages arrive on the north edge in global arrival order, because dispatch is atomic and each stream is in
+order. A partition must keep that order for every set and clear that a window can see.
+
+``strip_queue``
+  In-order queue of at least 8 messages behind the input register, with a bypass when empty.
+
+``surface_store``
+  The strip and its halo as 8 x 8 tiles, 21 across (local columns 0 to 167) and 60 down. Tile (tx, ty) lives in
+  bank {ty[0], tx[0] xor ty[1]} at word (ty div 2) x 11 + (tx div 2), with pixel (x mod 8, y mod 8) at bit
+  8 (y mod 8) + (x mod 8). Any 9 x 9 patch lies in a 2 x 2 block of tiles, one from each bank, so one read of
+  all four banks returns it. A set or a clear is one masked write of one bit. After reset every bank is
+  written to 0 (512 cycles), and ``msg_ready`` stays low until this is done. The xor spreads the halo tile
+  columns 0 and 20 over all four banks.
+
+``patch_window``
+  Cuts the 9 x 9 window from the 16 x 16 block. Rows outside 0 to 479 read as zero. Every set and clear that
+  precedes the job in arrival order, and that was not yet in its bank at the edge where the banks were sampled,
+  is merged into the window in arrival order. The list of pending writes is frozen, with its order, at that
+  edge and carried to the merge, so writes issued between the read and the merge are not lost. The job's own
+  clear and set are merged last, in that order. The window is then held as a snapshot, so that later updates
+  never change it, and the queue keeps moving while the job waits for the Sobel stage.
+
+``sobel_array``
+  P Sobel positions per cycle over the 7 x 7 interior, ceil(49/P) issue cycles a job. At P = 7 one row of the
+  interior a cycle.
+
+``tensor_accumulator``
+  Gaussian-weighted sums Sxx, Syy and Sxy, with the integer weights of ``interface.rst``.
+
+``harris_score``
+  det - K trace^2 on one shared two-stage multiplier, then the threshold compare. Results leave in job order
+  through at least 6 result slots.
+
+Bank schedule. A window read takes all four banks for one cycle and has priority. Writes wait in one FIFO a
+bank (per-pixel order is kept, because a pixel always maps to one bank) and use the other cycles. The worst
+case for one bank is a job whose own clear and set and both neighbours' halo copies land in it: one read and six
+writes in the 7 cycles of a job at P = 7.
+
+Latency
+-------
+
+Cycles count from the edge at which the macro's transfer completes (edge 0).
+
+============================================================= ======== =======
+Step                                                          Cycles   Edge
+============================================================= ======== =======
+region index and head pointer, SRAM address                   1        1
+SRAM read, evicted entry registered at the SRAM pins          1        2
+messages formed, order FIFO written                           1        3
+wire to the partition's north edge, input register            1        4
+queue bypass, tile addresses, banks sampled                   1        5
+bank read, tiles registered at the bank pins                  1        6
+tiles moved to the window logic                               1        7
+window cut                                                    1        8
+in-flight merge                                               1        9
+Sobel and tensor sums (7 issue cycles at P = 7, 2 stages)     9        18
+trace, det and K trace^2 on the shared multiplier             6        24
+threshold compare, result register at the south edge          1        25
+wire to the order merge                                       1        26
+egress register at the south pins                             1        27
+============================================================= ======== =======
+
+The total is 20 + ceil(49/P). P of 5 or 6 gives 30 or 29 and leaves no room for a wire register, so P is from
+7 to 10. P = 8 gives the same 7-cycle interval as 7 and is not used. The latency is measured on an isolated
+event after the surface clear.
+
+Throughput
+----------
+
+A partition starts a job every ceil(49/P) cycles. At P = 7 and with all four strips busy, the block takes
+4 x 115 / 7 = 65.7 Mevent/s. With events in bursts of 8 per strip, the strips take turns at being the one that
+holds dispatch back. A strip's queue then never runs empty as long as it holds one burst (8 messages) plus the
+job in the window stage and the job in the Sobel stage. Results of a strip that is not at the head of the order
+wait in its result slots: a strip runs about 14 cycles behind the previous one, so up to 6 of its results finish
+while the previous strip completes its burst. The order FIFO holds 64 events, four strips of 16 each.
+
+Clocks
+------
+
+``clk`` enters at the east end of the south edge. ``axi_clk`` is made by ``clock_gate`` on ``clk``. Its enable
+register has no reset and takes the inverse of ``axi_phase`` at every core edge. If ``axi_phase`` is high from
+E0 to E1, the register holds 0 from E1 to E2 and 1 from E2 to E3, so the gate passes the edge at E3 and not E2,
+which is the neighbour's phase. Taking ``axi_phase`` itself would put ``axi_clk`` in the opposite phase. In
+``test_mode`` the gate is open.
+
+The macro's clock pin is a plain sink, aligned with the top's registers. Its 1.1 ns of internal insertion lies
+inside its 3.2 ns clock-to-output, so the ingress register gets 8.695 - 3.2 - 0.26 = 5.2 ns, less OCV.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` each enter their domain through ``reset_sync`` (two flip-flops on that domain's
+clock, bypassed in ``test_mode``). The synchronizer's output changes only at clock edges. Registers that drive
+the south ports, the macro's ``event_ready``, K and THRESHOLD take the synchronized reset through D, so their
+outputs change only at edges and their reset is timed as data. Other registers may use it as an asynchronous
+clear. The partitions get the top's synchronized core reset on their ``rst_n``.
+
+Test structures
+---------------
+
+Every register is scanned. Each partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top
+has four chains of its own on ``scan_in[19:16]`` and ``scan_out[19:16]``, and passes partition k's chains on
+bits 4k to 4k+3. Flip-flops are swapped to scan cells after the floorplan and stitched by location after the
+first global placement. No chain ends on a synchronizer's first stage. Clock gates sit behind ``clock_gate``
+with their test enable on ``test_mode``. SRAM BIST inputs are tied inactive and A_DLY and B_DLY tied to 1.
+
+Budgets at the partition's ports
+--------------------------------
+
+Every partition input comes from a top register, and every output goes to one. With the dispatch logic in the
+north band and the merge in the south band, the longest top wire to a partition pin is about 1.2 mm. The budget
+gives the top 3.0 ns for clock-to-output and that wire, and leaves the partition 5.4 ns after 0.26 ns of
+uncertainty:
+
+=================================== ================ ================
+Ports                               Input delay      Output delay
+=================================== ================ ================
+``msg_*``, ``cfg_*``, ``res_ready`` 0.2 to 3.0 ns
+``msg_ready``, ``res_*``,                            0.0 to 3.0 ns
+``clear_done``
+scan ports in ``shift``             25% of 40 ns     25% of 40 ns
+=================================== ================ ================
+
+IR drop
+-------
+
+The drops of the two levels add, so the 2% limit of each rail is split into 1.0% for the partition and 1.0% for
+the top.
