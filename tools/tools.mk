@@ -1,0 +1,6 @@
+# Tool commands
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
