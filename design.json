@@ -1,0 +1,44 @@
+{
+  "top": "corner_detector",
+  "files": [
+    "rtl/strip/corner_strip_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/region_ram.sv",
+    "rtl/lib/surface_ram.sv",
+    "rtl/strip/strip_queue.sv",
+    "rtl/strip/surface_store.sv",
+    "rtl/strip/patch_window.sv",
+    "rtl/strip/sobel_array.sv",
+    "rtl/strip/tensor_accumulator.sv",
+    "rtl/strip/harris_score.sv",
+    "rtl/strip/corner_strip.sv",
+    "rtl/top/event_readout.sv",
+    "rtl/top/event_ingress.sv",
+    "rtl/top/region_store.sv",
+    "rtl/top/event_dispatch.sv",
+    "rtl/top/result_merge.sv",
+    "rtl/top/event_egress.sv",
+    "rtl/top/control_regs.sv",
+    "rtl/top/corner_detector.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "corner_detector_tb",
+    "files": ["model/corner_model_pkg.sv", "tb/readout_pkg.sv", "tb/corner_detector_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/corner_model_pkg.sv",
+  "macros": ["event_readout", "corner_strip", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/corner_detector_func.sdc"]},
+  "goal": {"figure": "bench_mevents_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

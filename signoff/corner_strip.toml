@@ -1,0 +1,41 @@
+# Strip partition: implementation settings
+include = "signoff/corner_strip.limits.toml"
+design = "designs/corner_strip.json"
+
+[files]
+synth = "build/corner_strip/synth.v"
+def = "build/corner_strip/final.def"
+gds = "build/corner_strip/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corner_strip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corner_strip_shift.sdc"]
+
+# Port budgets from the top's floorplan (doc/plan.rst)
+[[timing.port]]
+name = ["msg_*", "cfg_*", "res_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.2, 3.0]
+
+[[timing.port]]
+name = ["msg_ready", "res_valid", "res_data", "clear_done"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
