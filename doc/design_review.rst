@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the plan and the specification, and
+the test or run that covers it. Bench runs are named by their plusargs (``make sim TEST=name``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Region (32..63, 32..63): e0 at (40,40) takes slot 0, e5 at (40,40) takes slot 5, e16 at (50,50) evicts
+       slot 0 and clears (40,40) while e5 still holds it. With the clear applied after the set, an event at its
+       own evicted address would read 0.
+     - high
+     - Each event's clear is applied before its set. The surface is the in-order result of one clear per
+       evicted pixel and one set per new pixel, so a pixel held twice is cleared when its older entry leaves.
+       An exact count would cost 5 of the 30 cycles and is not built.
+     - bench ``test=boundaries`` (both cases against the model)
+   * - R2
+     - Events A (20,20) and B (22,20) one cycle apart in strip 0. B samples the banks at edge 6, A's set reaches
+       its bank at edge 7, and a merge at edge 10 that looks only at what is still pending misses A's set.
+     - high
+     - The pending-write list is frozen, with its order, at the read edge and carried to the merge.
+     - ``make model`` (window model, with the counterexample of a merge without the frozen list), bench
+       ``test=boundaries`` and ``test=random``
+   * - R3
+     - Both resets low at power-up clear a divider. Releasing ``axi_rst_n`` alone leaves ``axi_clk`` stopped, so
+       its synchronizer never releases and no AXI write completes while the core is held.
+     - high
+     - No divider state: the output and control block gives ``axi_phase``, and the gate's enable register
+       samples it at every core edge, without reset.
+     - bench ``test=resets``
+   * - R4
+     - Bursts of 8 events per strip, strips in turn. With 32 events in flight, each strip idles 4 cycles per
+       batch: 32 events in 60 cycles, 61.3 Mevent/s.
+     - high
+     - 64 events in flight, at least 8 queue entries and 6 result slots per partition.
+     - bench ``test=workload`` (goal ``bench_mevents_per_s`` of at least 65)
+   * - R5
+     - The latency is 20 + ceil(49/P): 29 at P = 6 and 30 at P = 5, which leaves no room for a wire register.
+     - medium
+     - P is chosen from 7 to 10.
+     - bench ``test=latency`` (goal ``bench_latency_cycles`` of at most 30)
+   * - R6
+     - ``rst_n`` falling at an arbitrary time clears ready inside the macro's 1.9 ns window. ``axi_rst_n`` alone
+       clears K while a partition captures it, giving a mix of old and reset bits.
+     - medium
+     - Resets are asserted and released on clock edges by ``reset_sync``, and the registers change only on
+       edges.
+     - bench ``test=resets``; sign-off timing of the reset paths
+   * - R7
+     - An exported phase would need an input that the reused output and control block does not have, and with
+       the wrong phase the AXI paths keep 0.64 ns after the 7.8 ns budget.
+     - medium
+     - ``axi_phase`` is an input from that block.
+     - bench ``test=axi_phase``
+   * - R8
+     - "As CORE_UTILIZATION counts it" and "partitions left out" disagree by 66% of the die at the top.
+     - medium
+     - Each level's utilization is defined in the plan and measured by the project's own script, with die and
+       core set from the partition row and bands, scan cells included.
+     - ``flow/check_floorplan.tcl`` in CI, seen to fail on a wrong outline
+   * - R9
+     - An event in the first cycle after ``rst_n`` ends stalls 512 cycles at dispatch, and STATUS reads idle
+       before the clear starts.
+     - low
+     - ``event_ready`` stays low until every clear is done, and STATUS reads "clear running" from reset.
+     - bench ``test=resets``
+   * - R10
+     - Halo tile columns 0 and 20 are both even, so with bank {ty[0], tx[0]} a job's own writes and both
+       neighbours' halo copies need 1 read and 6 writes in one bank, which misses a 6-cycle job at P = 9.
+     - low
+     - Bank {ty[0], tx[0] xor ty[1]}, and P above 8 only where that pattern still meets ceil(49/P).
+     - bench ``test=halo_bank`` (job interval)
+   * - R11
+     - The plan both balanced the macro's 1.1 ns insertion and gave ingress under two thirds of the period,
+       which holds only with the pin aligned.
+     - low
+     - The macro's clock pin is aligned with the top's registers, and the ingress register gets 5.2 ns.
+     - sign-off timing at the macro's pins in every mode and corner
+   * - S1
+     - ``axi_phase`` high from E0 to E1 means the neighbour's AXI clock rises at E1. An enable register that
+       takes ``axi_phase`` itself opens the gate from E1 to E2, so ``axi_clk`` rises at E2 and E4, in opposite
+       phase. Timing with aligned clocks then claims 9.3 ns where 0.6 ns is left, and the slave's ready pulses
+       fall between the master's edges.
+     - high
+     - The enable register takes the inverse of ``axi_phase``, so ``axi_clk`` rises on the neighbour's edges.
+     - bench ``test=axi_phase`` (the AXI master runs on a separately modelled neighbour clock)
+   * - S2
+     - A reset that is synchronized on assertion still reaches asynchronous clears late in the cycle, within
+       recovery limits. ``event_ready`` or ``score_valid`` then change inside the receivers' setup windows, and
+       static timing does not see it.
+     - medium
+     - Registers that drive the south ports, the macro's ``event_ready``, K and THRESHOLD are reset through
+       their D input, so their reset is timed as data.
+     - sign-off timing (setup and hold of those registers' reset paths); bench ``test=resets``
