@@ -4,3 +4,5 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
+
+include tools/flow.mk
