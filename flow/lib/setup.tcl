@@ -1,0 +1,66 @@
+# Libraries and netlist
+
+proc env_or {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set_thread_count [env_or THREADS 4]
+
+# Read the technology, the cells and the macros
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+foreach lef [env_or MACRO_LEFS] {
+  read_lef $lef
+}
+
+# Time at the slow corner; the macros' views come with it
+read_liberty $::env(KIT_SLOW_LIB)
+foreach lib [env_or MACRO_SLOW_LIBS] {
+  read_liberty $lib
+}
+
+# Load a netlist, or a saved stage
+proc load_netlist {netlist top} {
+  read_verilog $netlist
+  link_design $top
+}
+
+proc load_stage {odb} {
+  read_db $odb
+}
+
+# Expand a port name to its bits, lowest first
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set bit [$bterm getName]
+    if {$bit eq $name} {
+      lappend bits [list -1 $bit]
+    } elseif {[regexp {^(.*)\[([0-9]+)\]$} $bit -> base index] && $base eq $name} {
+      lappend bits [list $index $bit]
+    }
+  }
+  if {![llength $bits]} {
+    error "pins: no port $name"
+  }
+  lmap item [lsort -integer -index 0 $bits] {lindex $item 1}
+}
+
+# Read the constraints and the wire values of the kit
+proc load_constraints {} {
+  foreach sdc [env_or FLOW_SDC] {
+    read_sdc $sdc
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  set base $::env(BUILD)/$name
+  write_db $base.odb
+  write_def $base.def
+  puts "stage: wrote $base.odb and $base.def"
+}
