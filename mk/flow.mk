@@ -1,0 +1,105 @@
+# Strip partition flow
+
+STRIP_BUILD := build/corner_strip
+STRIP_FLOW := flow/corner_strip
+STRIP_LOGS := $(STRIP_BUILD)/logs
+STRIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+STRIP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Sources and constraints, as the design description names them
+STRIP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/corner_strip.json"))["files"]))')
+STRIP_SDC := constraints/corner_strip_func.sdc
+STRIP_SDC_FILES := $(STRIP_SDC) constraints/corner_strip_clocks.sdc constraints/corner_strip_ports.sdc
+STRIP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+
+# Kit views: slow corner, surface banks
+STRIP_BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
+STRIP_CELL_LIB := $(STRIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STRIP_BANK_LIB := $(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_slow_1p08V_125C.lib
+STRIP_BANK_LEF := $(STRIP_KIT)/sg13g2_sram/lef/$(STRIP_BANK).lef
+
+# Keep out hold-only and multi-domain cells, and the scan twins, which the swap after the floorplan brings
+STRIP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd*
+
+STRIP_ENV := \
+  PLATFORM_DIR=$(STRIP_PLATFORM) \
+  BUILD=$(STRIP_BUILD) \
+  THREADS=$(THREADS) \
+  KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef \
+  KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  KIT_SLOW_LIB=$(STRIP_CELL_LIB) \
+  MACRO_LEFS=$(STRIP_BANK_LEF) \
+  MACRO_SLOW_LIBS=$(STRIP_BANK_LIB) \
+  FLOW_SDC=$(STRIP_SDC)
+
+# Synthesize the partition
+$(STRIP_BUILD)/synth.v: $(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/corner_strip.json
+	@mkdir -p $(STRIP_LOGS)
+	@echo "strip: synthesis, log in $(STRIP_LOGS)/synth.log"
+	@$(STRIP_ENV) SYNTH_TOP=corner_strip SYNTH_OUT=$(STRIP_BUILD) SYNTH_FILES="$(STRIP_RTL)" \
+	  SYNTH_DONT_USE="$(STRIP_DONT_USE)" SYNTH_SDC=$(STRIP_SDC) SDC_HELPER_DIR=$(STRIP_SDC_HELPER) \
+	  $(call synthesis) > $(STRIP_LOGS)/synth.log 2>&1 || { tail -30 $(STRIP_LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(STRIP_LOGS)/synth.log
+
+# Floorplan, banks, scan swap, pins and grid
+$(STRIP_BUILD)/floorplan.odb: $(STRIP_BUILD)/synth.v $(STRIP_FLOW)/setup.tcl $(STRIP_FLOW)/floorplan.tcl \
+    $(STRIP_FLOW)/pins.tcl $(STRIP_FLOW)/pdn.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl
+	@mkdir -p $(STRIP_LOGS)
+	$(STRIP_ENV) NETLIST=$< $(call layout,$(STRIP_LOGS)/floorplan.log,$(STRIP_FLOW)/floorplan.tcl)
+
+# Global placement, chains stitched by location, repair and legal placement
+$(STRIP_BUILD)/placed.odb: $(STRIP_BUILD)/floorplan.odb $(STRIP_FLOW)/place.tcl flow/lib/checks.tcl
+	$(STRIP_ENV) $(call layout,$(STRIP_LOGS)/place.log,$(STRIP_FLOW)/place.tcl)
+
+# Netlist of the placed partition without the scan outputs, for the equivalence check
+$(STRIP_BUILD)/placed_functional.v: $(STRIP_BUILD)/placed.odb flow/lib/functional_netlist.tcl
+	$(STRIP_ENV) STAGE=$< NETLIST=$@ OUTPUTS_OFF="scan_out" \
+	  $(call layout,$(STRIP_LOGS)/functional_netlist.log,flow/lib/functional_netlist.tcl)
+
+# Prove the placed netlist against the RTL with scan held off
+$(STRIP_BUILD)/equiv/passed: $(STRIP_BUILD)/placed_functional.v $(STRIP_BUILD)/synth.v
+	@rm -f $@
+	EQUIV_TOP=corner_strip EQUIV_RTL="$(STRIP_RTL)" EQUIV_NETLIST=$< EQUIV_CLOCKS=clk \
+	  EQUIV_LIBS="$(STRIP_CELL_LIB) $(STRIP_BANK_LIB)" EQUIV_HINTS=$(STRIP_BUILD)/stages \
+	  EQUIV_REMOVED_PORTS=scan_out EQUIV_CONSTANTS="scan_en=0" \
+	  $(call equivalence,$(STRIP_BUILD)/equiv)
+	@touch $@
+
+# Hold the placed design to the floorplan and scan targets
+$(STRIP_BUILD)/checked: $(STRIP_BUILD)/placed.odb flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl
+	@rm -f $@
+	$(STRIP_ENV) STAGE=$< $(call layout,$(STRIP_LOGS)/check_floorplan.log,flow/check_floorplan.tcl)
+	@touch $@
+
+# Show that the check fails on a wrong setting
+STRIP_NEGATIVE := "signal_layers Metal2-TopMetal1" "target_utilization 0.45"
+$(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl
+	@rm -f $@
+	@for case in $(STRIP_NEGATIVE); do \
+	  log=$(STRIP_LOGS)/check_negative_$$(echo $$case | cut -d' ' -f1).log; \
+	  if $(STRIP_ENV) STAGE=$< CHECK_OVERRIDES="$$case" $(call layout,$$log,flow/check_floorplan.tcl) > /dev/null 2>&1; then \
+	    echo "check_floorplan: passed with the wrong setting $$case"; exit 1; fi; \
+	  grep -q "check: FAIL" $$log || { echo "check_floorplan: stopped without a verdict on $$case"; exit 1; }; \
+	  echo "check_floorplan: failed, as it should, with $$case: $$(grep 'check: FAIL' $$log)"; done
+	@touch $@
+
+# Draw the placement
+doc/img/corner_strip_place.png: $(STRIP_BUILD)/placed.odb flow/lib/picture.tcl
+	@mkdir -p doc/img
+	KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  MACRO_LEFS=$(STRIP_BANK_LEF) PICTURE_DEF=$(STRIP_BUILD)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
+strip-synth: $(STRIP_BUILD)/synth.v
+strip-floorplan: $(STRIP_BUILD)/floorplan.odb
+strip-place: $(STRIP_BUILD)/placed.odb
+strip-equiv: $(STRIP_BUILD)/equiv/passed
+strip-check: $(STRIP_BUILD)/checked $(STRIP_BUILD)/checked_negative
+strip-picture: doc/img/corner_strip_place.png
+
+# Synthesis to placement, equivalence and the floorplan check, for CI
+ci-place: strip-place strip-equiv strip-check
+
+TARGETS += strip-synth strip-floorplan strip-place strip-equiv strip-check strip-picture ci-place
+.PHONY: strip-synth strip-floorplan strip-place strip-equiv strip-check strip-picture ci-place
