@@ -11,10 +11,10 @@ module region_ram (
   input  logic [31:0] write_mask
 );
 
-  // Port B only writes
+  // Leave port B's read data open
   logic [31:0] unused_write_port_data;
 
-  // Port A reads, port B writes, BIST inputs held inactive
+  // Read on port A, write on port B, hold BIST inputs inactive
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read_enable),
