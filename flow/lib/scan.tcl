@@ -40,7 +40,9 @@ proc scan_cells {} {
   return $cells
 }
 
-# Swap every plain flip-flop for its twin, with SCE on the enable port
+# Swap every plain flip-flop for its twin, with SCE on the enable port.
+# The database refuses a master swap where the pins differ, so each twin is a new instance under the old
+# name, with the old connections moved over; SCD stays open until the chains are stitched.
 proc scan_swap {enable_port} {
   set block [ord::get_db_block]
   set db [ord::get_db]

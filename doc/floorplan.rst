@@ -1,0 +1,128 @@
+Strip partition floorplan
+=========================
+
+This document derives the floorplan of ``corner_strip`` from the plan: its size, the stack of surface
+banks, the logic bands, the pin edges and the power grid. The flow computes the same numbers in
+``flow/corner_strip/floorplan.tcl`` from the settings in ``flow/corner_strip/setup.tcl``, and
+``flow/check_floorplan.tcl`` holds every placed run to them. The figures below are those of run strip-01
+(``runs/strip_01.rst``).
+
+Size
+----
+
+The plan defines utilization as the area of the standard cells, scan cells included, plus the area of the
+SRAMs, over the core area. You size the core for 52% by that definition, before the flip-flops are swapped,
+so the flow counts each flip-flop at the area of its scan twin.
+
+==================================================== ================
+Quantity                                             strip-01
+==================================================== ================
+Cells after synthesis (banks apart)                  19,239
+Flip-flops, each to be swapped for its scan twin     2,968
+Cell area as synthesized                             296,314 um2
+Cell area with scan twins                            339,487 um2
+Four banks, 784.48 x 191.34 um each                  600,410 um2
+Core area needed, (339,487 + 600,410) / 0.52         1,807,494 um2
+==================================================== ================
+
+The plan's outline of about 1,100 x 1,650 um sets the aspect, height over width, at 1.5. The width is
+then the square root of the area over 1.5, rounded up to the site width of 0.48 um, and the height is the
+area over the width, rounded up to the row height of 3.78 um:
+
+- core width: sqrt(1,807,494 / 1.5) = 1,097.7, so 1,097.76 um (2,287 sites)
+- core height: 1,807,494 / 1,097.76 = 1,646.5, so 1,648.08 um (436 rows)
+- core area: 1,809,196 um2, which gives 52.0% at the floorplan and 52.9% once placement has added port
+  and repair buffers
+
+The die adds a margin of 6.72 um at the west and east and 7.56 um at the south and north, which keeps the
+core on the cells' grid (14 sites and 2 rows; both margins are also whole Metal1 and Metal2 track
+pitches). The die is 1,111.20 x 1,663.20 um. The flow sets die and core explicitly; it does not let the
+layout tool size them by a utilization setting.
+
+Bank stack
+----------
+
+The banks are ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with all signal pins on one long edge. They stand in
+one column, flush with the core's west edge, in two back-to-back pairs, so that each pair turns its pins
+away from the other bank and towards a band of logic. The flow finds each bank by its master and reads the
+bank index from the hierarchy name (``u_surface.g_bank[k]...``); no instance name is written into a
+script.
+
+====== ============ ============ =================================================
+Bank   Orientation  Lower edge   Pins face
+====== ============ ============ =================================================
+0      MX           1,273.86 um  north band (input queue)
+1      R0           1,073.52 um  middle band (window, merge, Sobel, tensor)
+2      MX           464.94 um    middle band
+3      R0           264.60 um    south band (score unit, results)
+====== ============ ============ =================================================
+
+The lower edges are in die coordinates, each rounded up to a row boundary. Between the two banks of a
+pair you leave 7.56 um (two rows), with no rows, so that their outer edges never abut.
+
+Keep-outs and bands
+-------------------
+
+The flow cuts the rows within 7.56 um (two rows) of a bank's pin edge and within 10.08 um (21 sites) of
+its east side, so that no cell stands in front of its 348 Metal2 pins and the router keeps a channel to
+them. The height that the banks, the pair gaps and the four pin keep-outs leave is shared among the bands:
+
+- free height: 1,648.08 - 4 x 191.34 - 2 x 7.56 - 4 x 7.56 = 837.36 um
+- south band: 30%, rounded down to rows, 249.48 um
+- middle band: 48%, rounded down to rows, 400.68 um
+- north band: the rest, 182.88 um
+
+The middle band holds most of the datapath, so it takes about half. The logic strip on the east side is
+1,097.76 - 784.48 - 10.08 = 303.20 um wide and joins the three bands. No region binds cells to a band;
+the placer finds their place from the pins and the banks.
+
+Pins
+----
+
+Every pin is on Metal2, one every 4.8 um (ten Metal2 tracks), in the order of the interface table from
+west to east, with each group centred on the die. Buses run from bit 0 in the west.
+
+- North edge, 79 pins from x = 368.64 to 743.04 um: ``msg_valid``, ``msg_ready``, ``msg_job``,
+  ``msg_clear_valid``, ``msg_clear_x``, ``msg_clear_y``, ``msg_set_valid``, ``msg_set_x``, ``msg_set_y``,
+  ``msg_event``.
+- South edge, 104 pins from x = 308.64 to 803.04 um: ``cfg_k``, ``cfg_threshold``, ``res_ready``,
+  ``res_valid``, ``res_data``, ``clear_done``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+  ``rst_n``, ``clk``.
+
+``clk`` is the eastmost south pin, nearest to the point where the top's clock enters its south edge.
+Signals route on Metal2 to Metal5 and none goes above Metal5.
+
+Power grid
+----------
+
+- Metal1 rails, 0.44 um wide, along every row.
+- TopMetal1 straps, 2.2 um wide, VDD and VSS alternating at a pitch of 75.6 um from x = 13.6 um, over the
+  whole core and over the banks. These straps are the partition's supply pins: the top joins them from its
+  TopMetal2 straps and needs no ring of ours. Each strap reaches the Metal1 rails by a via stack.
+- Metal5 straps, 2.0 um wide, at a pitch of 19.8 um over each bank. They cross the banks' upright Metal4
+  pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and join them by Metal4 to Metal5 vias, and they reach the
+  TopMetal1 straps above. ``VDD!`` covers only the 38.8 um of a bank next to its pin edge, and the pitch
+  of 19.8 um puts at least one strap of each net there in either orientation.
+
+The check holds every bank supply pin to at least one via of its net, and each net to one connected grid.
+The partition's share of IR drop is 1.0% of the supply; the strap pitch has not been held to it yet.
+
+Scan
+----
+
+After the floorplan and before the grid, the flow swaps each flip-flop for its scan twin
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and so on) with SCE on ``scan_en``. After the first global
+placement it cuts the scan cells, sorted from west to east, into four slices of equal count. Within a
+slice the chain climbs north through the western half and returns south through the eastern half, so that
+both of its ends lie near the south pins. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``; in strip-01
+each holds 742 cells. ``scan_en`` reaches its loads through a buffer tree that design repair builds within
+the fanout limit of 8.
+
+Placement
+---------
+
+.. figure:: img/corner_strip_place.png
+   :width: 60%
+
+   Placement of run strip-01: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
+   over the banks, and the cells, most of them in the middle band and the east strip.

@@ -1,0 +1,3 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells
+strip-00,-,corner_strip,placed,-,-,-,-,-,-,-,-
+strip-01,c4145b0,corner_strip,placed,1.236,0.000,-0.175,0,-,357304,52.9,21966
