@@ -11,13 +11,16 @@ proc check_pass {text} {
   puts "check: pass $text"
 }
 
-# Count timing ends without a constraint
+# Count timing ends without a constraint; the report goes to the log, so catch it there
 proc check_unconstrained {report} {
-  check_setup -verbose -unconstrained_endpoints > $report
-  set text [read [set file [open $report]]]
+  utl::redirectStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints]
+  set text [utl::redirectStringEnd]
+  set file [open $report w]
+  puts -nonewline $file $text
   close $file
-  if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count] && $count > 0} {
-    check_fail "$count unconstrained endpoints, listed in $report"
+  if {!$clean || [regexp {([0-9]+) unconstrained endpoint} $text -> count]} {
+    check_fail "unconstrained endpoints, listed in $report: [lindex [split [string trim $text] \n] 0]"
   } else {
     check_pass "no unconstrained endpoint"
   }
