@@ -1,0 +1,104 @@
+# Protocol models
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
+RUMUR ?= rumur
+
+# Keep the window surface at 3 pixels, which checks in under a minute
+WINDOW_PIXELS ?= 3
+
+# Sizes of the order model in the deadlock sweep
+SWEEP_EVENTS ?= 5
+SWEEP_DEPTHS ?= 1 2 3
+
+# Build verifier $(1) from source $(2) with sed edits $(3) and $(4) threads
+define model_build
+	@command -v $(RUMUR) > /dev/null || { echo "model $(1): rumur not found, install the Debian package rumur"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	@sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
+	@echo "model $(1): generating the verifier"
+	@$(RUMUR) --quiet --threads $(4) --deadlock-detection stuck --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	@echo "model $(1): compiling"
+	@$(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+endef
+
+# Run one verifier, showing every millionth state, then covers, states and time
+define model_run
+	@echo "model $(1): exploring, log in $(MODEL_BUILD)/$(1).log"
+	@start=$$(date +%s); \
+	  : > $(MODEL_BUILD)/$(1).log; \
+	  ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 & pid=$$!; \
+	  tail -n +1 --pid=$$pid -f $(MODEL_BUILD)/$(1).log | grep --line-buffered -E '[0-9]000000 states explored' | sed 's/^[[:space:]]*/model $(1):   /'; \
+	  wait $$pid; status=$$?; \
+	  grep -E '^[[:space:]]*cover' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*/model $(1): /'; \
+	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' $(MODEL_BUILD)/$(1).log); \
+	  echo "model $(1): $$states, $$(( $$(date +%s) - start )) s"
+endef
+
+# Pass only on a clean verdict
+define model_verdict
+	@if grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
+	  echo "model $(1): passed"; \
+	else \
+	  sed -n '/error trace/,/^$$/p' $(MODEL_BUILD)/$(1).log | sed -n '3p' | sed 's/^[[:space:]]*/model $(1): error: /'; \
+	  grep -E 'not hit|deadlock' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*/model $(1): error: /'; \
+	  echo "model $(1): FAILED, trace in $(MODEL_BUILD)/$(1).log"; exit 1; \
+	fi
+endef
+
+model: model-order model-window
+	@echo "model: both models passed"
+
+model-order:
+	$(call model_build,order,$(MODEL_SOURCE)/order.m,-e '',$(MODEL_THREADS))
+	$(call model_run,order)
+	$(call model_verdict,order)
+
+model-window:
+	$(call model_build,window,$(MODEL_SOURCE)/window.m,-e 's/^  PIXELS: .*;/  PIXELS: $(WINDOW_PIXELS);/',$(MODEL_THREADS))
+	$(call model_run,window)
+	$(call model_verdict,window)
+
+# Show that merging only the writes still pending at the merge loses a write.
+# Two messages suffice, and one thread keeps the trace the shortest one.
+model-fail:
+	$(call model_build,window_unfrozen,$(MODEL_SOURCE)/window.m,-e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' -e '/^cover/$(comma)$$d',1)
+	$(call model_run,window_unfrozen)
+	@if grep -q 'window differs from the surface in arrival order' $(MODEL_BUILD)/window_unfrozen.log; then \
+	  echo "model window_unfrozen: counterexample found, as expected"; \
+	  sed -n '/^Rule/,/End of the error trace/p' $(MODEL_BUILD)/window_unfrozen.log \
+	    | grep -v -e ':Undefined$$' -e '^-*$$' \
+	    | awk '/^Rule/ { edge++; sub(/^Rule "cycle", /, ""); sub(/ fired\.$$/, ""); print "edge " edge ": " $$0; next } \
+	           /^End/ { print; next } { print "  " $$0 }'; \
+	else \
+	  echo "model window_unfrozen: FAILED, no counterexample without the frozen list"; exit 1; \
+	fi
+
+# Check the order model for deadlock over every small size.
+# Covers are dropped, since some cannot be reached at depth 1.
+model-sweep:
+	@failed=0; \
+	for order in $(SWEEP_DEPTHS); do for queue in $(SWEEP_DEPTHS); do for slots in $(SWEEP_DEPTHS); do \
+	  name=order_$${order}_$${queue}_$${slots}; \
+	  mkdir -p $(MODEL_BUILD); \
+	  sed -e 's/^  EVENTS: .*;/  EVENTS: $(SWEEP_EVENTS);/' -e "s/^  ORDER_DEPTH: .*;/  ORDER_DEPTH: $$order;/" \
+	      -e "s/^  QUEUE_DEPTH: .*;/  QUEUE_DEPTH: $$queue;/" -e "s/^  RESULT_SLOTS: .*;/  RESULT_SLOTS: $$slots;/" \
+	      -e '/^cover/,$$d' $(MODEL_SOURCE)/order.m > $(MODEL_BUILD)/$$name.m; \
+	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck \
+	    --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m || exit 1; \
+	  $(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+	  ./$(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
+	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' $(MODEL_BUILD)/$$name.log); \
+	  if grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then verdict=passed; \
+	  else verdict=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "model sweep: events $(SWEEP_EVENTS), order FIFO $$order, queue $$queue, result slots $$slots: $$states states, $$verdict"; \
+	done; done; done; \
+	test $$failed -eq 0 || { echo "model sweep: $$failed sizes FAILED"; exit 1; }
+
+comma := ,
+
+TARGETS += model model-fail model-sweep
+
+.PHONY: model model-order model-window model-fail model-sweep
