@@ -35,6 +35,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Name the resets, so that power-up values are judged from them
+if {[setting SYNTH_RESETS] ne ""} {
+  set_reset_inputs [setting SYNTH_RESETS]
+}
+
 # Read the sources, with the partition and the readout macro as boxes at the top
 set boxes {}
 foreach box [setting SYNTH_BLACKBOXES] {
