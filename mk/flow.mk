@@ -36,7 +36,7 @@ STRIP_ENV := \
 $(STRIP_BUILD)/synth.v: $(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/corner_strip.json
 	@mkdir -p $(STRIP_LOGS)
 	@echo "strip: synthesis, log in $(STRIP_LOGS)/synth.log"
-	@$(STRIP_ENV) SYNTH_TOP=corner_strip SYNTH_OUT=$(STRIP_BUILD) SYNTH_FILES="$(STRIP_RTL)" \
+	@$(STRIP_ENV) SYNTH_TOP=corner_strip SYNTH_OUT=$(STRIP_BUILD) SYNTH_FILES="$(STRIP_RTL)" SYNTH_RESETS=rst_n \
 	  SYNTH_DONT_USE="$(STRIP_DONT_USE)" SYNTH_SDC=$(STRIP_SDC) SDC_HELPER_DIR=$(STRIP_SDC_HELPER) \
 	  $(call synthesis) > $(STRIP_LOGS)/synth.log 2>&1 || { tail -30 $(STRIP_LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(STRIP_LOGS)/synth.log

@@ -39,14 +39,24 @@ set bank_height [expr {double([$master getHeight]) / $dbu}]
 # Size the core from the cells, with scan twins, and the banks at the target utilization
 set areas [plan_areas]
 set needed [expr {([dict get $areas cells] + [dict get $areas macros]) / $target_utilization}]
-set core_width [snap [expr {sqrt($needed / $core_aspect)}] $site_width]
-set core_height [snap [expr {$needed / $core_width}] $row_height]
+set derived_width [snap [expr {sqrt($needed / $core_aspect)}] $site_width]
+set derived_height [snap [expr {$needed / $derived_width}] $row_height]
+puts [format "floorplan: %d cells of %.0f um2 with scan and banks of %.0f um2 need a core of %.2f x %.2f um" \
+  [dict get $areas count] [dict get $areas cells] [dict get $areas macros] $derived_width $derived_height]
+
+# Keep the size fixed since the first synthesis, so that the top can plan around it
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_width $derived_width
+  set core_height $derived_height
+}
 set core_x $core_margin_x
 set core_y $core_margin_y
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: %d cells of %.0f um2 with scan, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  [dict get $areas count] [dict get $areas cells] [dict get $areas macros] $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+  $die_width $die_height [expr {100 * ([dict get $areas cells] + [dict get $areas macros]) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

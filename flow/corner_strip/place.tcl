@@ -8,6 +8,13 @@ load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
+# Keep the registers that take the bank reads in a strip in front of each bank's pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    hold_output_registers $inst $keepout_pins $bank_register_depth
+  }
+}
+
 # Place once, to learn where the scan cells sit
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/utilization.tcl
+source flow/lib/macro_registers.tcl
 
 set design corner_strip
 
@@ -11,6 +12,7 @@ set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_count 4
 set target_utilization 0.52
 set core_aspect 1.5
+set core_size {1097.76 1648.08}
 set core_margin_x 6.72
 set core_margin_y 7.56
 set site CoreSite
@@ -57,3 +59,4 @@ set synchronizer_pattern {*sync*}
 # Placement
 set place_density 0.60
 set place_seed 1
+set bank_register_depth 15.12
