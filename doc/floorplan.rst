@@ -4,8 +4,9 @@ Strip partition floorplan
 This document derives the floorplan of ``corner_strip`` from the plan: its size, the stack of surface
 banks, the logic bands, the pin edges and the power grid. The flow computes the same numbers in
 ``flow/corner_strip/floorplan.tcl`` from the settings in ``flow/corner_strip/setup.tcl``, and
-``flow/check_floorplan.tcl`` holds every placed run to them. The figures below are those of run strip-01
-(``runs/strip_01.rst``).
+``flow/check_floorplan.tcl`` holds every placed run to them. The size comes from the first synthesis,
+run strip-01 (``runs/strip_01.rst``), and stays fixed since, so that the top can plan around one outline;
+the placement figure is that of run strip-03.
 
 Size
 ----
@@ -31,8 +32,13 @@ area over the width, rounded up to the row height of 3.78 um:
 
 - core width: sqrt(1,807,494 / 1.5) = 1,097.7, so 1,097.76 um (2,287 sites)
 - core height: 1,807,494 / 1,097.76 = 1,646.5, so 1,648.08 um (436 rows)
-- core area: 1,809,196 um2, which gives 52.0% at the floorplan and 52.9% once placement has added port
+- core area: 1,809,196 um2, which gave 52.0% at the floorplan and 52.9% once placement had added port
   and repair buffers
+
+Each floorplan run prints the core that its own netlist would need. Since the reset was named to synthesis
+(strip-02) the netlist is 4% smaller, and the fixed core gives 51.5% at the floorplan and 52.4% placed.
+Should the utilization drift more than 3 points from the target, the check fails, and you derive the size
+again.
 
 The die adds a margin of 6.72 um at the west and east and 7.56 um at the south and north, which keeps the
 core on the cells' grid (14 sites and 2 rows; both margins are also whole Metal1 and Metal2 track
@@ -74,7 +80,10 @@ them. The height that the banks, the pair gaps and the four pin keep-outs leave 
 
 The middle band holds most of the datapath, so it takes about half. The logic strip on the east side is
 1,097.76 - 784.48 - 10.08 = 303.20 um wide and joins the three bands. No region binds cells to a band;
-the placer finds their place from the pins and the banks.
+the placer finds their place from the pins and the banks. The one exception is the read stage: the
+flip-flops that a bank's outputs drive straight stay in a region 15.12 um deep (four rows) past that
+bank's pin keep-out, because the plan registers the tiles at the bank pins, and the bank's 6.75 ns read
+leaves no time for a wire across the partition in the same cycle.
 
 Pins
 ----
@@ -124,5 +133,6 @@ Placement
 .. figure:: img/corner_strip_place.png
    :width: 60%
 
-   Placement of run strip-01: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
-   over the banks, and the cells, most of them in the middle band and the east strip.
+   Placement of run strip-03: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
+   over the banks, the read registers in a thin strip along each pin edge, and the rest of the cells in
+   the bands and the east strip.
