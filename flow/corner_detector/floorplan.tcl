@@ -1,0 +1,108 @@
+# Top level floorplan
+
+source [file dirname [info script]]/setup.tcl
+
+load_netlist $::env(TOP_NETLIST) corner_detector
+load_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the macros; names sort west to east
+set strips [instances_of corner_strip]
+set rams [instances_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+set readout [lindex [instances_of event_readout] 0]
+if {[llength $strips] != 4 || [llength $rams] != 4 || $readout eq ""} {
+  error "floorplan: expected 4 partitions, 4 region SRAMs and the readout macro"
+}
+
+set strip_master [[lindex $strips 0] getMaster]
+set strip_width [expr {[$strip_master getWidth] / double($dbu)}]
+set strip_height [expr {[$strip_master getHeight] / double($dbu)}]
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
+set readout_width [expr {[[$readout getMaster] getWidth] / double($dbu)}]
+set readout_height [expr {[[$readout getMaster] getHeight] / double($dbu)}]
+puts "floorplan: partition $strip_width x $strip_height, region SRAM $ram_width x $ram_height,\
+  readout $readout_width x $readout_height"
+
+# Partition row and bands (doc/floorplan_top.rst)
+set site_width 0.48
+set row_height 3.78
+set channel 30.0
+set side 30.0
+set south_band 83.16
+set north_band 317.52
+set margin_x 10.08
+set margin_y 11.34
+set readout_halo 30.0
+set ram_gap 20.16
+
+set core_width [expr {ceil((4 * $strip_width + 3 * $channel + 2 * $side) / $site_width) * $site_width}]
+set core_rows [expr {int(ceil(($south_band + $strip_height + $north_band) / $row_height - 1e-6))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (%d rows)" \
+  $die_width $die_height $core_width $core_height $core_rows]
+
+# Set die and core; the core reaches the north edge under the readout macro
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] $die_height]
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the partition row west to east
+set strip_y [expr {$margin_y + round($south_band / $row_height) * $row_height}]
+set strip_step [expr {ceil(($strip_width + $channel) / $site_width) * $site_width}]
+set row_width [expr {3 * $strip_step + $strip_width}]
+set x [expr {$margin_x + round(($core_width - $row_width) / 2.0 / $site_width) * $site_width}]
+foreach strip $strips {
+  place_macro -macro_name [$strip getName] -location [list $x $strip_y] -orientation R0 -exact
+  set x [expr {$x + $strip_step}]
+}
+
+# Place the readout macro flush and centred on the north edge
+set readout_x [expr {round(($die_width - $readout_width) / 2.0 / $site_width) * $site_width}]
+set readout_y [expr {$die_height - $readout_height}]
+place_macro -macro_name [$readout getName] -location [list $readout_x $readout_y] -orientation R0 -exact
+
+# Place the region SRAMs beside it, pins south, strip k's on strip k's side
+set ram_y [expr {$die_height - $ram_height}]
+set west_outer $margin_x
+set west_inner [expr {$margin_x + $ram_width + $ram_gap}]
+set east_outer [expr {$margin_x + $core_width - $ram_width}]
+set east_inner [expr {$east_outer - $ram_gap - $ram_width}]
+foreach ram $rams x [list $west_outer $west_inner $east_inner $east_outer] {
+  place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation R0 -exact
+}
+
+# Cut rows beside the macros; none are left in the channels
+cut_rows -halo_width_x $channel -halo_width_y 10 -row_min_width 10
+
+# Keep cells out of the readout macro's halo on its inner sides
+set readout_box [list \
+  [expr {$readout_x - $readout_halo}] [expr {$readout_y - $readout_halo}] \
+  [expr {$readout_x + $readout_width + $readout_halo}] $die_height]
+create_blockage -region $readout_box
+
+# Block every routing layer over the readout macro
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer \
+      [expr {round($readout_x * $dbu)}] [expr {round($readout_y * $dbu)}] \
+      [expr {round(($readout_x + $readout_width) * $dbu)}] [expr {round($die_height * $dbu)}]
+  }
+}
+
+# Swap flip-flops for scan cells before the grid is built
+scan_swap scan_en
+
+save_stage 2_1_floorplan
