@@ -1,0 +1,80 @@
+# Top level synthesis and layout
+
+include tools/flow_top.mk
+
+TOP_BUILD := build/flow_top
+TOP_FLOW := flow/corner_detector
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+TOP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Partition views: the placed abstract once it exists, else the planned outline
+TOP_STRIP_LEF := $(firstword $(wildcard build/corner_strip/corner_strip.lef) $(TOP_BUILD)/corner_strip.lef)
+TOP_STRIP_LIB := $(wildcard build/corner_strip/corner_strip_slow.lib)
+
+TOP_RTL := rtl/strip/corner_strip_pkg.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/region_ram.sv \
+  rtl/strip/corner_strip.sv rtl/top/event_readout.sv rtl/top/event_ingress.sv rtl/top/region_store.sv \
+  rtl/top/event_dispatch.sv rtl/top/result_merge.sv rtl/top/event_egress.sv rtl/top/control_regs.sv \
+  rtl/top/corner_detector.sv
+TOP_SDC := constraints/corner_detector_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/corner_detector_clocks.sdc constraints/corner_detector_ports.sdc
+TOP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+
+# Scan twins are left to the swap after the floorplan
+TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+TOP_ENV := \
+  PLATFORM_DIR=$(TOP_PLATFORM) \
+  BUILD=$(TOP_BUILD) \
+  THREADS=4 \
+  KIT_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
+  KIT_CELL_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  KIT_SLOW_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  MACRO_LEFS="$(TOP_SRAM) views/event_readout.lef $(TOP_STRIP_LEF)" \
+  MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib $(TOP_STRIP_LIB)" \
+  FLOW_SDC=$(TOP_SDC) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# Synthesize with the partition and the readout macro as boxes
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
+	@mkdir -p $(TOP_BUILD)
+	$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
+	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SDC_HELPER) \
+	  $(call top_synthesis)
+
+# Write the planned partition outline
+$(TOP_BUILD)/corner_strip.lef: $(TOP_FLOW)/strip_outline.tcl
+	@mkdir -p $(TOP_BUILD)
+	tclsh $< $@
+
+# Floorplan, pins and grid, one saved stage each
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_LEF) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) TOP_NETLIST=$< $(call top_layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
+
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pins.tcl
+	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/2_2_pins.log,$(TOP_FLOW)/pins.tcl)
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_FLOW)/pdn.tcl
+	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_FLOW)/pdn.tcl)
+
+# Place with scan stitched by location
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl
+	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
+
+# Draw the placement
+doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/img
+	TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(TOP_SRAM) views/event_readout.lef $(TOP_STRIP_LEF)" \
+	  DEF_FILE=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 4 -exit $(TOP_FLOW)/picture.tcl
+
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-picture: doc/img/corner_detector_place.png
+
+TARGETS += top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-picture
