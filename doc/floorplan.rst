@@ -36,7 +36,7 @@ area over the width, rounded up to the row height of 3.78 um:
   and repair buffers
 
 Each floorplan run prints the core that its own netlist would need. Since the reset was named to synthesis
-(strip-02) the netlist is 4% smaller, and the fixed core gives 51.5% at the floorplan and 52.4% placed.
+(strip-02) the netlist has 6% fewer cells, and the fixed core gives 51.5% at the floorplan and 52.4% placed.
 Should the utilization drift more than 3 points from the target, the check fails, and you derive the size
 again.
 
