@@ -6,7 +6,7 @@ banks, the logic bands, the pin edges and the power grid. The flow computes the 
 ``flow/corner_strip/floorplan.tcl`` from the settings in ``flow/corner_strip/setup.tcl``, and
 ``flow/check_floorplan.tcl`` holds every placed run to them. The size comes from the first synthesis,
 run strip-01 (``runs/strip_01.rst``), and stays fixed since, so that the top can plan around one outline;
-the placement figure is that of run strip-03.
+the placement figure is that of run strip-04.
 
 Size
 ----
@@ -105,8 +105,8 @@ Power grid
 ----------
 
 - Metal1 rails, 0.44 um wide, along every row.
-- TopMetal1 straps, 2.2 um wide, VDD and VSS alternating at a pitch of 75.6 um from x = 13.6 um, over the
-  whole core and over the banks. These straps are the partition's supply pins: the top joins them from its
+- TopMetal1 straps, 2.2 um wide, over the whole core and over the banks: VSS from x = 20.32 um and VDD
+  25.2 um further, each net every 50.4 um. These straps are the partition's supply pins: the top joins them from its
   TopMetal2 straps and needs no ring of ours. Each strap reaches the Metal1 rails by a via stack.
 - Metal5 straps, 2.0 um wide, at a pitch of 19.8 um over each bank. They cross the banks' upright Metal4
   pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and join them by Metal4 to Metal5 vias, and they reach the
@@ -114,7 +114,10 @@ Power grid
   of 19.8 um puts at least one strap of each net there in either orientation.
 
 The check holds every bank supply pin to at least one via of its net, and each net to one connected grid.
-The partition's share of IR drop is 1.0% of the supply; the strap pitch has not been held to it yet.
+The partition's share of IR drop is 1.0% of the supply. The worst drop lies in the rails and their via
+stacks under dense logic, not in the straps, so the strap pitch sets it: at 75.6 um a placed trial at 43 mW
+(no clock tree, inputs toggling at 0.1) dropped 0.77% on VSS; at 50.4 um, 0.68% at 50 mW (strip-04). The
+clock tree still adds power, so you hold the routed partition to the limit again.
 
 Scan
 ----
@@ -133,6 +136,6 @@ Placement
 .. figure:: img/corner_strip_place.png
    :width: 60%
 
-   Placement of run strip-03: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
+   Placement of run strip-04: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
    over the banks, the read registers in a thin strip along each pin edge, and the rest of the cells in
    the bands and the east strip.
