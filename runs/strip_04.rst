@@ -3,7 +3,7 @@ strip-04: supply straps at 50.4 um
 
 Cause. A trial drop analysis of strip-03's placement, at 43 mW with inputs toggling at 0.1 and no clock
 tree, gave 0.57% on VDD and 0.77% on VSS, against the partition's limit of 1.0%. The worst VSS drop was at
-flip-flops of ``u_tensor`` in the south band, about 19 um from the nearest VSS strap, where the rail current
+flip-flops of ``u_tensor`` in the south band, about 35 um from the nearest VSS strap, where the rail current
 meets one via stack at each crossing of a rail and a strap.
 
 Fix. The TopMetal1 straps went from a pitch of 75.6 um to 50.4 um for each net, VDD and VSS 25.2 um apart,
