@@ -1,6 +1,6 @@
 # Corner strip, scan shift
 
-# Find the shared files, beside this one unless CONSTRAINTS_DIR names their folder
+# Find the clock and port files, beside this one unless CONSTRAINTS_DIR names their folder
 # A flow that copies this file elsewhere, as the stock flow does after synthesis, sets CONSTRAINTS_DIR.
 if {[info exists ::env(CONSTRAINTS_DIR)]} {
   set constraints_dir $::env(CONSTRAINTS_DIR)
