@@ -1,7 +1,5 @@
 # Top level synthesis and layout
 
-include tools/flow_top.mk
-
 TOP_BUILD := build/flow_top
 TOP_FLOW := flow/corner_detector
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -26,7 +24,7 @@ TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g
 TOP_ENV := \
   PLATFORM_DIR=$(TOP_PLATFORM) \
   BUILD=$(TOP_BUILD) \
-  THREADS=4 \
+  THREADS=$(THREADS) \
   KIT_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
   KIT_CELL_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
   KIT_SLOW_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -37,11 +35,13 @@ TOP_ENV := \
 
 # Synthesize with the partition and the readout macro as boxes
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
-	@mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
-	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
-	  SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SDC_HELPER) \
-	  $(call top_synthesis)
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: synthesis, log in $(TOP_BUILD)/logs/synth.log"
+	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
+	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SDC_HELPER) \
+	  $(call synthesis) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/logs/synth.log
 
 # Write the planned partition outline
 $(TOP_BUILD)/corner_strip.lef: $(TOP_FLOW)/strip_outline.tcl
@@ -49,19 +49,21 @@ $(TOP_BUILD)/corner_strip.lef: $(TOP_FLOW)/strip_outline.tcl
 	tclsh $< $@
 
 # Floorplan, pins and grid, one saved stage each
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_LEF) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
+TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_LEF) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) TOP_NETLIST=$< $(call top_layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
+	$(TOP_ENV) TOP_NETLIST=$< $(call layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pins.tcl
-	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/2_2_pins.log,$(TOP_FLOW)/pins.tcl)
+	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_2_pins.log,$(TOP_FLOW)/pins.tcl)
 
 $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_FLOW)/pdn.tcl
-	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_FLOW)/pdn.tcl)
+	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_FLOW)/pdn.tcl)
 
 # Place with scan stitched by location
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl
-	$(TOP_ENV) $(call top_layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
+	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
 # Draw the placement
 doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.tcl
@@ -69,7 +71,8 @@ doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.
 	TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  ADDITIONAL_LEFS="$(TOP_SRAM) views/event_readout.lef $(TOP_STRIP_LEF)" \
 	  DEF_FILE=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -threads 4 -exit $(TOP_FLOW)/picture.tcl
+	  openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
+	convert $@ -colors 32 PNG8:$@
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb

@@ -105,4 +105,41 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # Swap flip-flops for scan cells before the grid is built
 scan_swap scan_en
 
+# Find the ingress registers: the flip-flops on the readout macro's signal pins
+set ingress {}
+foreach iterm [$readout getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst ne $readout && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend ingress $inst
+    }
+  }
+}
+
+# Hold them in six rows just south of the keep-out, under the macro's signal pins
+set pin_west [expr {$readout_x + $readout_width}]
+set pin_east $readout_x
+foreach iterm [$readout getITerms] {
+  if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
+    set pin_west [expr {min($pin_west, [[$iterm getBBox] xMin] / double($dbu))}]
+    set pin_east [expr {max($pin_east, [[$iterm getBBox] xMax] / double($dbu))}]
+  }
+}
+set ingress_middle [expr {($pin_west + $pin_east) / 2.0}]
+set ingress_top [expr {$margin_y + floor(($readout_y - $readout_halo - $margin_y) / $row_height) * $row_height}]
+set ingress_box [list \
+  [expr {round(($ingress_middle - 120.0) * $dbu)}] [expr {round(($ingress_top - 6 * $row_height) * $dbu)}] \
+  [expr {round(($ingress_middle + 120.0) * $dbu)}] [expr {round($ingress_top * $dbu)}]]
+set ingress_region [odb::dbRegion_create $block ingress]
+odb::dbBox_create $ingress_region {*}$ingress_box
+set ingress_group [odb::dbGroup_create $ingress_region ingress]
+foreach inst [lsort -unique $ingress] {
+  $ingress_group addInst $inst
+}
+puts "floorplan: [llength [lsort -unique $ingress]] ingress registers held south of the readout keep-out"
+
 save_stage 2_1_floorplan

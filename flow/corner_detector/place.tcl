@@ -58,6 +58,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
+# Keep buffers off the nets between the readout macro and the ingress registers
+foreach iterm [[lindex [instances_of event_readout] 0] getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Place for timing
 global_placement -timing_driven -density 0.9
 
@@ -78,6 +86,7 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -format end > $reports/3_place_ends.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_limits.txt
