@@ -39,6 +39,26 @@ sdc = ["constraints/corner_detector_shift.sdc"]
 name = ["pixel_column*"]
 reason = "analog column lines of the pixel array, wired to the readout macro's column pins and not timed"
 
+# Scan ports carry no functional traffic; in func they keep the shift budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Both resets enter through two-stage synchronizers on their own clocks
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by reset_sync on its domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers, so the pins drive the resets directly while the scan clock is slow and the pins are held"
+
+# The readout macro's 6 mA on VDD_RO is in its Liberty leakage
 [power]
 mode = "func"
-macro_mw.event_readout = 7.2
