@@ -58,10 +58,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
-# Keep buffers off the nets between the readout macro and the ingress registers
+# Keep buffers off the nets from the readout macro's outputs to the ingress registers
+# The event_ready net stays free: its register also drives the credit logic, which needs buffers.
 foreach iterm [[lindex [instances_of event_readout] 0] getITerms] {
   set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+  if {[$iterm isOutputSignal] && $net ne "NULL"} {
     $net setDoNotTouch 1
   }
 }
@@ -73,10 +74,15 @@ global_placement -timing_driven -density 0.9
 # Repair leaves the reset net of the pointer table zigzagging across the partition row (-5.95 ns at
 # the recovery checks); repair_timing rebuilds it.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Repair again what legalization moved off its place, mostly buffers set down beside the macros
+estimate_parasitics -placement
+repair_design -slew_margin 20
+detailed_placement
 check_placement
 
 save_stage 3_place
