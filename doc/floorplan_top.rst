@@ -1,0 +1,178 @@
+Top level floorplan
+===================
+
+This document derives the floorplan of ``corner_detector``: the partition row, the two bands, the die, the
+macros, the pins and the power grid, with the readout rail. ``flow/corner_detector/floorplan.tcl``,
+``pins.tcl`` and ``pdn.tcl`` compute the same numbers from the masters they find; no instance name is
+written into a script. The partitions are found by their master ``corner_strip`` and sorted by name
+(``u_strip0`` to ``u_strip3``, west to east), the region SRAMs by their master and their hierarchy name
+(``u_region_store.u_ram0`` to ``u_ram3``, which serve strips 0 to 3), and the readout macro by its master.
+The figures below are those of run top-01 (``runs/top_01.rst``).
+
+Partition row
+-------------
+
+The partition is 1,111.20 x 1,663.20 um (``doc/floorplan.rst``). Until its placed abstract exists, the flow
+writes a stand-in LEF of that outline into ``build/flow_top/`` with the pins and TopMetal1 straps that the
+partition's floorplan gives (``strip_outline.tcl``), and it takes the abstract as soon as it is there.
+
+- Partition step: 1,111.20 + 30 um of channel, rounded up to the site width of 0.48 um: 1,141.44 um, so each
+  channel is 30.24 um.
+- Row width: 3 x 1,141.44 + 1,111.20 = 4,535.52 um.
+- Core width: 4 x 1,111.20 + 3 x 30 + 2 x 30, rounded up to sites: 4,595.04 um (9,573 sites). The row is
+  centred in it, 29.76 um from each core edge.
+
+The channels carry the clock, the resets, the scan chains and the order information only. The flow cuts
+every row within 30 um of a macro's side, so no rows are left in the channels or beside the outer
+partitions, and buffers that these nets need stand in the bands.
+
+Bands
+-----
+
+The north band holds, from north to south, the row of the readout macro and the four region SRAMs, a keep-out
+of 10 um in front of the SRAMs' pins, a strip of logic for the pointer table and dispatch, and a keep-out of
+10 um over the partitions' north pins. The south band holds the order merge, the egress register, the
+control registers, the AXI clock gate and the reset synchronizers, along the south pins.
+
+======================================= ============= ============
+Quantity                                North band    South band
+======================================= ============= ============
+Height                                  317.52 um     83.16 um
+Rows                                    84            22
+SRAM row (tallest macro)                219.77 um     -
+Keep-outs at the SRAM and partition     2 x 10 um     10 um
+Logic strip across the core             77.75 um      73.16 um
+======================================= ============= ============
+
+The bands' heights follow from the utilization target below; the north band takes most of them, because
+81% of the top's registers (the pointer table, dispatch and ingress) belong there.
+
+- Core height: 83.16 + 1,663.20 + 317.52 = 2,063.88 um (546 rows of 3.78 um).
+- Die: the core plus 10.08 um (21 sites) at the west and east and 11.34 um (3 rows) at the south. The core
+  reaches the north edge, so that the readout macro can sit flush with it. The die is 4,615.20 x
+  2,075.22 um, 2.22:1.
+- The partitions' lower edge is at y = 94.50 um, their upper edge at 1,757.70 um.
+
+The flow sets die and core explicitly from these numbers; no utilization setting sizes them.
+
+Utilization
+-----------
+
+The plan counts the top's own standard cells, scan cells included, with the region SRAMs and the readout
+macro, over the core area less the partitions' footprints. The target is 54%.
+
+===================================================== ================
+Quantity                                              top-01
+===================================================== ================
+Cell area after synthesis (macros apart)              212,680 um2
+Cell area with scan twins (3,120 flip-flops)          257,967 um2
+Cell area placed, 13,023 cells with repair buffers    288,816 um2
+Region SRAMs, 4 x 685.49 x 219.77 um                  602,601 um2
+Readout macro, 1,500 x 160 um                         240,000 um2
+Core, 4,595.04 x 2,063.88 um                          9,483,611 um2
+Partitions, 4 x 1,111.20 x 1,663.20 um                7,392,591 um2
+Core less partitions                                  2,091,020 um2
+Utilization by the plan                               54.1%
+Utilization as the flow counts it, partitions in      89.9%
+===================================================== ================
+
+You size the core for the placed cell area: (288,816 + 842,601) / 0.54 = 2,095,217 um2, plus the
+partitions, over the core width, gives 2,064.8 um, which the 546 rows meet within one row. Placement adds
+about 12% to the cell area with scan, mostly repair buffers on the long nets of the north band. The flow's
+own figure (``report_design_area``) counts the partitions as instances and reads 90%.
+
+North band
+----------
+
+========================== ======================== ====================================================
+Macro                      Lower-left corner (um)   Placement
+========================== ======================== ====================================================
+``u_region_store.u_ram0``  10.08, 1,855.45          flush with the core's west edge, strip 0's side
+``u_region_store.u_ram1``  715.73, 1,855.45         20.16 um east of ram0
+``u_readout``              1,557.60, 1,915.22       flush with the north edge, centred on the die
+``u_region_store.u_ram2``  3,213.98, 1,855.45       20.16 um west of ram3
+``u_region_store.u_ram3``  3,919.63, 1,855.45       flush with the core's east edge, strip 3's side
+========================== ======================== ====================================================
+
+All macros are in R0: the SRAMs' pins and the readout macro's signal pins face south, its 640 column pins
+north. The SRAMs' tops are flush with the north edge, in one row with the macro. Between an inner SRAM and
+the readout macro lie 156 um, of which 30 um are the SRAM's row cut and 30 um the macro's keep-out.
+
+The readout macro has a placement keep-out of 30 um on its west, south and east sides, and a routing
+blockage on every layer over its own outline. The ingress registers, the flip-flops on its signal pins, are
+held in a region of six rows (22.68 um) directly south of the keep-out, 240 um wide and centred on the
+macro's signal pins (x = 2,185.44 to 2,425.44 um, y = 1,859.76 to 1,882.44 um). The nets between those
+pins and the registers are marked untouchable before the timed placement, so that repair puts no buffer
+between them.
+
+Pins
+----
+
+The 210 south pins are on Metal2, 21.60 um apart, from ``rst_n`` at x = 50.40 um to ``clk`` at x = 4,564.80
+um, west to east in the order of the port table of ``interface.rst``, each bus from bit 0. ``clk`` is thus
+the eastmost pin. The 640 ``pixel_column`` ports are on Metal4 at the north edge, each one the same shape
+and place as the readout macro's column pin that its net reaches, so the two overlap and need no wire.
+
+Signals route on Metal2 to TopMetal1. TopMetal2 carries supply only.
+
+Power grid
+----------
+
+The core supply ``VDD`` and ``VSS`` has these parts:
+
+- Metal1 rails, 0.44 um, along every row.
+- TopMetal1 straps, 4.0 um wide, VDD and VSS at a pitch of 50.4 um, in both bands and over the SRAMs. They
+  are kept off the partitions, whose own TopMetal1 straps are their supply pins, and out of the readout
+  macro's keep-out. They reach the rails by via stacks.
+- Metal5 straps over each SRAM, 2.0 um wide at a pitch of 15.12 um, across its upright Metal4 pins
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to them and to the TopMetal1 straps above.
+- TopMetal2 straps, 10 um wide, VDD and VSS at a pitch of 50 um, from y = 21.34 um up to 1,856.34 um, 37
+  pairs. They run over the whole die width and end at the west and east die edges as the block's supply
+  pins, so that each is fed at both ends. They join the TopMetal1 straps of the bands and, by vias only,
+  the partitions' TopMetal1 pins. Where a partition edge meets a TopMetal1 strap, the strap ends in the
+  middle of a gap between TopMetal2 straps, so that no strap meets a TopMetal1 end too short for a via.
+
+No TopMetal2 strap reaches above 1,856.34 um, 29 um below the readout macro's keep-out, so none crosses the
+readout rail; the SRAM row and the rows beside the macro get their supply through the TopMetal1 straps.
+
+TopMetal2 has 0.0145 ohm a square. A strap of 10 x 4,615 um has 6.7 ohm, and with its load spread along it
+and both ends fed, its worst drop is I x 6.7 / 8. The top's share of the drop is 1.0% of 1.2 V, 12 mV, so a
+strap may carry 14.3 mA and the 37 straps of a net 530 mA, or 640 mW at 1.2 V, before the TopMetal2 level
+alone takes the top's share. Each strap end then carries 7.2 mA on 10 um, 0.7 mA/um, against the
+technology LEF's limit of 16 mA/um for TopMetal2.
+
+Readout rail
+------------
+
+``VDD_RO`` and ``VSS_RO`` (1.2 V, 6 mA) are a supply of their own. Each enters as a pin of 4 x 4 um on
+TopMetal2 at the north edge beside the macro, on both sides, runs south as a 4 um TopMetal2 strap inside
+the keep-out, and turns into the macro's side pin (12 x 12 um, ``VDD_RO`` at 20 to 32 um above the macro's
+lower edge, ``VSS_RO`` at 128 to 140 um). The strap of the higher pin runs next to the macro, 4 um from it,
+and that of the lower pin 8 um further out, so that the lower pin's stub passes under the end of the inner
+strap.
+
+The technology LEF allows 16 mA per um of TopMetal2 width (DC, average). 6 mA need 0.375 um, less than the
+layer's minimum width of 2.0 um, so any legal strap carries the current. The width of 4 um holds the drop:
+the ``VDD_RO`` strap is 168 um long with its stub, 0.61 ohm, and even with all 6 mA through one side it
+drops 3.7 mV, 0.3% of its supply; the ``VSS_RO`` strap is 52 um long. No via lies on the rail.
+
+Scan
+----
+
+After the floorplan, before the grid, every flip-flop is swapped for its scan twin. After a first global
+placement the flow cuts the top's 3,120 scan cells, sorted west to east, into four slices of 780, one per
+chain, and orders each by location (north through the western half of the slice, south through the
+eastern half). Chain k runs from ``scan_in[16 + k]`` to ``scan_out[16 + k]``. No chain ends on a
+synchronizer's first stage. The partitions' chains pass through their own scan ports on bits 0 to 15.
+
+Placement
+---------
+
+The placement density is 0.9: over three seeds it gave +1.04 to +1.06 ns of setup slack, where 0.6 gave
+between -2.44 and +0.93 ns (``runs/top_01.rst``).
+
+.. figure:: img/corner_detector_place.png
+   :width: 100%
+
+   Placement of run top-01: the partition row, the four region SRAMs and the readout macro on the north
+   edge, the cells of the pointer table and dispatch under them, and the south band.
