@@ -10,10 +10,8 @@ TOP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_51
 TOP_STRIP_LEF := $(firstword $(wildcard build/corner_strip/corner_strip.lef) $(TOP_BUILD)/corner_strip.lef)
 TOP_STRIP_LIB := $(wildcard build/corner_strip/corner_strip_slow.lib)
 
-TOP_RTL := rtl/strip/corner_strip_pkg.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv rtl/lib/region_ram.sv \
-  rtl/strip/corner_strip.sv rtl/top/event_readout.sv rtl/top/event_ingress.sv rtl/top/region_store.sv \
-  rtl/top/event_dispatch.sv rtl/top/result_merge.sv rtl/top/event_egress.sv rtl/top/control_regs.sv \
-  rtl/top/corner_detector.sv
+# Sources as the design description names them; synthesis keeps the partition as a box
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := constraints/corner_detector_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/corner_detector_clocks.sdc constraints/corner_detector_ports.sdc
 TOP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
@@ -34,7 +32,7 @@ TOP_ENV := \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # Synthesize with the partition and the readout macro as boxes
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top: synthesis, log in $(TOP_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
@@ -55,14 +53,14 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_LEF) $(TOP_SETU
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) TOP_NETLIST=$< $(call layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
-$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pins.tcl
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/pins.tcl
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_2_pins.log,$(TOP_FLOW)/pins.tcl)
 
-$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_FLOW)/pdn.tcl)
 
 # Place with scan stitched by location
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
 # Draw the placement
