@@ -64,9 +64,9 @@ foreach {edge groups} [list north $north_pins south $south_pins] {
 }
 
 # Supply straps on TopMetal1 over the full height
-foreach {net use offset} {VDD POWER 13.6 VSS GROUND 51.4} {
+foreach {net use offset} {VDD POWER 20.32 VSS GROUND 45.52} {
   puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;"
-  for {set x $offset} {$x + 2.2 < $width} {set x [expr {$x + 75.6}]} {
+  for {set x $offset} {$x + 2.2 < $width} {set x [expr {$x + 50.4}]} {
     puts $lef "    PORT\n      LAYER TopMetal1 ;"
     puts $lef [format "        RECT %.3f 0 %.3f %.3f ;" $x [expr {$x + 2.2}] $height]
     puts $lef "    END"
