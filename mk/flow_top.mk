@@ -63,6 +63,10 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SETUP) $(TOP_FLOW)/pdn
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
+# Trial drop of both supplies on the placed design
+$(TOP_BUILD)/reports/ir_trial.log: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/ir_trial.tcl
+	$(TOP_ENV) $(call layout,$@,$(TOP_FLOW)/ir_trial.tcl)
+
 # Draw the placement
 doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.tcl
 	@mkdir -p doc/img
@@ -75,7 +79,8 @@ doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
+top-ir: $(TOP_BUILD)/reports/ir_trial.log
 top-picture: doc/img/corner_detector_place.png
 
-TARGETS += top-synth top-floorplan top-place top-picture
-.PHONY: top-synth top-floorplan top-place top-picture
+TARGETS += top-synth top-floorplan top-place top-ir top-picture
+.PHONY: top-synth top-floorplan top-place top-ir top-picture
