@@ -247,12 +247,14 @@ alternating through both resets.
 First transfers after a reset. Let R be the first rising edge of the domain's clock at which the pin is sampled
 high.
 
-* ``axi_rst_n``: ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low up to and including the
+* ``axi_rst_n``: the AXI outputs are low from the second ``axi_clk`` edge after the pin is first sampled low.
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low up to and including the
   second ``axi_clk`` edge after R. A request that is valid at that edge is accepted at the third edge after R at
   the earliest, as for any idle slave. During the reset, no AXI handshake completes and ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low.
-* ``rst_n``: ``score_valid`` and ``event_ready`` are low from the core edge after the synchronizer sees the
-  reset. After R, each partition clears its surface banks (512 cycles). ``event_ready`` rises once every
+* ``rst_n``: let A be the first core edge at which the pin is sampled low. ``score_valid`` and ``event_ready``
+  are low from edge A+2 on, because the synchronizer takes two edges and these registers reset through D. An
+  event transfer that completes at edge A or A+1 is dropped with every other event in flight. After R, each partition clears its surface banks (512 cycles). ``event_ready`` rises once every
   partition has finished, between 514 and 520 core cycles after R, and STATUS bit 0 falls at the same time,
   seen one AXI read later. An event that is valid when ``event_ready`` first rises is accepted at that edge.
   ``score_ready`` may be high or low during the reset.
