@@ -54,7 +54,7 @@ foreach strip [instances_of corner_strip] {
 }
 
 # Build the core grid: rails, TopMetal1 in the bands, TopMetal2 across the die
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.0 -spacing 21.2
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
@@ -76,6 +76,42 @@ add_pdn_connect -grid strip -layers {TopMetal1 TopMetal2}
 pdngen
 foreach keep_out $keep_outs {
   odb::dbObstruction_destroy $keep_out
+}
+
+# Make the ends of the TopMetal2 straps the core supply's pins, so that each strap is fed at both edges
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+foreach net_name {VDD VSS} use {POWER GROUND} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  $bterm setSigType $use
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set ends 0
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $top_metal2} {
+        continue
+      }
+      foreach edge [list [$die xMin] [$die xMax]] {
+        if {[$shape xMin] != $edge && [$shape xMax] != $edge} {
+          continue
+        }
+        set length [$shape getDY]
+        set x1 [expr {$edge == [$die xMin] ? $edge : $edge - $length}]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $top_metal2 $x1 [$shape yMin] [expr {$x1 + $length}] [$shape yMax]
+        $bpin setPlacementStatus FIRM
+        incr ends
+      }
+    }
+  }
+  puts "pdn: $ends strap ends are $net_name pins"
 }
 
 # Find the readout macro's supply pins on each side
