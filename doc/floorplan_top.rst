@@ -127,8 +127,8 @@ The core supply ``VDD`` and ``VSS`` has these parts:
 - Metal5 straps over each SRAM, 2.0 um wide at a pitch of 15.12 um, across its upright Metal4 pins
   ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to them and to the TopMetal1 straps above.
 - TopMetal2 straps, 10 um wide, VDD and VSS at a pitch of 50 um, from y = 21.34 um up to 1,856.34 um, 37
-  pairs. They run over the whole die width and end at the west and east die edges as the block's supply
-  pins, so that each is fed at both ends. They join the TopMetal1 straps of the bands and, by vias only,
+  pairs. They run over the whole die width, and their ends, 10 x 10 um at the west and east die edges, are
+  the block's supply pins, so that each strap is fed at both ends and nowhere else. They join the TopMetal1 straps of the bands and, by vias only,
   the partitions' TopMetal1 pins. Where a partition edge meets a TopMetal1 strap, the strap ends in the
   middle of a gap between TopMetal2 straps, so that no strap meets a TopMetal1 end too short for a via.
 
@@ -139,7 +139,8 @@ TopMetal2 has 0.0145 ohm a square. A strap of 10 x 4,615 um has 6.7 ohm, and wit
 and both ends fed, its worst drop is I x 6.7 / 8. The top's share of the drop is 1.0% of 1.2 V, 12 mV, so a
 strap may carry 14.3 mA and the 37 straps of a net 530 mA, or 640 mW at 1.2 V, before the TopMetal2 level
 alone takes the top's share. Each strap end then carries 7.2 mA on 10 um, 0.7 mA/um, against the
-technology LEF's limit of 16 mA/um for TopMetal2.
+technology LEF's limit of 16 mA/um for TopMetal2. A trial with each partition at 60 mW (top-03) dropped
+0.51% on VDD and 0.47% on VSS, in the middle of the north band.
 
 Readout rail
 ------------
