@@ -44,6 +44,11 @@ Keep-outs at the SRAM and partition     2 x 10 um     10 um
 Logic strip across the core             77.75 um      73.16 um
 ======================================= ============= ============
 
+The placer keeps the order FIFO of ``result_merge`` (128 entry bits, its pointers and count) in the north
+band, next to dispatch, which writes it and tests its room in the same cycle; only the FIFO's head and the
+pop cross the partition row to the merge's result registers and sequence count in the south band. Held
+in the south band by a region, the merge missed setup by 1.67 ns (``runs/top_04.rst``).
+
 The bands' heights follow from the utilization target below; the north band takes most of them, because
 81% of the top's registers (the pointer table, dispatch and ingress) belong there.
 
