@@ -1,5 +1,5 @@
 top-02: partition straps of strip-04, and a trial drop
-=====================================================
+======================================================
 
 The partition moved its TopMetal1 supply straps to a pitch of 50.4 um (strip-04), so the stand-in outline
 now carries them there (VDD from x = 20.32 um, VSS 25.2 um further), and the top ran again from the
