@@ -3,20 +3,24 @@
 module strip_queue
   import corner_strip_pkg::*;
 (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           test_mode,
-  input  logic           clear_done,
-  input  logic           msg_valid,
-  output logic           msg_ready,
-  input  strip_message_t msg,
-  output logic           head_valid,
-  output strip_message_t head,
-  input  logic           head_take
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             clear_done,
+  input  logic             msg_valid,
+  output logic             msg_ready,
+  input  strip_message_t   msg,
+  output logic             head_valid,
+  output strip_message_t   head,
+  output logic [BANKS-1:0] head_clear_banks,
+  output logic [BANKS-1:0] head_set_banks,
+  input  logic             head_take
 );
 
-  logic                          input_valid;
-  strip_message_t                input_message;
+  function automatic logic [BANKS-1:0] bank_hot(input logic valid, input logic x_bit, input logic [1:0] y_bits);
+    return valid ? BANKS'(1) << {y_bits[0], x_bit ^ y_bits[1]} : '0;
+  endfunction
+
   strip_message_t                stored [QUEUE_DEPTH];
   logic [QUEUE_POINTER_BITS-1:0] read_pointer;
   logic [QUEUE_POINTER_BITS-1:0] write_pointer;
@@ -24,44 +28,44 @@ module strip_queue
 
   logic                          accept;
   logic                          queue_empty;
-  logic                          take_input;
-  logic                          take_queue;
+  logic                          head_free;
+  logic                          load_from_queue;
+  logic                          load_from_port;
   logic                          push;
-  logic [QUEUE_COUNT_BITS-1:0]   count_after_take;
   logic [QUEUE_COUNT_BITS-1:0]   count_next;
-  logic                          input_valid_next;
+  strip_message_t                next_head;
 
-  // Present the head, bypassing an empty queue
-  assign queue_empty = count == '0;
-  assign head_valid  = input_valid || !queue_empty;
-  assign head        = queue_empty ? input_message : stored[read_pointer];
+  // Route messages to head or queue
+  assign accept          = msg_valid && msg_ready;
+  assign queue_empty     = count == '0;
+  assign head_free       = !head_valid || head_take;
+  assign load_from_queue = head_free && !queue_empty;
+  assign load_from_port  = head_free && queue_empty && accept;
+  assign push            = accept && !load_from_port;
+  assign count_next      = count - QUEUE_COUNT_BITS'(load_from_queue) + QUEUE_COUNT_BITS'(push);
 
-  // Move messages through the queue
-  assign accept           = msg_valid && msg_ready;
-  assign take_input       = head_take && queue_empty;
-  assign take_queue       = head_take && !queue_empty;
-  assign count_after_take = count - QUEUE_COUNT_BITS'(take_queue);
-  assign push             = input_valid && !take_input && count_after_take != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
-  assign count_next       = count_after_take + QUEUE_COUNT_BITS'(push);
-  assign input_valid_next = accept || (input_valid && !take_input && !push);
+  // Capture the head and its banks
+  logic head_clock;
 
-  // Capture the input message
-  logic input_clock;
+  assign next_head = load_from_queue ? stored[read_pointer] : msg;
 
-  clock_gate u_input_gate (
+  clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (load_from_queue || load_from_port),
     .test_enable (test_mode),
-    .gated_clk   (input_clock)
+    .gated_clk   (head_clock)
   );
 
-  always_ff @(posedge input_clock) begin
-    input_message <= msg;
+  always_ff @(posedge head_clock) begin
+    head             <= next_head;
+    head_clear_banks <= bank_hot(next_head.clear_valid, next_head.clear_x[3], next_head.clear_y[4:3]);
+    head_set_banks   <= bank_hot(next_head.set_valid, next_head.set_x[3], next_head.set_y[4:3]);
   end
 
-  // Store queued messages
+  // Store waiting messages
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic entry_clock;
+    logic           entry_clock;
+    strip_message_t entry_message;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -70,35 +74,34 @@ module strip_queue
       .gated_clk   (entry_clock)
     );
 
-    strip_message_t entry_message;
-
     always_ff @(posedge entry_clock) begin
-      entry_message <= input_message;
+      entry_message <= msg;
     end
 
     assign stored[entry] = entry_message;
   end
 
-  // Track pointers, occupancy and ready
+  // Track occupancy and ready
+  // msg_ready promises a place at the next edge, so it counts the message taken at this one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_valid   <= 1'b0;
+      head_valid    <= 1'b0;
       read_pointer  <= '0;
       write_pointer <= '0;
       count         <= '0;
       msg_ready     <= 1'b0;
     end else begin
-      input_valid   <= input_valid_next;
-      read_pointer  <= read_pointer + QUEUE_POINTER_BITS'(take_queue);
+      head_valid    <= (head_valid && !head_take) || load_from_queue || load_from_port;
+      read_pointer  <= read_pointer + QUEUE_POINTER_BITS'(load_from_queue);
       write_pointer <= write_pointer + QUEUE_POINTER_BITS'(push);
       count         <= count_next;
-      msg_ready     <= clear_done && (!input_valid_next || count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH));
+      msg_ready     <= clear_done && count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
     end
   end
 
   // Check flow invariants
-  input_register_free: assert property (@(posedge clk) disable iff (!rst_n)
-    accept -> !input_valid || take_input || push);
+  queue_room_for_push: assert property (@(posedge clk) disable iff (!rst_n)
+    push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
 
   head_taken_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
     head_take -> head_valid);
