@@ -29,6 +29,13 @@ name = ["msg_ready", "res_valid", "res_data", "clear_done"]
 modes = ["func"]
 output_ns = [0.0, 3.0]
 
+# Scan ports carry no functional traffic; in func they keep the shift budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
