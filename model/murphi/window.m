@@ -5,8 +5,7 @@ const
   BANKS: 2;
   MESSAGES: 4;
   QUEUE_DEPTH: 2;
-  WRITE_DEPTH: 3;
-  JOB_INTERVAL: 7;
+  WRITE_DEPTH: 2;
   MERGE_DELAY: 4;
 
   -- Set to false for a design that merges only the writes still pending at the merge
@@ -15,6 +14,7 @@ const
 type
   pixel_t: 0..PIXELS-1;
   bank_t: 0..BANKS-1;
+  stage_t: 0..MERGE_DELAY-1;
   surface_t: array [pixel_t] of boolean;
 
   message_t: record
@@ -36,6 +36,14 @@ type
     count: 0..WRITE_DEPTH;
   end;
 
+  window_t: record
+    valid: boolean;
+    job: message_t;
+    read: surface_t;
+    frozen: array [bank_t] of fifo_t;
+    older: array [bank_t] of 0..WRITE_DEPTH;
+  end;
+
 var
   -- reference surface in arrival order
   sent: 0..MESSAGES;
@@ -51,15 +59,9 @@ var
   -- surface_store
   write_fifo: array [bank_t] of fifo_t;
   bank: surface_t;
-  since_read: 0..JOB_INTERVAL-1;
 
-  -- patch_window between the read and the merge
-  window_valid: boolean;
-  window_age: 0..MERGE_DELAY-1;
-  window_job: message_t;
-  window_read: surface_t;
-  window_frozen: array [bank_t] of fifo_t;
-  window_older: array [bank_t] of 0..WRITE_DEPTH;
+  -- patch_window stages from the read to the merge
+  stage: array [stage_t] of window_t;
 
   -- window snapshot
   snapshot_valid: boolean;
@@ -121,6 +123,12 @@ begin
   end;
 end;
 
+procedure empty(var w: window_t);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
 startstate "clear done"
 begin
   sent := 0;
@@ -139,14 +147,10 @@ begin
     undefine write_fifo[b].entry;
     write_fifo[b].count := 0;
   end;
-  since_read := JOB_INTERVAL - 1;
 
-  window_valid := false;
-  undefine window_age;
-  undefine window_job;
-  undefine window_read;
-  undefine window_frozen;
-  undefine window_older;
+  for s: stage_t do
+    empty(stage[s]);
+  end;
 
   snapshot_valid := false;
   undefine snapshot;
@@ -155,8 +159,10 @@ end;
 
 -- Step one core cycle up to its closing edge
 -- The clear and set choices use 0 for none and p + 1 for pixel p. Busy
--- means that the Sobel stage cannot take a window in this cycle.
-ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..PIXELS; busy: boolean do
+-- means that the Sobel stage cannot take a window in this cycle, and hold
+-- that the job at the queue head does not read in this cycle.
+ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..PIXELS;
+        busy: boolean; hold: boolean do
   rule "cycle"
     (offer -> (ready & sent < MESSAGES & (job -> offered_set > 0)
                & (offered_clear > 0 | offered_set > 0)))
@@ -167,14 +173,19 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
     head_valid: boolean;
     from_queue: boolean;
     fits: boolean;
+    leave: boolean;
+    stall: boolean;
     issue: boolean;
     read: boolean;
-    merge: boolean;
     window: surface_t;
     m: message_t;
   begin
 
     -- Decide from the state before the edge
+    -- A merge waits while the snapshot is held, and every window stage waits with it.
+    leave := snapshot_valid & !busy;
+    stall := stage[MERGE_DELAY - 1].valid & snapshot_valid & !leave;
+
     head_valid := queue_count > 0 | input_valid;
     from_queue := queue_count > 0;
     if from_queue then
@@ -195,20 +206,15 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
         end;
       end;
       if head.job then
-        read := fits & since_read + 1 >= JOB_INTERVAL & !busy & !window_valid & !snapshot_valid;
+        read := fits & !hold & (!stall | !stage[0].valid);
         issue := read;
       else
         issue := fits;
       end;
     end;
 
-    merge := false;
-    if window_valid then
-      merge := window_age + 1 = MERGE_DELAY;
-    end;
-
     -- Hand the snapshot to the Sobel stage
-    if snapshot_valid & !busy then
+    if leave then
       for p: pixel_t do
         if snapshot[p] != snapshot_expected[p] then
           error "snapshot changed after the merge";
@@ -220,46 +226,47 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
     end;
 
     -- Merge pending writes, then the job's own clear and set
-    if merge then
-      window := window_read;
-      for b: bank_t do
-        if FROZEN_LIST then
-          for i := 0 to WRITE_DEPTH - 1 do
-            if i < window_frozen[b].count then
-              window[window_frozen[b].entry[i].pixel] := window_frozen[b].entry[i].value;
+    -- The list is applied bank by bank. That keeps arrival order for every
+    -- pixel, since a pixel always maps to one bank.
+    if stage[MERGE_DELAY - 1].valid & !stall then
+      alias w: stage[MERGE_DELAY - 1] do
+        window := w.read;
+        for b: bank_t do
+          if FROZEN_LIST then
+            for i := 0 to WRITE_DEPTH - 1 do
+              if i < w.frozen[b].count then
+                window[w.frozen[b].entry[i].pixel] := w.frozen[b].entry[i].value;
+              end;
             end;
-          end;
-        else
-          for i := 0 to WRITE_DEPTH - 1 do
-            if i < window_older[b] then
-              window[write_fifo[b].entry[i].pixel] := write_fifo[b].entry[i].value;
+          else
+            for i := 0 to WRITE_DEPTH - 1 do
+              if i < w.older[b] then
+                window[write_fifo[b].entry[i].pixel] := write_fifo[b].entry[i].value;
+              end;
             end;
           end;
         end;
-      end;
-      apply_clear_set(window, window_job);
+        apply_clear_set(window, w.job);
 
-      for p: pixel_t do
-        if window[p] != window_job.expected[p] then
-          error "window differs from the surface in arrival order";
+        for p: pixel_t do
+          if window[p] != w.job.expected[p] then
+            error "window differs from the surface in arrival order";
+          end;
         end;
-      end;
 
-      if snapshot_valid then
-        error "window merged while the snapshot is held";
+        snapshot_valid := true;
+        snapshot := window;
+        snapshot_expected := w.job.expected;
+        empty(w);
       end;
-      snapshot_valid := true;
-      snapshot := window;
-      snapshot_expected := window_job.expected;
+    end;
 
-      window_valid := false;
-      undefine window_age;
-      undefine window_job;
-      undefine window_read;
-      undefine window_frozen;
-      undefine window_older;
-    elsif window_valid then
-      window_age := window_age + 1;
+    -- Move the window stages on
+    if !stall then
+      for s := MERGE_DELAY - 1 to 1 by -1 do
+        stage[s] := stage[s - 1];
+      end;
+      empty(stage[0]);
     end;
 
     -- Write one entry a bank unless the window read takes the banks
@@ -269,9 +276,11 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
           pop(write_fifo[b], bank);
 
           -- Count the older writes still pending, for the design without the frozen list
-          if window_valid then
-            if window_older[b] > 0 then
-              window_older[b] := window_older[b] - 1;
+          for s: stage_t do
+            if stage[s].valid then
+              if stage[s].older[b] > 0 then
+                stage[s].older[b] := stage[s].older[b] - 1;
+              end;
             end;
           end;
         end;
@@ -280,20 +289,16 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
 
     -- Sample the banks and freeze the pending list
     if read then
-      if window_valid then
-        error "window read while another job is before its merge";
+      if stage[0].valid then
+        error "window read into a full first stage";
       end;
-      window_valid := true;
-      window_age := 0;
-      window_job := head;
-      window_read := bank;
-      window_frozen := write_fifo;
+      stage[0].valid := true;
+      stage[0].job := head;
+      stage[0].read := bank;
+      stage[0].frozen := write_fifo;
       for b: bank_t do
-        window_older[b] := write_fifo[b].count;
+        stage[0].older[b] := write_fifo[b].count;
       end;
-      since_read := 0;
-    elsif since_read + 1 < JOB_INTERVAL then
-      since_read := since_read + 1;
     end;
 
     -- Queue the issued message's clear and set
@@ -359,7 +364,14 @@ ruleset offer: boolean; job: boolean; offered_clear: 0..PIXELS; offered_set: 0..
 end;
 
 cover "pending write leaves its FIFO between the read and the merge"
-  window_valid & window_older[0] < window_frozen[0].count;
+  stage[MERGE_DELAY - 1].valid
+  & stage[MERGE_DELAY - 1].older[0] < stage[MERGE_DELAY - 1].frozen[0].count;
+
+cover "two jobs between the read and the merge"
+  stage[0].valid & stage[1].valid;
+
+cover "merge waits for the snapshot"
+  stage[MERGE_DELAY - 1].valid & snapshot_valid;
 
 cover "clear and set of one pixel pending in one FIFO"
   write_fifo[0].count >= 2
