@@ -5,9 +5,12 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 RUMUR ?= rumur
+comma := ,
 
-# Keep the window surface at 3 pixels, which checks in under a minute
+# Window model sizes, which check in under three minutes as they stand
 WINDOW_PIXELS ?= 3
+WINDOW_MESSAGES ?= 4
+WINDOW_WRITE_DEPTH ?= 2
 
 # Sizes of the order model in the deadlock sweep
 SWEEP_EVENTS ?= 5
@@ -30,7 +33,7 @@ define model_run
 	@start=$$(date +%s); \
 	  : > $(MODEL_BUILD)/$(1).log; \
 	  ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 & pid=$$!; \
-	  tail -n +1 --pid=$$pid -f $(MODEL_BUILD)/$(1).log | grep --line-buffered -E '[0-9]000000 states explored' | sed 's/^[[:space:]]*/model $(1):   /'; \
+	  tail -n +1 --pid=$$pid -f $(MODEL_BUILD)/$(1).log | grep --line-buffered -E '[0-9]000000 states explored' | sed -u 's/^[[:space:]]*/model $(1):   /'; \
 	  wait $$pid; status=$$?; \
 	  grep -E '^[[:space:]]*cover' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*/model $(1): /'; \
 	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' $(MODEL_BUILD)/$(1).log); \
@@ -57,24 +60,37 @@ model-order:
 	$(call model_verdict,order)
 
 model-window:
-	$(call model_build,window,$(MODEL_SOURCE)/window.m,-e 's/^  PIXELS: .*;/  PIXELS: $(WINDOW_PIXELS);/',$(MODEL_THREADS))
+	$(call model_build,window,$(MODEL_SOURCE)/window.m,-e 's/^  PIXELS: .*;/  PIXELS: $(WINDOW_PIXELS);/' \
+	  -e 's/^  MESSAGES: .*;/  MESSAGES: $(WINDOW_MESSAGES);/' -e 's/^  WRITE_DEPTH: .*;/  WRITE_DEPTH: $(WINDOW_WRITE_DEPTH);/',$(MODEL_THREADS))
 	$(call model_run,window)
 	$(call model_verdict,window)
 
-# Show that merging only the writes still pending at the merge loses a write.
-# Two messages suffice, and one thread keeps the trace the shortest one.
-model-fail:
-	$(call model_build,window_unfrozen,$(MODEL_SOURCE)/window.m,-e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' -e '/^cover/$(comma)$$d',1)
-	$(call model_run,window_unfrozen)
-	@if grep -q 'window differs from the surface in arrival order' $(MODEL_BUILD)/window_unfrozen.log; then \
-	  echo "model window_unfrozen: counterexample found, as expected"; \
-	  sed -n '/^Rule/,/End of the error trace/p' $(MODEL_BUILD)/window_unfrozen.log \
-	    | grep -v -e ':Undefined$$' -e '^-*$$' \
+# Show that merging only the writes still pending at the merge loses a write,
+# first after a neighbour update and then after a job of the same strip.
+# Two messages suffice, and one thread keeps each trace the shortest one.
+UNFROZEN_EDITS := -e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' -e '/^cover/$(comma)$$d'
+JOBS_ONLY_EDIT := -e 's/(offer -> (ready/(offer -> (job \& ready/'
+
+define model_counterexample
+	@if grep -q 'window differs from the surface in arrival order' $(MODEL_BUILD)/$(1).log; then \
+	  echo "model $(1): counterexample found, as expected"; \
+	  sed -n '/^Rule/,/End of the error trace/p' $(MODEL_BUILD)/$(1).log \
+	    | grep -E '^(Rule|End)|^input\.(job|clear_pixel|set_pixel)|^write_fifo\[.\]\.count|^bank|^stage\[.\]\.(valid|frozen\[.\]\.count|older)|^snapshot' \
+	    | grep -v ':Undefined$$' \
 	    | awk '/^Rule/ { edge++; sub(/^Rule "cycle", /, ""); sub(/ fired\.$$/, ""); print "edge " edge ": " $$0; next } \
 	           /^End/ { print; next } { print "  " $$0 }'; \
 	else \
-	  echo "model window_unfrozen: FAILED, no counterexample without the frozen list"; exit 1; \
+	  echo "model $(1): FAILED, no counterexample without the frozen list"; exit 1; \
 	fi
+endef
+
+model-fail:
+	$(call model_build,window_unfrozen,$(MODEL_SOURCE)/window.m,$(UNFROZEN_EDITS),1)
+	$(call model_run,window_unfrozen)
+	$(call model_counterexample,window_unfrozen)
+	$(call model_build,window_unfrozen_jobs,$(MODEL_SOURCE)/window.m,$(UNFROZEN_EDITS) $(JOBS_ONLY_EDIT),1)
+	$(call model_run,window_unfrozen_jobs)
+	$(call model_counterexample,window_unfrozen_jobs)
 
 # Check the order model for deadlock over every small size.
 # Covers are dropped, since some cannot be reached at depth 1.
@@ -97,7 +113,6 @@ model-sweep:
 	done; done; done; \
 	test $$failed -eq 0 || { echo "model sweep: $$failed sizes FAILED"; exit 1; }
 
-comma := ,
 
 TARGETS += model model-fail model-sweep
 
