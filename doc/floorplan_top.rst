@@ -7,7 +7,7 @@ macros, the pins and the power grid, with the readout rail. ``flow/corner_detect
 written into a script. The partitions are found by their master ``corner_strip`` and sorted by name
 (``u_strip0`` to ``u_strip3``, west to east), the region SRAMs by their master and their hierarchy name
 (``u_region_store.u_ram0`` to ``u_ram3``, which serve strips 0 to 3), and the readout macro by its master.
-The figures below are those of run top-01 (``runs/top_01.rst``).
+The figures below are those of run top-03 (``runs/top_03.rst``).
 
 Partition row
 -------------
@@ -67,11 +67,11 @@ The plan counts the top's own standard cells, scan cells included, with the regi
 macro, over the core area less the partitions' footprints. The target is 54%.
 
 ===================================================== ================
-Quantity                                              top-01
+Quantity                                              top-03
 ===================================================== ================
 Cell area after synthesis (macros apart)              212,680 um2
 Cell area with scan twins (3,120 flip-flops)          257,967 um2
-Cell area placed, 13,023 cells with repair buffers    288,816 um2
+Cell area placed, 12,784 cells with repair buffers    287,827 um2
 Region SRAMs, 4 x 685.49 x 219.77 um                  602,601 um2
 Readout macro, 1,500 x 160 um                         240,000 um2
 Core, 4,595.04 x 2,063.88 um                          9,483,611 um2
@@ -81,8 +81,8 @@ Utilization by the plan                               54.1%
 Utilization as the flow counts it, partitions in      89.9%
 ===================================================== ================
 
-You size the core for the placed cell area: (288,816 + 842,601) / 0.54 = 2,095,217 um2, plus the
-partitions, over the core width, gives 2,064.8 um, which the 546 rows meet within one row. Placement adds
+You size the core for the placed cell area: (287,827 + 842,601) / 0.54 = 2,093,385 um2, plus the
+partitions, over the core width, gives 2,064.4 um, which the 546 rows meet within one row. Placement adds
 about 12% to the cell area with scan, mostly repair buffers on the long nets of the north band. The flow's
 own figure (``report_design_area``) counts the partitions as instances and reads 90%.
 
@@ -180,5 +180,5 @@ between -2.44 and +0.93 ns (``runs/top_01.rst``).
 .. figure:: img/corner_detector_place.png
    :width: 100%
 
-   Placement of run top-01: the partition row, the four region SRAMs and the readout macro on the north
+   Placement of run top-03: the partition row, the four region SRAMs and the readout macro on the north
    edge, the cells of the pointer table and dispatch under them, and the south band.
