@@ -1,5 +1,17 @@
 # Strip partition flow
 
+# Content stamps. A stamp is written again only when its file's hash changes, and stages depend on stamps, so
+# a fresh checkout or a touched file redoes nothing while any change of content redoes the stages behind it.
+STAMPS := build/stamps
+stamps = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || { sha256sum $< > $@; echo "stamp: $< changed"; }
+
+FORCE:
+.PHONY: FORCE
+
 STRIP_BUILD := build/corner_strip
 STRIP_FLOW := flow/corner_strip
 STRIP_LOGS := $(STRIP_BUILD)/logs
@@ -33,7 +45,7 @@ STRIP_ENV := \
   FLOW_SDC=$(STRIP_SDC)
 
 # Synthesize the partition
-$(STRIP_BUILD)/synth.v: $(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/corner_strip.json
+$(STRIP_BUILD)/synth.v: $(call stamps,$(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/corner_strip.json)
 	@mkdir -p $(STRIP_LOGS)
 	@echo "strip: synthesis, log in $(STRIP_LOGS)/synth.log"
 	@$(STRIP_ENV) SYNTH_TOP=corner_strip SYNTH_OUT=$(STRIP_BUILD) SYNTH_FILES="$(STRIP_RTL)" SYNTH_RESETS=rst_n \
@@ -42,17 +54,21 @@ $(STRIP_BUILD)/synth.v: $(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/
 	@grep -E '^(cells|registers|area|worst slack)' $(STRIP_LOGS)/synth.log
 
 # Floorplan, banks, scan swap, pins and grid
-$(STRIP_BUILD)/floorplan.odb: $(STRIP_BUILD)/synth.v $(STRIP_FLOW)/setup.tcl $(STRIP_FLOW)/floorplan.tcl \
-    $(STRIP_FLOW)/pins.tcl $(STRIP_FLOW)/pdn.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl
+STRIP_SETUP := $(call stamps,$(STRIP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl \
+  flow/lib/macro_registers.tcl)
+
+$(STRIP_BUILD)/floorplan.odb: $(call stamps,$(STRIP_BUILD)/synth.v $(STRIP_FLOW)/floorplan.tcl $(STRIP_FLOW)/pins.tcl \
+    $(STRIP_FLOW)/pdn.tcl) $(STRIP_SETUP)
 	@mkdir -p $(STRIP_LOGS)
-	$(STRIP_ENV) NETLIST=$< $(call layout,$(STRIP_LOGS)/floorplan.log,$(STRIP_FLOW)/floorplan.tcl)
+	$(STRIP_ENV) NETLIST=$(STRIP_BUILD)/synth.v $(call layout,$(STRIP_LOGS)/floorplan.log,$(STRIP_FLOW)/floorplan.tcl)
 
 # Global placement, chains stitched by location, repair and legal placement
-$(STRIP_BUILD)/placed.odb: $(STRIP_BUILD)/floorplan.odb $(STRIP_FLOW)/place.tcl flow/lib/checks.tcl
+$(STRIP_BUILD)/placed.odb: $(STRIP_BUILD)/floorplan.odb $(call stamps,$(STRIP_FLOW)/place.tcl flow/lib/checks.tcl \
+    $(STRIP_SDC_FILES))
 	$(STRIP_ENV) $(call layout,$(STRIP_LOGS)/place.log,$(STRIP_FLOW)/place.tcl)
 
 # Netlist of the placed partition without the scan outputs, for the equivalence check
-$(STRIP_BUILD)/placed_functional.v: $(STRIP_BUILD)/placed.odb flow/lib/functional_netlist.tcl
+$(STRIP_BUILD)/placed_functional.v: $(STRIP_BUILD)/placed.odb $(call stamps,flow/lib/functional_netlist.tcl)
 	$(STRIP_ENV) STAGE=$< NETLIST=$@ OUTPUTS_OFF="scan_out" \
 	  $(call layout,$(STRIP_LOGS)/functional_netlist.log,flow/lib/functional_netlist.tcl)
 
@@ -66,14 +82,14 @@ $(STRIP_BUILD)/equiv/passed: $(STRIP_BUILD)/placed_functional.v $(STRIP_BUILD)/s
 	@touch $@
 
 # Hold the placed design to the floorplan and scan targets
-$(STRIP_BUILD)/checked: $(STRIP_BUILD)/placed.odb flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl
+$(STRIP_BUILD)/checked: $(STRIP_BUILD)/placed.odb $(call stamps,flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl)
 	@rm -f $@
 	$(STRIP_ENV) STAGE=$< $(call layout,$(STRIP_LOGS)/check_floorplan.log,flow/check_floorplan.tcl)
 	@touch $@
 
 # Show that the check fails on a wrong setting
 STRIP_NEGATIVE := "signal_layers Metal2-TopMetal1" "target_utilization 0.45"
-$(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl
+$(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb $(call stamps,flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl)
 	@rm -f $@
 	@for case in $(STRIP_NEGATIVE); do \
 	  log=$(STRIP_LOGS)/check_negative_$$(echo $$case | cut -d' ' -f1).log; \
@@ -84,7 +100,7 @@ $(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb flow/check_floorplan.
 	@touch $@
 
 # Draw the placement
-doc/img/corner_strip_place.png: $(STRIP_BUILD)/placed.odb flow/lib/picture.tcl
+doc/img/corner_strip_place.png: $(STRIP_BUILD)/placed.odb $(call stamps,flow/lib/picture.tcl)
 	@mkdir -p doc/img
 	KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  MACRO_LEFS=$(STRIP_BANK_LEF) PICTURE_DEF=$(STRIP_BUILD)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
