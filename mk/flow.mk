@@ -24,11 +24,13 @@ STRIP_SDC := constraints/corner_strip_func.sdc
 STRIP_SDC_FILES := $(STRIP_SDC) constraints/corner_strip_clocks.sdc constraints/corner_strip_ports.sdc
 STRIP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 
-# Kit views: slow corner, surface banks
+# Kit views: cells and surface banks at the slow, typical and fast corners
 STRIP_BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
 STRIP_CELL_LIB := $(STRIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STRIP_BANK_LIB := $(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_slow_1p08V_125C.lib
 STRIP_BANK_LEF := $(STRIP_KIT)/sg13g2_sram/lef/$(STRIP_BANK).lef
+STRIP_BANK_GDS := $(STRIP_KIT)/sg13g2_sram/gds/$(STRIP_BANK).gds
+STRIP_CELL_GDS := $(STRIP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # Keep out hold-only and multi-domain cells, and the scan twins, which the swap after the floorplan brings
 STRIP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlygate4sd*
@@ -42,7 +44,14 @@ STRIP_ENV := \
   KIT_SLOW_LIB=$(STRIP_CELL_LIB) \
   MACRO_LEFS=$(STRIP_BANK_LEF) \
   MACRO_SLOW_LIBS=$(STRIP_BANK_LIB) \
+  KIT_TYP_LIB=$(STRIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  MACRO_TYP_LIBS=$(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_typ_1p20V_25C.lib \
+  KIT_FAST_LIB=$(STRIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  MACRO_FAST_LIBS=$(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_fast_1p32V_m55C.lib \
   FLOW_SDC=$(STRIP_SDC)
+
+# Stages after the tree repair and time the slow and fast corners together
+STRIP_CORNERS := CORNERS="slow fast"
 
 # Synthesize the partition
 $(STRIP_BUILD)/synth.v: $(call stamps,$(STRIP_RTL) $(STRIP_SDC_FILES) tools/synth.tcl designs/corner_strip.json)
@@ -67,10 +76,24 @@ $(STRIP_BUILD)/placed.odb: $(STRIP_BUILD)/floorplan.odb $(call stamps,$(STRIP_FL
     $(STRIP_SDC_FILES))
 	$(STRIP_ENV) $(call layout,$(STRIP_LOGS)/place.log,$(STRIP_FLOW)/place.tcl)
 
-# Netlist of the placed partition without the scan outputs, for the equivalence check
-$(STRIP_BUILD)/placed_functional.v: $(STRIP_BUILD)/placed.odb $(call stamps,flow/lib/functional_netlist.tcl)
+# Clock tree, port budgets from its mean arrival, setup and hold repair at both corners
+STRIP_REPORTS := $(call stamps,flow/lib/checks.tcl flow/lib/stage_report.tcl)
+
+$(STRIP_BUILD)/cts.odb: $(STRIP_BUILD)/placed.odb $(call stamps,$(STRIP_FLOW)/cts.tcl) $(STRIP_REPORTS)
+	$(STRIP_ENV) $(STRIP_CORNERS) $(call layout,$(STRIP_LOGS)/cts.log,$(STRIP_FLOW)/cts.tcl)
+
+# Port diodes, global route, repair on the routes, antennas and fillers
+$(STRIP_BUILD)/grt.odb: $(STRIP_BUILD)/cts.odb $(call stamps,$(STRIP_FLOW)/global_route.tcl flow/lib/port_antennas.tcl)
+	$(STRIP_ENV) $(STRIP_CORNERS) $(call layout,$(STRIP_LOGS)/global_route.log,$(STRIP_FLOW)/global_route.tcl)
+
+# Detailed route and extraction
+$(STRIP_BUILD)/routed.odb: $(STRIP_BUILD)/grt.odb $(call stamps,$(STRIP_FLOW)/route.tcl)
+	$(STRIP_ENV) $(STRIP_CORNERS) $(call layout,$(STRIP_LOGS)/route.log,$(STRIP_FLOW)/route.tcl)
+
+# Netlist of a stage without the scan outputs, for the equivalence check
+$(STRIP_BUILD)/%_functional.v: $(STRIP_BUILD)/%.odb $(call stamps,flow/lib/functional_netlist.tcl)
 	$(STRIP_ENV) STAGE=$< NETLIST=$@ OUTPUTS_OFF="scan_out" \
-	  $(call layout,$(STRIP_LOGS)/functional_netlist.log,flow/lib/functional_netlist.tcl)
+	  $(call layout,$(STRIP_LOGS)/$*_functional_netlist.log,flow/lib/functional_netlist.tcl)
 
 # Prove the placed netlist against the RTL with scan held off
 $(STRIP_BUILD)/equiv/passed: $(STRIP_BUILD)/placed_functional.v $(STRIP_BUILD)/synth.v
@@ -100,16 +123,20 @@ $(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb $(call stamps,flow/ch
 	@touch $@
 
 # Draw the placement
+STRIP_PICTURE := KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  MACRO_LEFS=$(STRIP_BANK_LEF) QT_QPA_PLATFORM=offscreen
+
 doc/img/corner_strip_place.png: $(STRIP_BUILD)/placed.odb $(call stamps,flow/lib/picture.tcl)
 	@mkdir -p doc/img
-	KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  MACRO_LEFS=$(STRIP_BANK_LEF) PICTURE_DEF=$(STRIP_BUILD)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	$(STRIP_PICTURE) PICTURE_DEF=$(STRIP_BUILD)/placed.def PICTURE=$@ \
 	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $@ -colors 32 PNG8:$@
 
 strip-synth: $(STRIP_BUILD)/synth.v
 strip-floorplan: $(STRIP_BUILD)/floorplan.odb
 strip-place: $(STRIP_BUILD)/placed.odb
+strip-cts: $(STRIP_BUILD)/cts.odb
+strip-route: $(STRIP_BUILD)/routed.odb
 strip-equiv: $(STRIP_BUILD)/equiv/passed
 strip-check: $(STRIP_BUILD)/checked $(STRIP_BUILD)/checked_negative
 strip-picture: doc/img/corner_strip_place.png
@@ -117,5 +144,7 @@ strip-picture: doc/img/corner_strip_place.png
 # Synthesis to placement, equivalence and the floorplan check, for CI
 ci-place: strip-place strip-equiv strip-check
 
-TARGETS += strip-synth strip-floorplan strip-place strip-equiv strip-check strip-picture ci-place
-.PHONY: strip-synth strip-floorplan strip-place strip-equiv strip-check strip-picture ci-place
+STRIP_TARGETS := strip-synth strip-floorplan strip-place strip-cts strip-route strip-equiv strip-check strip-picture \
+  ci-place
+TARGETS += $(STRIP_TARGETS)
+.PHONY: $(STRIP_TARGETS)

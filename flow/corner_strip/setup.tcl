@@ -60,3 +60,19 @@ set synchronizer_pattern {*sync*}
 set place_density 0.60
 set place_seed 1
 set bank_register_depth 15.12
+
+# Cells that repairs never add: clock gates, the bus holder and the multi-domain flip-flop
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set setup_margin 0.1
+set hold_margin 0.1
+set eco_hold_margin 0.03
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -189,3 +189,50 @@ proc finish_checks {} {
   }
   puts "check: all passed"
 }
+
+# Fanout of every signal and clock net within the limit, antenna diodes aside
+proc check_fanout_limit {limit} {
+  set faults 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      check_fail "net [$net getName] drives $loads loads"
+      incr faults
+    }
+  }
+  if {!$faults} {
+    check_pass "no net drives over $limit loads"
+  }
+}
+
+# Router's own markers, as its report lists them
+proc check_route_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+  if {$count} {
+    check_fail "$count routing violations, listed in $report"
+  } else {
+    check_pass "no routing violation"
+  }
+}
+
+proc check_antenna_count {report} {
+  set count [check_antennas -report_file $report]
+  if {$count} {
+    check_fail "$count antenna violations, listed in $report"
+  } else {
+    check_pass "no antenna violation"
+  }
+}

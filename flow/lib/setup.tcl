@@ -16,10 +16,18 @@ foreach lef [env_or MACRO_LEFS] {
   read_lef $lef
 }
 
-# Time at the slow corner; the macros' views come with it
-read_liberty $::env(KIT_SLOW_LIB)
-foreach lib [env_or MACRO_SLOW_LIBS] {
-  read_liberty $lib
+# Time at the slow corner, or at each corner that CORNERS names; the macros' views come with each
+set corners [env_or CORNERS slow]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set kind [string toupper $corner]
+  read_liberty {*}$scope $::env(KIT_${kind}_LIB)
+  foreach lib [env_or MACRO_${kind}_LIBS] {
+    read_liberty {*}$scope $lib
+  }
 }
 
 # Load a netlist, or a saved stage

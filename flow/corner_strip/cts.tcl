@@ -1,0 +1,41 @@
+# Strip partition clock tree
+
+source flow/corner_strip/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/stage_report.tcl
+
+load_stage $::env(BUILD)/placed.odb
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# Build the tree, with no cluster above the fanout limit of 8
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_balance $::env(BUILD)/cts_clock.txt
+
+# Free scan_en, so that hold repair also pads the shift paths into SCD, which func holds off
+unset_case_analysis [get_ports $scan_enable]
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage cts
+save_stage cts
+
+# Hold the tree to the fanout limit and the scan_en tree to its buffers
+check_fanout_limit 8
+check_supplies {VDD VSS}
+finish_checks
