@@ -90,19 +90,57 @@ $(STRIP_BUILD)/grt.odb: $(STRIP_BUILD)/cts.odb $(call stamps,$(STRIP_FLOW)/globa
 $(STRIP_BUILD)/routed.odb: $(STRIP_BUILD)/grt.odb $(call stamps,$(STRIP_FLOW)/route.tcl)
 	$(STRIP_ENV) $(STRIP_CORNERS) $(call layout,$(STRIP_LOGS)/route.log,$(STRIP_FLOW)/route.tcl)
 
+# Note sign-off's parasitics for the ECO, by their content, when ECO_PARASITICS names them
+$(STRIP_BUILD)/eco_inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@{ echo "ECO_PARASITICS=$(ECO_PARASITICS)"; for item in $(ECO_PARASITICS); do \
+	    if [ -f $$item ]; then sha256sum $$item; fi; done; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Mend the last misses on the routed database
+$(STRIP_BUILD)/final.odb: $(STRIP_BUILD)/routed.odb $(STRIP_BUILD)/eco_inputs.txt $(call stamps,$(STRIP_FLOW)/eco.tcl)
+	$(STRIP_ENV) $(STRIP_CORNERS) $(call layout,$(STRIP_LOGS)/eco.log,$(STRIP_FLOW)/eco.tcl)
+
+# Merge the kit's cell and bank layouts into the routed DEF
+$(STRIP_BUILD)/final.gds: $(STRIP_BUILD)/final.odb $(call stamps,flow/lib/gds_merge.py)
+	@echo "strip: GDS, log in $(STRIP_LOGS)/gds.log"
+	@klayout -zz -rd def=$(STRIP_BUILD)/final.def -rd out=$@ -rd top=corner_strip \
+	  -rd lyt=$(STRIP_PLATFORM)/sg13g2.lyt -rd layer_map=$(STRIP_PLATFORM)/sg13g2.map \
+	  -rd lefs="$(STRIP_PLATFORM)/lef/sg13g2_tech.lef $(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef $(STRIP_BANK_LEF)" \
+	  -rd gds="$(STRIP_CELL_GDS) $(STRIP_BANK_GDS)" \
+	  -rd allow_empty='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  -r flow/lib/gds_merge.py > $(STRIP_LOGS)/gds.log 2>&1 || { tail -20 $(STRIP_LOGS)/gds.log; exit 1; }
+	@tail -1 $(STRIP_LOGS)/gds.log
+
+# Abstract and one timing view a corner, each in a session of its own
+STRIP_VIEWS := $(call stamps,$(STRIP_FLOW)/views.tcl)
+
+$(STRIP_BUILD)/corner_strip.lef: $(STRIP_BUILD)/final.odb $(STRIP_VIEWS)
+	$(STRIP_ENV) VIEW=lef $(call layout,$(STRIP_LOGS)/views_lef.log,$(STRIP_FLOW)/views.tcl)
+
+$(STRIP_BUILD)/corner_strip_%.lib: $(STRIP_BUILD)/final.odb $(STRIP_VIEWS) $(call stamps,$(STRIP_SDC_FILES))
+	$(STRIP_ENV) CORNERS=$* VIEW=$* $(call layout,$(STRIP_LOGS)/views_$*.log,$(STRIP_FLOW)/views.tcl)
+
 # Netlist of a stage without the scan outputs, for the equivalence check
 $(STRIP_BUILD)/%_functional.v: $(STRIP_BUILD)/%.odb $(call stamps,flow/lib/functional_netlist.tcl)
 	$(STRIP_ENV) STAGE=$< NETLIST=$@ OUTPUTS_OFF="scan_out" \
 	  $(call layout,$(STRIP_LOGS)/$*_functional_netlist.log,flow/lib/functional_netlist.tcl)
 
-# Prove the placed netlist against the RTL with scan held off
-$(STRIP_BUILD)/equiv/passed: $(STRIP_BUILD)/placed_functional.v $(STRIP_BUILD)/synth.v
+# Prove the placed and the final netlist against the RTL with scan held off
+define strip_equivalence
 	@rm -f $@
 	EQUIV_TOP=corner_strip EQUIV_RTL="$(STRIP_RTL)" EQUIV_NETLIST=$< EQUIV_CLOCKS=clk \
 	  EQUIV_LIBS="$(STRIP_CELL_LIB) $(STRIP_BANK_LIB)" EQUIV_HINTS=$(STRIP_BUILD)/stages \
 	  EQUIV_REMOVED_PORTS=scan_out EQUIV_CONSTANTS="scan_en=0" \
-	  $(call equivalence,$(STRIP_BUILD)/equiv)
+	  $(call equivalence,$(@D))
 	@touch $@
+endef
+
+$(STRIP_BUILD)/equiv/passed: $(STRIP_BUILD)/placed_functional.v $(STRIP_BUILD)/synth.v
+	$(strip_equivalence)
+
+$(STRIP_BUILD)/equiv_final/passed: $(STRIP_BUILD)/final_functional.v $(STRIP_BUILD)/synth.v
+	$(strip_equivalence)
 
 # Hold the placed design to the floorplan and scan targets
 $(STRIP_BUILD)/checked: $(STRIP_BUILD)/placed.odb $(call stamps,flow/check_floorplan.tcl $(STRIP_FLOW)/setup.tcl)
@@ -122,7 +160,7 @@ $(STRIP_BUILD)/checked_negative: $(STRIP_BUILD)/placed.odb $(call stamps,flow/ch
 	  echo "check_floorplan: failed, as it should, with $$case: $$(grep 'check: FAIL' $$log)"; done
 	@touch $@
 
-# Draw the placement
+# Draw the placement, and the routes of the final layout
 STRIP_PICTURE := KIT_TECH_LEF=$(STRIP_PLATFORM)/lef/sg13g2_tech.lef KIT_CELL_LEF=$(STRIP_PLATFORM)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS=$(STRIP_BANK_LEF) QT_QPA_PLATFORM=offscreen
 
@@ -132,19 +170,35 @@ doc/img/corner_strip_place.png: $(STRIP_BUILD)/placed.odb $(call stamps,flow/lib
 	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $@ -colors 32 PNG8:$@
 
+doc/img/corner_strip_route.png: $(STRIP_BUILD)/final.odb $(call stamps,flow/lib/picture.tcl)
+	@mkdir -p doc/img
+	$(STRIP_PICTURE) PICTURE_DEF=$(STRIP_BUILD)/final.def PICTURE=$@ PICTURE_ROUTES=1 \
+	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
+STRIP_SIGNOFF_FILES := $(addprefix $(STRIP_BUILD)/,synth.v final.odb final.gds corner_strip.lef \
+  corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib)
+
 strip-synth: $(STRIP_BUILD)/synth.v
 strip-floorplan: $(STRIP_BUILD)/floorplan.odb
 strip-place: $(STRIP_BUILD)/placed.odb
 strip-cts: $(STRIP_BUILD)/cts.odb
 strip-route: $(STRIP_BUILD)/routed.odb
+strip-final: $(STRIP_BUILD)/final.odb
+strip-gds: $(STRIP_BUILD)/final.gds
+strip-views: $(filter %.lef %.lib,$(STRIP_SIGNOFF_FILES))
 strip-equiv: $(STRIP_BUILD)/equiv/passed
+strip-equiv-final: $(STRIP_BUILD)/equiv_final/passed
 strip-check: $(STRIP_BUILD)/checked $(STRIP_BUILD)/checked_negative
-strip-picture: doc/img/corner_strip_place.png
+strip-picture: doc/img/corner_strip_place.png doc/img/corner_strip_route.png
+
+# Everything that sign-off reads, and the hand-off views
+strip-signoff-files: $(STRIP_SIGNOFF_FILES)
 
 # Synthesis to placement, equivalence and the floorplan check, for CI
 ci-place: strip-place strip-equiv strip-check
 
-STRIP_TARGETS := strip-synth strip-floorplan strip-place strip-cts strip-route strip-equiv strip-check strip-picture \
-  ci-place
+STRIP_TARGETS := strip-synth strip-floorplan strip-place strip-cts strip-route strip-final strip-gds strip-views \
+  strip-equiv strip-equiv-final strip-check strip-picture strip-signoff-files ci-place
 TARGETS += $(STRIP_TARGETS)
 .PHONY: $(STRIP_TARGETS)

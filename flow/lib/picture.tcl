@@ -7,12 +7,18 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and the supply straps; the image is only written once the viewer runs
-gui::show [list save_image -width 640 \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+# Draw cells, macros and the supply straps, and the signal and clock routes where asked
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
+set options [list \
+  -display_option [list Nets/Signal $routes] \
+  -display_option [list Nets/Clock $routes] \
   -display_option {Tracks/Pref false} \
   -display_option {{Tracks/Non Pref} false} \
   -display_option {Layers/Metal1 false} \
-  -display_option {{Shape Types/Pins} false} \
-  $::env(PICTURE)] false
+  -display_option {{Shape Types/Pins} false}]
+if {$routes} {
+  lappend options -display_option {Instances/Physical false}
+}
+
+# Write the image once the viewer runs; called directly, save_image writes nothing
+gui::show [list save_image -width 640 {*}$options $::env(PICTURE)] false

@@ -1,0 +1,100 @@
+# Strip partition ECO
+
+source flow/corner_strip/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/stage_report.tcl
+
+load_stage $::env(BUILD)/routed.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# Time on the router's extraction, or on sign-off's parasitics where ECO_PARASITICS names them by corner
+set parasitics [env_or ECO_PARASITICS]
+if {[llength $parasitics]} {
+  foreach {corner spef} $parasitics {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $::env(BUILD)/routed.spef
+}
+report_stage eco_start
+
+# Count what is left to mend
+set misses 0
+foreach corner [sta::scenes] {
+  set scene [$corner name]
+  if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
+    incr misses
+  }
+}
+incr misses [sta::max_slew_violation_count]
+incr misses [sta::max_capacitance_violation_count]
+incr misses [sta::max_fanout_violation_count]
+puts "eco: $misses corners and limits to mend"
+
+if {$misses} {
+  # Note each cell's master and place, to find the nets that the repair touches
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair with the fillers out, then place the new cells legally
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+
+  # Take the wires off every net of a new, resized or moved cell, so that they are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/final.spef
+  read_spef $::env(BUILD)/final.spef
+} else {
+  file delete -force $::env(BUILD)/eco_drc.rpt
+  file copy -force $::env(BUILD)/routed.spef $::env(BUILD)/final.spef
+}
+
+report_stage final
+report_clock_balance $::env(BUILD)/final_clock.txt
+save_stage final
+
+check_route_violations $::env(BUILD)/eco_drc.rpt
+check_antenna_count $::env(BUILD)/final_antennas.txt
+check_fanout_limit 8
+check_supplies {VDD VSS}
+finish_checks
