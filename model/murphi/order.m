@@ -16,7 +16,7 @@ type
     event: event_t;
   end;
 
-  link_t: record
+  message_register_t: record
     valid: boolean;
     message: message_t;
   end;
@@ -45,7 +45,7 @@ var
   -- event_dispatch
   dispatch_valid: boolean;
   dispatch_event: event_t;
-  link: array [strip_t] of link_t;
+  message_register: array [strip_t] of message_register_t;
   order: array [0..ORDER_DEPTH-1] of strip_t;
   order_count: 0..ORDER_DEPTH;
 
@@ -74,8 +74,8 @@ begin
   dispatch_valid := false;
   undefine dispatch_event;
   for s: strip_t do
-    link[s].valid := false;
-    undefine link[s].message;
+    message_register[s].valid := false;
+    undefine message_register[s].message;
     undefine queue[s].entry;
     queue[s].count := 0;
     undefine slots[s].entry;
@@ -110,8 +110,8 @@ end;
 -- Dispatch all or nothing
 rule "dispatch"
   dispatch_valid
-  & !link[owner[dispatch_event]].valid
-  & (update[dispatch_event] -> !link[neighbour(owner[dispatch_event])].valid)
+  & !message_register[owner[dispatch_event]].valid
+  & (update[dispatch_event] -> !message_register[neighbour(owner[dispatch_event])].valid)
   & order_count < ORDER_DEPTH
 ==>
 var
@@ -121,14 +121,14 @@ begin
   e := dispatch_event;
   s := owner[e];
 
-  link[s].valid := true;
-  link[s].message.job := true;
-  link[s].message.event := e;
+  message_register[s].valid := true;
+  message_register[s].message.job := true;
+  message_register[s].message.event := e;
 
   if update[e] then
-    link[neighbour(s)].valid := true;
-    link[neighbour(s)].message.job := false;
-    link[neighbour(s)].message.event := e;
+    message_register[neighbour(s)].valid := true;
+    message_register[neighbour(s)].message.job := false;
+    message_register[neighbour(s)].message.event := e;
   end;
 
   order[order_count] := s;
@@ -142,13 +142,13 @@ ruleset s: strip_t do
 
   -- Take the message into the strip queue
   rule "take message"
-    link[s].valid & queue[s].count < QUEUE_DEPTH
+    message_register[s].valid & queue[s].count < QUEUE_DEPTH
   ==>
   begin
-    queue[s].entry[queue[s].count] := link[s].message;
+    queue[s].entry[queue[s].count] := message_register[s].message;
     queue[s].count := queue[s].count + 1;
-    link[s].valid := false;
-    undefine link[s].message;
+    message_register[s].valid := false;
+    undefine message_register[s].message;
   end;
 
   -- Serve the queue head, a job only with a free result slot
@@ -267,7 +267,7 @@ cover "results wait while the order head belongs to the other strip"
 
 cover "dispatch held by the neighbour's message register only"
   dispatch_valid & order_count < ORDER_DEPTH & update[dispatch_event]
-  & !link[owner[dispatch_event]].valid & link[neighbour(owner[dispatch_event])].valid;
+  & !message_register[owner[dispatch_event]].valid & message_register[neighbour(owner[dispatch_event])].valid;
 
 cover "job queued behind an update of an older event"
   queue[0].count = QUEUE_DEPTH & !queue[0].entry[0].job & queue[0].entry[QUEUE_DEPTH - 1].job;
