@@ -5,6 +5,7 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 RUMUR ?= rumur
+MODEL_MISSING := rumur not found, install the Debian package rumur
 comma := ,
 
 # Window model sizes, which check in under three minutes as they stand
@@ -18,11 +19,12 @@ SWEEP_DEPTHS ?= 1 2 3
 
 # Build verifier $(1) from source $(2) with sed edits $(3) and $(4) threads
 define model_build
-	@command -v $(RUMUR) > /dev/null || { echo "model $(1): rumur not found, install the Debian package rumur"; exit 1; }
+	@command -v $(RUMUR) > /dev/null || { echo "model $(1): $(MODEL_MISSING)"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
 	@echo "model $(1): generating the verifier"
-	@$(RUMUR) --quiet --threads $(4) --deadlock-detection stuck --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	@$(RUMUR) --quiet --threads $(4) --deadlock-detection stuck \
+	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@echo "model $(1): compiling"
 	@$(CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 endef
@@ -33,10 +35,12 @@ define model_run
 	@start=$$(date +%s); \
 	  : > $(MODEL_BUILD)/$(1).log; \
 	  ./$(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 & pid=$$!; \
-	  tail -n +1 --pid=$$pid -f $(MODEL_BUILD)/$(1).log | grep --line-buffered -E '[0-9]000000 states explored' | sed -u 's/^[[:space:]]*/model $(1):   /'; \
-	  wait $$pid; status=$$?; \
+	  tail -n +1 --pid=$$pid -f $(MODEL_BUILD)/$(1).log \
+	    | grep --line-buffered -E '[0-9]000000 states explored' | sed -u 's/^[[:space:]]*/model $(1):   /'; \
+	  wait $$pid; \
 	  grep -E '^[[:space:]]*cover' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*/model $(1): /'; \
-	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' $(MODEL_BUILD)/$(1).log); \
+	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' \
+	    $(MODEL_BUILD)/$(1).log); \
 	  echo "model $(1): $$states, $$(( $$(date +%s) - start )) s"
 endef
 
@@ -45,12 +49,14 @@ define model_verdict
 	@if grep -q 'No error found' $(MODEL_BUILD)/$(1).log; then \
 	  echo "model $(1): passed"; \
 	else \
-	  sed -n '/error trace/,/^$$/p' $(MODEL_BUILD)/$(1).log | sed -n '3p' | sed 's/^[[:space:]]*/model $(1): error: /'; \
+	  sed -n '/following is the error trace/{n;n;p}' $(MODEL_BUILD)/$(1).log \
+	    | sed 's/^[[:space:]]*/model $(1): error: /'; \
 	  grep -E 'not hit|deadlock' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*/model $(1): error: /'; \
 	  echo "model $(1): FAILED, trace in $(MODEL_BUILD)/$(1).log"; exit 1; \
 	fi
 endef
 
+# Check both models
 model: model-order model-window
 	@echo "model: both models passed"
 
@@ -59,31 +65,41 @@ model-order:
 	$(call model_run,order)
 	$(call model_verdict,order)
 
+WINDOW_EDITS = -e 's/^  PIXELS: .*;/  PIXELS: $(WINDOW_PIXELS);/' \
+  -e 's/^  MESSAGES: .*;/  MESSAGES: $(WINDOW_MESSAGES);/' \
+  -e 's/^  WRITE_DEPTH: .*;/  WRITE_DEPTH: $(WINDOW_WRITE_DEPTH);/'
+
 model-window:
-	$(call model_build,window,$(MODEL_SOURCE)/window.m,-e 's/^  PIXELS: .*;/  PIXELS: $(WINDOW_PIXELS);/' \
-	  -e 's/^  MESSAGES: .*;/  MESSAGES: $(WINDOW_MESSAGES);/' -e 's/^  WRITE_DEPTH: .*;/  WRITE_DEPTH: $(WINDOW_WRITE_DEPTH);/',$(MODEL_THREADS))
+	$(call model_build,window,$(MODEL_SOURCE)/window.m,$(WINDOW_EDITS),$(MODEL_THREADS))
 	$(call model_run,window)
 	$(call model_verdict,window)
 
 # Show that merging only the writes still pending at the merge loses a write,
 # first after a neighbour update and then after a job of the same strip.
 # Two messages suffice, and one thread keeps each trace the shortest one.
-UNFROZEN_EDITS := -e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' -e '/^cover/$(comma)$$d'
+UNFROZEN_EDITS := -e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' \
+  -e '/^cover/$(comma)$$d'
 JOBS_ONLY_EDIT := -e 's/(offer -> (ready/(offer -> (job \& ready/'
+TRACE_FIELDS := ^(Rule|End)|^input\.(job|clear_pixel|set_pixel)|^write_fifo\[.\]\.count|^bank
+TRACE_FIELDS := $(TRACE_FIELDS)|^stage\[.\]\.(valid|frozen\[.\]\.count|older)|^snapshot
 
+# Print a counterexample as numbered edges
 define model_counterexample
 	@if grep -q 'window differs from the surface in arrival order' $(MODEL_BUILD)/$(1).log; then \
 	  echo "model $(1): counterexample found, as expected"; \
 	  sed -n '/^Rule/,/End of the error trace/p' $(MODEL_BUILD)/$(1).log \
-	    | grep -E '^(Rule|End)|^input\.(job|clear_pixel|set_pixel)|^write_fifo\[.\]\.count|^bank|^stage\[.\]\.(valid|frozen\[.\]\.count|older)|^snapshot' \
+	    | grep -E '$(TRACE_FIELDS)' \
 	    | grep -v ':Undefined$$' \
-	    | awk '/^Rule/ { edge++; sub(/^Rule "cycle", /, ""); sub(/ fired\.$$/, ""); print "edge " edge ": " $$0; next } \
-	           /^End/ { print; next } { print "  " $$0 }'; \
+	    | awk '/^Rule/ { edge++; sub(/^Rule "cycle", /, ""); sub(/ fired\.$$/, ""); \
+	                     print "edge " edge ": " $$0; next } \
+	           /^End/ { print; next } \
+	           { print "  " $$0 }'; \
 	else \
 	  echo "model $(1): FAILED, no counterexample without the frozen list"; exit 1; \
 	fi
 endef
 
+# Show both counterexamples
 model-fail:
 	$(call model_build,window_unfrozen,$(MODEL_SOURCE)/window.m,$(UNFROZEN_EDITS),1)
 	$(call model_run,window_unfrozen)
@@ -95,6 +111,7 @@ model-fail:
 # Check the order model for deadlock over every small size.
 # Covers are dropped, since some cannot be reached at depth 1.
 model-sweep:
+	@command -v $(RUMUR) > /dev/null || { echo "model sweep: $(MODEL_MISSING)"; exit 1; }
 	@failed=0; \
 	for order in $(SWEEP_DEPTHS); do for queue in $(SWEEP_DEPTHS); do for slots in $(SWEEP_DEPTHS); do \
 	  name=order_$${order}_$${queue}_$${slots}; \
@@ -109,10 +126,10 @@ model-sweep:
 	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' $(MODEL_BUILD)/$$name.log); \
 	  if grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then verdict=passed; \
 	  else verdict=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "model sweep: events $(SWEEP_EVENTS), order FIFO $$order, queue $$queue, result slots $$slots: $$states states, $$verdict"; \
+	  echo "model sweep: events $(SWEEP_EVENTS), order FIFO $$order, queue $$queue, result slots $$slots:" \
+	    "$$states states, $$verdict"; \
 	done; done; done; \
 	test $$failed -eq 0 || { echo "model sweep: $$failed sizes FAILED"; exit 1; }
-
 
 TARGETS += model model-fail model-sweep
 
