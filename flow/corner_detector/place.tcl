@@ -67,6 +67,14 @@ foreach iterm [[lindex [instances_of event_readout] 0] getITerms] {
   }
 }
 
+# Give the partitions' reset pins a buffer of their own
+# On the pointer table's reset tree, the path to u_strip3/rst_n ran through the north band and
+# missed by 0.57 ns; held by its own buffer, the branch stays in the south band.
+set strip_resets [lmap strip [instances_of corner_strip] {expr {"[$strip getName]/rst_n"}}]
+set strip_reset [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $strip_resets \
+  -buffer_name strip_reset -net_name strip_reset]
+set_dont_touch $strip_reset
+
 # Place for timing
 global_placement -timing_driven -density 0.9
 
