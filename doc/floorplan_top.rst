@@ -7,14 +7,15 @@ macros, the pins and the power grid, with the readout rail. ``flow/corner_detect
 written into a script. The partitions are found by their master ``corner_strip`` and sorted by name
 (``u_strip0`` to ``u_strip3``, west to east), the region SRAMs by their master and their hierarchy name
 (``u_region_store.u_ram0`` to ``u_ram3``, which serve strips 0 to 3), and the readout macro by its master.
-The figures below are those of run top-03 (``runs/top_03.rst``).
+The figures below are those of run top-05 (``runs/top_05.rst``).
 
 Partition row
 -------------
 
-The partition is 1,111.20 x 1,663.20 um (``doc/floorplan.rst``). Until its placed abstract exists, the flow
-writes a stand-in LEF of that outline into ``build/flow_top/`` with the pins and TopMetal1 straps that the
-partition's floorplan gives (``strip_outline.tcl``), and it takes the abstract as soon as it is there.
+The partition is 1,111.20 x 1,663.20 um (``doc/floorplan.rst``). The flow takes the partition's abstract
+and slow timing view from ``build/corner_strip/``. Where they do not exist, it writes a stand-in LEF of that
+outline into ``build/flow_top/`` with the pins and TopMetal1 straps that the partition's floorplan gives
+(``strip_outline.tcl``), and paths into the partitions are then not timed.
 
 - Partition step: 1,111.20 + 30 um of channel, rounded up to the site width of 0.48 um: 1,141.44 um, so each
   channel is 30.24 um.
@@ -67,23 +68,23 @@ The plan counts the top's own standard cells, scan cells included, with the regi
 macro, over the core area less the partitions' footprints. The target is 54%.
 
 ===================================================== ================
-Quantity                                              top-03
+Quantity                                              top-05
 ===================================================== ================
-Cell area after synthesis (macros apart)              212,680 um2
-Cell area with scan twins (3,120 flip-flops)          257,967 um2
-Cell area placed, 12,784 cells with repair buffers    287,827 um2
+Cell area after synthesis (macros apart)              212,413 um2
+Cell area with scan twins (3,120 flip-flops)          257,701 um2
+Cell area placed, 12,939 cells with repair buffers    291,215 um2
 Region SRAMs, 4 x 685.49 x 219.77 um                  602,601 um2
 Readout macro, 1,500 x 160 um                         240,000 um2
 Core, 4,595.04 x 2,063.88 um                          9,483,611 um2
 Partitions, 4 x 1,111.20 x 1,663.20 um                7,392,591 um2
 Core less partitions                                  2,091,020 um2
-Utilization by the plan                               54.1%
+Utilization by the plan                               54.2%
 Utilization as the flow counts it, partitions in      89.9%
 ===================================================== ================
 
-You size the core for the placed cell area: (287,827 + 842,601) / 0.54 = 2,093,385 um2, plus the
-partitions, over the core width, gives 2,064.4 um, which the 546 rows meet within one row. Placement adds
-about 12% to the cell area with scan, mostly repair buffers on the long nets of the north band. The flow's
+You size the core for the placed cell area: (291,215 + 842,601) / 0.54 = 2,099,659 um2, plus the
+partitions, over the core width, gives 2,065.8 um, which the 546 rows meet within one row. Placement adds
+about 13% to the cell area with scan, mostly repair buffers on the long nets of the north band. The flow's
 own figure (``report_design_area``) counts the partitions as instances and reads 90%.
 
 North band
@@ -144,8 +145,8 @@ TopMetal2 has 0.0145 ohm a square. A strap of 10 x 4,615 um has 6.7 ohm, and wit
 and both ends fed, its worst drop is I x 6.7 / 8. The top's share of the drop is 1.0% of 1.2 V, 12 mV, so a
 strap may carry 14.3 mA and the 37 straps of a net 530 mA, or 640 mW at 1.2 V, before the TopMetal2 level
 alone takes the top's share. Each strap end then carries 7.2 mA on 10 um, 0.7 mA/um, against the
-technology LEF's limit of 16 mA/um for TopMetal2. A trial with each partition at 60 mW (top-03) dropped
-0.51% on VDD and 0.47% on VSS, in the middle of the north band.
+technology LEF's limit of 16 mA/um for TopMetal2. A trial with each partition at 60 mW (top-05) dropped
+0.48% on VDD and 0.51% on VSS, in the middle of the north band.
 
 Readout rail
 ------------
@@ -161,6 +162,14 @@ The technology LEF allows 16 mA per um of TopMetal2 width (DC, average). 6 mA ne
 layer's minimum width of 2.0 um, so any legal strap carries the current. The width of 4 um holds the drop:
 the ``VDD_RO`` strap is 168 um long with its stub, 0.61 ohm, and even with all 6 mA through one side it
 drops 3.7 mV, 0.3% of its supply; the ``VSS_RO`` strap is 52 um long. No via lies on the rail.
+
+Resets
+------
+
+The synchronized core reset clears the pointer table and dispatch in the north band and the merge in the
+south band, and also drives the partitions' ``rst_n`` pins on their south edges. Before the timed
+placement the flow puts those four pins behind a buffer of their own, which stays in the south band; on
+the shared tree the path to ``u_strip3/rst_n`` ran through the north band and missed by 0.57 ns.
 
 Scan
 ----
@@ -180,5 +189,5 @@ between -2.44 and +0.93 ns (``runs/top_01.rst``).
 .. figure:: img/corner_detector_place.png
    :width: 100%
 
-   Placement of run top-03: the partition row, the four region SRAMs and the readout macro on the north
+   Placement of run top-05: the partition row, the four region SRAMs and the readout macro on the north
    edge, the cells of the pointer table and dispatch under them, and the south band.

@@ -7,3 +7,4 @@ strip-04,6bc6e1f,corner_strip,placed,1.093,0.000,-0.134,0,-,348510,52.4,20688
 top-01,696a9e4,corner_detector,placed,1.054,0.000,-0.007,-,-,288816,54.1,13023
 top-02,6a9fadb,corner_detector,placed,1.060,0.000,-0.035,-,-,287827,54.1,12784
 top-03,39b13ce,corner_detector,placed,1.060,0.000,-0.035,-,-,287827,54.1,12784
+top-05,c8063b0,corner_detector,placed,0.941,0.000,-0.080,-,-,291215,54.2,12939
