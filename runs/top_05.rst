@@ -8,7 +8,7 @@ The outline and the pin positions are those of the stand-in, and floorplan, pins
 in top-03.
 
 Cause. With the partition's view, four paths into the partitions were timed for the first time, and the
-reset paths to three of them missed:
+reset paths to three of them missed::
 
   u_strip3/rst_n (corner_strip)           5.34    5.90   -0.57 (VIOLATED)
   u_strip0/rst_n (corner_strip)           5.31    5.70   -0.39 (VIOLATED)
