@@ -169,7 +169,7 @@ Resets
 The synchronized core reset clears the pointer table and dispatch in the north band and the merge in the
 south band, and also drives the partitions' ``rst_n`` pins on their south edges. Before the timed
 placement the flow puts those four pins behind a buffer of their own, which stays in the south band; on
-the shared tree the path to ``u_strip3/rst_n`` ran through the north band and missed by 0.57 ns.
+the common tree the path to ``u_strip3/rst_n`` ran through the north band and missed by 0.57 ns.
 
 Scan
 ----

@@ -14,7 +14,7 @@ TOP_STRIP_LIB := $(wildcard build/corner_strip/corner_strip_slow.lib)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := constraints/corner_detector_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/corner_detector_clocks.sdc constraints/corner_detector_ports.sdc
-TOP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+TOP_SIGNOFF_DIR := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 
 # Scan twins are left to the swap after the floorplan
 TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
@@ -37,7 +37,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json
 	@echo "top: synthesis, log in $(TOP_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
 	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" \
-	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SDC_HELPER) \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SIGNOFF_DIR) \
 	  $(call synthesis) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/logs/synth.log
 
