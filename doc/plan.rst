@@ -98,6 +98,29 @@ bank (per-pixel order is kept, because a pixel always maps to one bank) and use 
 case for one bank is a job whose own clear and set and both neighbours' halo copies land in it: one read and six
 writes in the 7 cycles of a job at P = 7.
 
+Ordering rules
+--------------
+
+The message and window protocols were model-checked before their RTL was written (``models.rst``). Besides
+the rules above, the models fixed these choices, which the RTL follows:
+
+* A message leaves the strip queue only when every bank write FIFO that it writes has room for all its writes,
+  counted before that edge's writes. A clear and a set may enter one FIFO at one edge, the clear first.
+* A job's own clear and set enter the write FIFOs at its read edge and are not part of its own frozen list.
+* Dispatch may load a message register at the edge where the partition takes the previous message from it, so
+  a strip can take a message every cycle.
+* No deadlock depends on the sizes of the order FIFO, the queues or the result slots. Their sizes are set by
+  throughput alone.
+
+Sizing
+------
+
+``SOBEL_POSITIONS`` is 7. P = 8 gives the same 7-cycle job as 7. P = 9 or 10 would start a job every 6 or 5
+cycles, but the worst bank pattern (a job's own clear and set and both neighbours' halo copies in one bank)
+needs one read and six writes, which is 7 bank cycles. P above 8 therefore misses the bank schedule, whatever
+its cell count, and P stays at 7. The first synthesis gave about 18,000 partition cells against the planned
+15,000 (run strip-01 in ``runs/``). The design is neither padded nor cut to meet the estimate.
+
 Latency
 -------
 
