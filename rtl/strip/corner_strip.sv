@@ -4,10 +4,7 @@ module corner_strip
   import corner_strip_pkg::*;
 (
   input  logic                    clk,
-  // Assertions read rst_n in their disable condition; the logic takes it only as an asynchronous clear.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                    rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                    test_mode,
   // The chains are stitched in the layout, so scan_en and scan_in have no load here.
   /* verilator lint_off UNUSEDSIGNAL */

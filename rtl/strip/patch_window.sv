@@ -63,6 +63,18 @@ module patch_window
       stage <= '0;
     end else begin
       stage <= {stage[3:1], read_start};
+
+      // Check frozen-state invariants
+      single_job_in_flight: assert (read_start -> stage == '0);
+      snapshot_kept: assert (stage[4] -> !win_valid);
+      event_held_while_offered: assert (read_start -> !win_valid || win_ready);
+      merge_one_write_per_pixel: assert (stage[4] -> (set_mask & clear_mask) == '0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+          assert (stage[4] && (frozen[bank][slot].set || frozen[bank][slot].clear)
+                  -> geometry.row_valid[frozen[bank][slot].row]);
+        end
+      end
     end
   end
 
@@ -261,27 +273,6 @@ module patch_window
       win_valid <= 1'b1;
     end else if (win_ready) begin
       win_valid <= 1'b0;
-    end
-  end
-
-  // Check frozen-state invariants
-  single_job_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
-    read_start -> stage == '0);
-
-  snapshot_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    stage[4] -> !win_valid);
-
-  event_held_while_offered: assert property (@(posedge clk) disable iff (!rst_n)
-    read_start -> !win_valid || win_ready);
-
-  merge_one_write_per_pixel: assert property (@(posedge clk) disable iff (!rst_n)
-    stage[4] -> (set_mask & clear_mask) == '0);
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_check_bank
-    for (genvar slot = 0; slot < WRITE_DEPTH; slot++) begin : g_check_slot
-      frozen_write_on_sensor: assert property (@(posedge clk) disable iff (!rst_n)
-        stage[4] && (frozen[bank][slot].set || frozen[bank][slot].clear)
-          -> geometry.row_valid[frozen[bank][slot].row]);
     end
   end
 

@@ -96,20 +96,13 @@ module strip_queue
       write_pointer <= write_pointer + QUEUE_POINTER_BITS'(push);
       count         <= count_next;
       msg_ready     <= clear_done && count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
+
+      // Check flow invariants
+      queue_room_for_push: assert (push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
+      head_taken_when_valid: assert (head_take -> head_valid);
+      queue_within_depth: assert (count <= QUEUE_COUNT_BITS'(QUEUE_DEPTH));
+      no_message_before_clear: assert (msg_ready -> clear_done);
     end
   end
-
-  // Check flow invariants
-  queue_room_for_push: assert property (@(posedge clk) disable iff (!rst_n)
-    push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
-
-  head_taken_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
-    head_take -> head_valid);
-
-  queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    count <= QUEUE_COUNT_BITS'(QUEUE_DEPTH));
-
-  no_message_before_clear: assert property (@(posedge clk) disable iff (!rst_n)
-    msg_ready -> clear_done);
 
 endmodule

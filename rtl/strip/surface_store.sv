@@ -107,6 +107,19 @@ module surface_store
       read_issued <= 1'b0;
     end else begin
       read_issued <= read_start;
+
+      // Check message geometry
+      job_carries_centre: assert (head_valid && head_job -> head_set_valid
+        && head_set_x >= X_BITS'(4) && head_set_x < X_BITS'(LOCAL_COLUMNS - 4));
+      clear_in_strip: assert (head_valid && head_clear_valid
+        -> head_clear_x < X_BITS'(LOCAL_COLUMNS) && head_clear_y < Y_BITS'(SENSOR_ROWS));
+      set_in_strip: assert (head_valid && head_set_valid
+        -> head_set_x < X_BITS'(LOCAL_COLUMNS) && head_set_y < Y_BITS'(SENSOR_ROWS));
+      clear_bank_matches: assert (head_valid -> head_clear_banks
+        == (head_clear_valid ? BANKS'(1) << {head_clear_y[3], head_clear_x[3] ^ head_clear_y[4]} : BANKS'(0)));
+      set_bank_matches: assert (head_valid -> head_set_banks
+        == (head_set_valid ? BANKS'(1) << {head_set_y[3], head_set_x[3] ^ head_set_y[4]} : BANKS'(0)));
+      read_waits_for_clear: assert (head_take -> clear_done);
     end
   end
 
@@ -147,6 +160,11 @@ module surface_store
         count <= '0;
       end else begin
         count <= base + WRITE_COUNT_BITS'(pushes);
+
+        // Check the bank's queue and schedule
+        write_queue_within_depth: assert (count <= WRITE_COUNT_BITS'(WRITE_DEPTH));
+        no_write_at_read: assert (read_start -> !ram_write);
+        queued_word_in_use: assert (pop -> entry_data[0].word < ADDRESS_BITS'(USED_WORDS));
       end
     end
 
@@ -227,38 +245,6 @@ module surface_store
     end
 
     assign tile[bank] = tile_data;
-
-    // Check the bank's queue and schedule
-    write_queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
-      count <= WRITE_COUNT_BITS'(WRITE_DEPTH));
-
-    no_write_at_read: assert property (@(posedge clk) disable iff (!rst_n)
-      read_start -> !ram_write);
-
-    queued_word_in_use: assert property (@(posedge clk) disable iff (!rst_n)
-      pop -> entry_data[0].word < ADDRESS_BITS'(USED_WORDS));
   end
-
-  // Check message geometry
-  job_carries_centre: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid && head_job -> head_set_valid
-      && head_set_x >= X_BITS'(4) && head_set_x < X_BITS'(LOCAL_COLUMNS - 4));
-
-  clear_in_strip: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid && head_clear_valid -> head_clear_x < X_BITS'(LOCAL_COLUMNS) && head_clear_y < Y_BITS'(SENSOR_ROWS));
-
-  set_in_strip: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid && head_set_valid -> head_set_x < X_BITS'(LOCAL_COLUMNS) && head_set_y < Y_BITS'(SENSOR_ROWS));
-
-  clear_bank_matches: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid -> head_clear_banks
-      == (head_clear_valid ? BANKS'(1) << {head_clear_y[3], head_clear_x[3] ^ head_clear_y[4]} : BANKS'(0)));
-
-  set_bank_matches: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid -> head_set_banks
-      == (head_set_valid ? BANKS'(1) << {head_set_y[3], head_set_x[3] ^ head_set_y[4]} : BANKS'(0)));
-
-  read_waits_for_clear: assert property (@(posedge clk) disable iff (!rst_n)
-    head_take -> clear_done);
 
 endmodule
