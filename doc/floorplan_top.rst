@@ -14,7 +14,7 @@ Partition row
 
 The partition is 1,111.20 x 1,663.20 um (``doc/floorplan.rst``). The flow takes the partition's abstract
 and slow timing view from ``build/corner_strip/``. Where they do not exist, it writes a stand-in LEF of that
-outline into ``build/flow_top/`` with the pins and TopMetal1 straps that the partition's floorplan gives
+outline into ``build/corner_detector/`` with the pins and TopMetal1 straps that the partition's floorplan gives
 (``strip_outline.tcl``), and paths into the partitions are then not timed.
 
 - Partition step: 1,111.20 + 30 um of channel, rounded up to the site width of 0.48 um: 1,141.44 um, so each

@@ -1,14 +1,17 @@
 # Top level synthesis and layout
 
-TOP_BUILD := build/flow_top
+TOP_BUILD := build/corner_detector
 TOP_FLOW := flow/corner_detector
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-TOP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SRAM_VIEW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SRAM_LIB := $(TOP_SRAM_VIEW)_slow_1p08V_125C.lib
 
 # Partition views: the placed abstract once it exists, else the planned outline
 TOP_STRIP_LEF := $(firstword $(wildcard build/corner_strip/corner_strip.lef) $(TOP_BUILD)/corner_strip.lef)
 TOP_STRIP_LIB := $(wildcard build/corner_strip/corner_strip_slow.lib)
+TOP_STRIP_TYP_LIB := $(wildcard build/corner_strip/corner_strip_typ.lib)
+TOP_STRIP_FAST_LIB := $(wildcard build/corner_strip/corner_strip_fast.lib)
 
 # Sources as the design description names them; synthesis keeps the partition as a box
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,6 +31,10 @@ TOP_ENV := \
   KIT_SLOW_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   MACRO_LEFS="$(TOP_SRAM) views/event_readout.lef $(TOP_STRIP_LEF)" \
   MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib $(TOP_STRIP_LIB)" \
+  KIT_TYP_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  MACRO_TYP_LIBS="$(TOP_SRAM_VIEW)_typ_1p20V_25C.lib views/event_readout_typ_1p20V_25C.lib $(TOP_STRIP_TYP_LIB)" \
+  KIT_FAST_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  MACRO_FAST_LIBS="$(TOP_SRAM_VIEW)_fast_1p32V_m55C.lib views/event_readout_fast_1p32V_m40C.lib $(TOP_STRIP_FAST_LIB)" \
   FLOW_SDC=$(TOP_SDC) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -63,6 +70,24 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SETUP) $(TOP_FLOW)/pdn
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
+# Clock trunk, branches and leaves, balanced at the slow corner; then repair at the slow and fast corners
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_STRIP_LIB)
+	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/4_1_tree.log,$(TOP_FLOW)/cts.tcl)
+
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/checks.tcl \
+    flow/lib/checks.tcl flow/lib/stage_report.tcl
+	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/4_2_cts.log,$(TOP_FLOW)/cts_repair.tcl)
+
+# Clock insertion and skew of a stage, one corner a session: make top-clock STAGE=4_2_cts
+TOP_CLOCK_STAGE ?= 4_2_cts
+top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb
+	@mkdir -p $(TOP_BUILD)/reports
+	@for corner in slow fast; do \
+	  $(TOP_ENV) CORNERS=$$corner STAGE=$< CLOCK_REPORT=$(TOP_BUILD)/reports/$(TOP_CLOCK_STAGE)_clock_$$corner.txt \
+	    SPEF=$(if $(filter 5_3_route 6_final,$(TOP_CLOCK_STAGE)),$(TOP_BUILD)/$(TOP_CLOCK_STAGE)_$$corner.spef) \
+	    $(call layout,$(TOP_BUILD)/logs/clock_$$corner.log,$(TOP_FLOW)/clock_report.tcl) > /dev/null || exit 1; \
+	  cat $(TOP_BUILD)/reports/$(TOP_CLOCK_STAGE)_clock_$$corner.txt; done
+
 # Trial drop of both supplies on the placed design
 $(TOP_BUILD)/reports/ir_trial.log: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/ir_trial.tcl
 	$(TOP_ENV) $(call layout,$@,$(TOP_FLOW)/ir_trial.tcl)
@@ -79,8 +104,9 @@ doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
+top-cts: $(TOP_BUILD)/4_2_cts.odb
 top-ir: $(TOP_BUILD)/reports/ir_trial.log
 top-picture: doc/img/corner_detector_place.png
 
-TARGETS += top-synth top-floorplan top-place top-ir top-picture
-.PHONY: top-synth top-floorplan top-place top-ir top-picture
+TARGETS += top-synth top-floorplan top-place top-cts top-clock top-ir top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-clock top-ir top-picture
