@@ -115,22 +115,25 @@ module corner_strip
 
   // Cut and merge each job's window
   patch_window u_window (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .read_start    (read_start),
-    .centre_x      (head.set_x),
-    .centre_y      (head.set_y),
-    .job_event     (head.event_data),
-    .read_word     (read_word),
-    .pending       (pending),
-    .pending_count (pending_count),
-    .tile          (tile),
-    .window_free   (window_free),
-    .win_valid     (win_valid),
-    .win_ready     (win_ready),
-    .win_pixels    (win_pixels),
-    .win_event     (win_event)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .read_start      (read_start),
+    .centre_x        (head.set_x),
+    .centre_y        (head.set_y),
+    .job_event       (head.event_data),
+    .job_clear_valid (head.clear_valid),
+    .job_clear_x     (head.clear_x),
+    .job_clear_y     (head.clear_y),
+    .read_word       (read_word),
+    .pending         (pending),
+    .pending_count   (pending_count),
+    .tile            (tile),
+    .window_free     (window_free),
+    .win_valid       (win_valid),
+    .win_ready       (win_ready),
+    .win_pixels      (win_pixels),
+    .win_event       (win_event)
   );
 
   // Take gradients over the window interior

@@ -10,6 +10,9 @@ module patch_window
   input  logic [X_BITS-1:0]                        centre_x,
   input  logic [Y_BITS-1:0]                        centre_y,
   input  logic [EVENT_BITS-1:0]                    job_event,
+  input  logic                                     job_clear_valid,
+  input  logic [X_BITS-1:0]                        job_clear_x,
+  input  logic [Y_BITS-1:0]                        job_clear_y,
   input  logic [BANKS-1:0][ADDRESS_BITS-1:0]       read_word,
   input  bank_write_t [BANKS-1:0][WRITE_DEPTH-1:0] pending,
   input  logic [BANKS-1:0][WRITE_COUNT_BITS-1:0]   pending_count,
@@ -22,12 +25,16 @@ module patch_window
 );
 
   typedef struct packed {
-    logic [BANKS-1:0][ADDRESS_BITS-1:0] word;
-    logic [BANKS-1:0][1:0]              position;
-    logic [3:0][1:0]                    quadrant_bank;
-    logic [2:0]                         origin_x;
-    logic [2:0]                         origin_y;
-    logic [WINDOW_SIZE-1:0]             row_valid;
+    logic [BANKS-1:0][ADDRESS_BITS-1:0]     word;
+    logic [BANKS-1:0][WRITE_COUNT_BITS-1:0] frozen_count;
+    logic                                   own_clear;
+    logic [3:0]                             own_clear_row;
+    logic [3:0]                             own_clear_column;
+    logic [BANKS-1:0][1:0]                  position;
+    logic [3:0][1:0]                        quadrant_bank;
+    logic [2:0]                             origin_x;
+    logic [2:0]                             origin_y;
+    logic [WINDOW_SIZE-1:0]                 row_valid;
   } geometry_t;
 
   typedef struct packed {
@@ -48,7 +55,10 @@ module patch_window
   logic [WINDOW_PIXELS-1:0]                          cut;
   logic [WINDOW_PIXELS-1:0]                          set_mask;
   logic [WINDOW_PIXELS-1:0]                          clear_mask;
+  logic [WINDOW_PIXELS-1:0]                          own_clear_mask;
   logic [WINDOW_PIXELS-1:0]                          merged;
+  logic [Y_BITS:0]                                   own_clear_row;
+  logic [X_BITS:0]                                   own_clear_column;
   logic [4:0]                                        top_row;
   logic [1:0]                                        bottom_tile_row;
   logic [3:0]                                        left_column;
@@ -70,6 +80,7 @@ module patch_window
       event_held_while_offered: assert (read_start -> !win_valid || win_ready);
       merge_one_write_per_pixel: assert (stage[4] -> (set_mask & clear_mask) == '0);
       for (int bank = 0; bank < BANKS; bank++) begin
+        assert (stage[1] -> pending_count[bank] >= geometry.frozen_count[bank]);
         for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
           assert (stage[4] && (frozen[bank][slot].set || frozen[bank][slot].clear)
                   -> geometry.row_valid[frozen[bank][slot].row]);
@@ -83,6 +94,8 @@ module patch_window
   assign bottom_tile_row   = 2'((centre_y + Y_BITS'(4)) >> 3);
   assign left_column       = 4'(centre_x - X_BITS'(4));
   assign right_tile_column = 1'((centre_x + X_BITS'(4)) >> 3);
+  assign own_clear_row     = {1'b0, job_clear_y} - {1'b0, centre_y} + 10'd4;
+  assign own_clear_column  = {1'b0, job_clear_x} - {1'b0, centre_x} + 9'd4;
 
   always_comb begin
     logic [1:0] tile_row [2];
@@ -93,7 +106,11 @@ module patch_window
     tile_column[0] = left_column[3];
     tile_column[1] = right_tile_column;
 
-    geometry_next.word     = read_word;
+    geometry_next.word             = read_word;
+    geometry_next.frozen_count     = pending_count;
+    geometry_next.own_clear        = job_clear_valid && own_clear_row <= 10'd8 && own_clear_column <= 9'd8;
+    geometry_next.own_clear_row    = own_clear_row[3:0];
+    geometry_next.own_clear_column = own_clear_column[3:0];
     geometry_next.origin_x = left_column[2:0];
     geometry_next.origin_y = top_row[2:0];
 
@@ -149,7 +166,7 @@ module patch_window
         row    = {1'b0, geometry.position[bank][1], pixel[5:3]} - {2'b00, geometry.origin_y};
         column = {1'b0, geometry.position[bank][0], pixel[2:0]} - {2'b00, geometry.origin_x};
 
-        hit[slot] = WRITE_COUNT_BITS'(slot) < pending_count[bank] && pending[bank][slot].word == geometry.word[bank]
+        hit[slot] = WRITE_COUNT_BITS'(slot) < geometry.frozen_count[bank] && pending[bank][slot].word == geometry.word[bank]
                  && row <= 5'd8 && column <= 5'd8;
         frozen_next[bank][slot].row    = row[3:0];
         frozen_next[bank][slot].column = column[3:0];
@@ -169,6 +186,7 @@ module patch_window
   end
 
   // Freeze the pending list
+  // The list is the queue content before the read edge; the job's own writes enter behind it at that edge.
   logic frozen_clock;
 
   clock_gate u_frozen_gate (
@@ -230,8 +248,12 @@ module patch_window
     cut <= cut_next;
   end
 
-  // Merge frozen writes
+  // Merge frozen writes, then the job's own clear and set
+  // The job's set is always its event pixel, the window centre.
   always_comb begin
+    logic [WINDOW_SIZE-1:0] own_row_hot;
+    logic [WINDOW_SIZE-1:0] own_column_hot;
+
     set_mask   = '0;
     clear_mask = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -249,7 +271,15 @@ module patch_window
         end
       end
     end
-    merged = (cut & ~clear_mask) | set_mask;
+    own_row_hot    = WINDOW_SIZE'(1) << geometry.own_clear_row;
+    own_column_hot = WINDOW_SIZE'(1) << geometry.own_clear_column;
+    for (int row = 0; row < WINDOW_SIZE; row++) begin
+      for (int column = 0; column < WINDOW_SIZE; column++) begin
+        own_clear_mask[WINDOW_SIZE * row + column] = geometry.own_clear && own_row_hot[row] && own_column_hot[column];
+      end
+    end
+    merged = ((cut & ~clear_mask) | set_mask) & ~own_clear_mask;
+    merged[WINDOW_PIXELS / 2] = 1'b1;
   end
 
   // Load the snapshot

@@ -37,10 +37,7 @@ module surface_store
   logic [4:0]              odd_row_pair;
   logic [3:0]              even_column_pair;
   logic [3:0]              odd_column_pair;
-  logic [BANKS-1:0]        job_room;
-  logic [BANKS-1:0]        update_room;
-  logic                    job_go;
-  logic                    update_go;
+  logic [BANKS-1:0]        room;
   logic                    read_issued;
 
   // Clear every bank word after reset
@@ -96,10 +93,8 @@ module surface_store
   end
 
   // Take the head when it fits
-  assign job_go     = head_valid && head_job && window_free && &job_room;
-  assign update_go  = head_valid && !head_job && &update_room;
-  assign head_take  = clear_done && (job_go || update_go);
-  assign read_start = clear_done && job_go;
+  assign head_take  = clear_done && head_valid && &room && (window_free || !head_job);
+  assign read_start = head_take && head_job;
 
   // Mark reads for the tile registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,10 +141,8 @@ module surface_store
     assign needed     = 2'(clear_here) + 2'(set_here);
     assign pushes     = head_take ? needed : 2'd0;
 
-    // Check room for the writes
-    // An update may count on the write leaving in the same cycle; a job reads instead, so it may not.
-    assign job_room[bank]    = 4'(count) + 4'(needed) <= 4'(WRITE_DEPTH);
-    assign update_room[bank] = 4'(count) - 4'(count != '0) + 4'(needed) <= 4'(WRITE_DEPTH);
+    // Check room before this edge's bank write
+    assign room[bank] = 4'(count) + 4'(needed) <= 4'(WRITE_DEPTH);
 
     // Write oldest entry unless reading
     assign pop  = clear_done && !read_start && count != '0;
