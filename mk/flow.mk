@@ -21,7 +21,8 @@ STRIP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Sources and constraints, as the design description names them
 STRIP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/corner_strip.json"))["files"]))')
 STRIP_SDC := constraints/corner_strip_func.sdc
-STRIP_SDC_FILES := $(STRIP_SDC) constraints/corner_strip_clocks.sdc constraints/corner_strip_ports.sdc
+STRIP_SDC_FILES := $(STRIP_SDC) constraints/corner_strip_shift.sdc constraints/corner_strip_clocks.sdc \
+  constraints/corner_strip_ports.sdc
 STRIP_SDC_HELPER := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 
 # Kit views: cells and surface banks at the slow, typical and fast corners
@@ -48,7 +49,8 @@ STRIP_ENV := \
   MACRO_TYP_LIBS=$(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_typ_1p20V_25C.lib \
   KIT_FAST_LIB=$(STRIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   MACRO_FAST_LIBS=$(STRIP_KIT)/sg13g2_sram/lib/$(STRIP_BANK)_fast_1p32V_m55C.lib \
-  FLOW_SDC=$(STRIP_SDC)
+  FLOW_SDC=$(STRIP_SDC) \
+  SHIFT_SDC=constraints/corner_strip_shift.sdc
 
 # Stages after the tree repair and time the slow and fast corners together
 STRIP_CORNERS := CORNERS="slow fast"

@@ -20,13 +20,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_balance $::env(BUILD)/cts_clock.txt
 
-# Free scan_en, so that hold repair also pads the shift paths into SCD, which func holds off
-unset_case_analysis [get_ports $scan_enable]
-
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners in func and in shift
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_shift_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

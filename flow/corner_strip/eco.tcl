@@ -8,7 +8,6 @@ load_stage $::env(BUILD)/routed.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
@@ -31,6 +30,11 @@ foreach corner [sta::scenes] {
     incr misses
   }
 }
+dict for {scene slack} [shift_hold_slacks] {
+  if {$slack < 0} {
+    incr misses
+  }
+}
 incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 incr misses [sta::max_fanout_violation_count]
@@ -49,6 +53,7 @@ if {$misses} {
   repair_design
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $eco_hold_margin
+  repair_shift_hold $eco_hold_margin
   detailed_placement
 
   # Take the wires off every net of a new, resized or moved cell, so that they are routed again

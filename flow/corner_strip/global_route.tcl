@@ -9,7 +9,6 @@ load_stage $::env(BUILD)/cts.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
 
@@ -31,6 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -8,7 +8,6 @@ load_stage $::env(BUILD)/grt.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route along the guides; the router cures antennas as it ends

@@ -17,7 +17,7 @@ set options [list \
   -display_option {Layers/Metal1 false} \
   -display_option {{Shape Types/Pins} false}]
 if {$routes} {
-  lappend options -display_option {Instances/Physical false}
+  lappend options -display_option {{Instances/Physical/Fill cell} false}
 }
 
 # Write the image once the viewer runs; called directly, save_image writes nothing

@@ -1,16 +1,18 @@
 # Diodes at the ports
 
-# Put one diode on each signal port's net, beside the cell that the port reaches inside
+# Put one diode on the net of each signal and clock port, beside the cell that the port reaches inside
 proc add_port_antennas {master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set pin [lindex [lmap mterm [$master getMTerms] {
-    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
-  }] 0]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [$mterm getName]
+    }
+  }
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set neighbour ""

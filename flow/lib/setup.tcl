@@ -57,12 +57,34 @@ proc port_bits {name} {
   lmap item [lsort -integer -index 0 $bits] {lindex $item 1}
 }
 
-# Read the constraints and the wire values of the kit
-proc load_constraints {} {
-  foreach sdc [env_or FLOW_SDC] {
+# Read the constraints, those of FLOW_SDC unless another variable is named, and the wire values of the kit
+proc load_constraints {{files FLOW_SDC}} {
+  foreach sdc [env_or $files] {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Repair hold in the shift mode too, whose inputs have an early budget of 0 ns, then go back to func
+proc repair_shift_hold {margin} {
+  load_constraints SHIFT_SDC
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $margin
+  load_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Worst hold slack of the shift mode at each corner
+proc shift_hold_slacks {} {
+  load_constraints SHIFT_SDC
+  set_propagated_clock [all_clocks]
+  set slacks {}
+  foreach corner [sta::scenes] {
+    dict set slacks [$corner name] [sta::worst_slack -min -scene [$corner name]]
+  }
+  load_constraints
+  set_propagated_clock [all_clocks]
+  return $slacks
 }
 
 # Save a stage as database and DEF

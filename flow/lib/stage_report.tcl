@@ -10,6 +10,11 @@ proc report_stage {name} {
       [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
       [sta::worst_slack -min -scene $scene]]
   }
+  if {[env_or SHIFT_SDC] ne ""} {
+    dict for {scene slack} [shift_hold_slacks] {
+      lappend lines [format "shift %s hold %.3f" $scene $slack]
+    }
+  }
   set areas [plan_areas]
   set share [report_plan_utilization ${base}_utilization.txt]
   lappend lines "cells [dict get $areas count]"
