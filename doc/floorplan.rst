@@ -6,7 +6,7 @@ banks, the logic bands, the pin edges and the power grid. The flow computes the 
 ``flow/corner_strip/floorplan.tcl`` from the settings in ``flow/corner_strip/setup.tcl``, and
 ``flow/check_floorplan.tcl`` holds every placed run to them. The size comes from the first synthesis,
 run strip-01 (``runs/strip_01.rst``), and stays fixed since, so that the top can plan around one outline;
-the placement figure is that of run strip-04.
+the placement figure is that of run strip-04, and the clock tree, routing and views follow run strip-06.
 
 Size
 ----
@@ -139,3 +139,80 @@ Placement
    Placement of run strip-04: the four banks on the west edge, TopMetal1 straps upright, the Metal5 straps
    over the banks, the read registers in a thin strip along each pin edge, and the rest of the cells in
    the bands and the east strip.
+
+Clock tree
+----------
+
+The tree is built on the placed partition and serves 2,988 registers, the 4 bank clock pins and the clock
+gates. Liberty limits every IHP cell to a fanout of 8, clock buffers too, so you cluster at most 8 sinks
+under each leaf buffer. Sign-off wants the registers on port paths within 300 ps of their mean arrival (2%
+of 8.695 ns is only 174 ps, and the larger bound holds), or 500 ps with macros. The flow bounds the tree's
+skew at 150 ps, half of that, which leaves the rest to routing. In strip-06 the tree has 633 buffers in 8
+levels, and after routing the registers lie from -101 to +70 ps about a mean of 1.363 ns at the slow corner
+and the banks' clock pins 44 to 121 ps early, so the banks need no tree of their own.
+
+Once the tree stands, the flow reads the constraints again with ``::clock_tree_built`` set, so that the port
+budgets count from the registers' mean arrival as sign-off counts them. Setup is then repaired with a
+margin of 0.1 ns, and hold at the fast corner with a margin of 0.1 ns, first in func and then in shift.
+The margin covers the bank inputs, whose hold needs it, and the fall of about 0.05 ns in fast hold slack
+from global routes to the extracted layout. Shift gets its own pass because its inputs have an early
+budget of 0 ns, 0.2 ns less than in func. The ``scan_en`` buffer tree of placement stays as it is.
+
+============================== ========================================================
+Setting                        Value
+============================== ========================================================
+Sinks per leaf buffer          8 at most
+Skew bound                     0.15 ns
+Setup margin                   0.1 ns
+Hold margin                    0.1 ns, func and shift; 0.03 ns in the ECO stage
+============================== ========================================================
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5, on tracks of 0.48 um in x and 0.42 um in y that the
+floorplan lays on the cells' grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
+Metal5 in reserve, because detailed routing is slowest where Metal2 and Metal3 are crowded at the cells'
+pins. A global route that overflows the real capacity stops the stage before detailed routing, with the
+congestion report in ``build/corner_strip/grt_congestion.rpt``. In strip-06, 120 gcell edges were over the
+adjusted capacity and none over the real one.
+
+The top's wires reach the gates behind the partition's pins, and the abstract hides how long those wires
+are, so every port gets an ``sg13g2_antennanp`` diode beside the cell that it reaches inside (183 diodes),
+before global routing. Antennas of the partition's own nets are repaired on the global routes with a
+margin of 10% below the ratios, and the router bridges the rest. The rows are then filled with
+``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, since decap cells break the Metal1 spacing rule M1.b.
+
+Each stage writes its database and DEF: ``cts``, ``grt``, ``routed`` and ``final``. The last misses on the
+routed database go to the ECO stage, not to a new run. It repairs on the router's extraction, or on
+sign-off's parasitics when you name them by corner in ``ECO_PARASITICS`` (for example
+``make strip-final ECO_PARASITICS="slow SLOW.spef fast FAST.spef"``), and routes again only the nets of the
+cells that it added, resized or moved.
+
+.. figure:: img/corner_strip_route.png
+   :width: 60%
+
+   Routed partition of run strip-06, fillers hidden: the four banks on the west edge, the logic of the three
+   bands and the east strip, and the TopMetal1 straps upright over all.
+
+Views
+-----
+
+The top reads the partition through the files that ``make strip-views`` writes in ``build/corner_strip``:
+
+=============================== ==========================================================================
+File                            Contents
+=============================== ==========================================================================
+``corner_strip.lef``            abstract with pins, antenna areas and every used layer up to TopMetal1
+                                blocked, so that the top routes over the partition on TopMetal2 alone
+``corner_strip_slow.lib``       timing model at ``slow_1p08V_125C``
+``corner_strip_typ.lib``        timing model at ``typ_1p20V_25C``
+``corner_strip_fast.lib``       timing model at ``fast_1p32V_m40C``
+``final.def``, ``final.gds``    routed layout, and its GDS with the kit's cell and bank layouts merged
+=============================== ==========================================================================
+
+Each view is written in a session of its own, with that corner's libraries alone, because a session with
+several corners gives the fast view the slow corner's clock-to-output. The models come from the func
+constraints without the input drivers (``VIEW_SDC=1``), since the driver's delay would else be counted into
+every arc that the top times again, and with ``scan_en`` and ``test_mode`` free, so that the scan and test
+arcs stay in the model for the top's shift mode.
