@@ -11,6 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold the tree builder to the kit's fanout limit; without it the north tree's root took 10 loads
+set_max_fanout 8 [current_design]
+
 # Find the partitions, the middle channel and the rows of the south band
 set strips [instances_of corner_strip]
 set strip_south [expr {[[[lindex $strips 0] getBBox] yMin] / double($dbu)}]
@@ -105,12 +108,12 @@ foreach inst [$block getInsts] {
 }
 foreach depth [lsort -integer -decreasing [dict keys $depths]] {
   puts "clock: [llength [dict get $depths $depth]] gated nets at depth $depth"
-  clock_tree_synthesis -clk_nets [dict get $depths $depth] -sink_clustering_size 8 -max_skew 0.15
+  clock_tree_synthesis -clk_nets [dict get $depths $depth] -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 }
 
 # Build the leaves of each band
 clock_tree_synthesis -clk_nets [list [$north getName] [[dict get $heads south] getName]] \
-  -sink_clustering_size 8 -max_skew 0.15
+  -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Free scan_en, so that hold repair also pads the shift paths into SCD, which func holds off
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-report_stage 4_1_tree
+report_stage reports/4_1_tree
 
 # Repair setup, then hold at both corners
 repair_design -slew_margin 20
@@ -33,7 +33,7 @@ global_connect
 check_placement
 estimate_parasitics -placement
 
-report_stage 4_2_cts
+report_stage reports/4_2_cts
 save_stage 4_2_cts
 
 check_fanout_limit 8

@@ -87,6 +87,14 @@ foreach ram $rams x [list $west_outer $west_inner $east_inner $east_outer] {
 # Cut rows beside the macros; none are left in the channels
 cut_rows -halo_width_x $channel -halo_width_y 10 -row_min_width 10
 
+# Drop the rows that reach the north edge, whose upper rail and its vias would stand half outside the die
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] >= $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Keep cells out of the readout macro's halo on its inner sides
 set readout_box [list \
   [expr {$readout_x - $readout_halo}] [expr {$readout_y - $readout_halo}] \
