@@ -26,6 +26,13 @@ lef = "build/corner_strip/corner_strip.lef"
 gds = "build/corner_strip/final.gds"
 lib = { slow = "build/corner_strip/corner_strip_slow.lib", typical = "build/corner_strip/corner_strip_typ.lib", fast = "build/corner_strip/corner_strip_fast.lib" }
 
+# Scan flops are swapped after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan cells and chains are added in layout; the RTL declares the scan ports and ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corner_detector_func.sdc"]

@@ -10,6 +10,17 @@ gds = "build/corner_strip/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's region memories, for the bench, which runs the whole design
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Scan flops are swapped after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan cells and chains are added in layout; the RTL declares the scan ports and ties scan_out low"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corner_strip_func.sdc"]
