@@ -14,6 +14,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[macro]]
+name = "event_readout"
+lef = "views/event_readout.lef"
+lib = { slow = "views/event_readout_slow_1p08V_125C.lib", typical = "views/event_readout_typ_1p20V_25C.lib", fast = "views/event_readout_fast_1p32V_m40C.lib" }
+model = ["tb/event_readout_model.sv"]
+
 # Scan flops are swapped after the floorplan and stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
