@@ -43,8 +43,8 @@ set clock_layers Metal2-Metal5
 set rail_width 0.44
 set supply_pin_layer TopMetal1
 set supply_strap_width 2.2
-set supply_strap_pitch 50.4
-set supply_strap_offset 13.6
+set supply_strap_pitch 25.2
+set supply_strap_offset 7.3
 set bank_strap_width 2.0
 set bank_strap_pitch 19.8
 set bank_strap_offset 4.0
