@@ -7,11 +7,20 @@ TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32
 TOP_SRAM_VIEW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM_LIB := $(TOP_SRAM_VIEW)_slow_1p08V_125C.lib
 
-# Partition views: the placed abstract once it exists, else the planned outline
-TOP_STRIP_LEF := $(firstword $(wildcard build/corner_strip/corner_strip.lef) $(TOP_BUILD)/corner_strip.lef)
-TOP_STRIP_LIB := $(wildcard build/corner_strip/corner_strip_slow.lib)
-TOP_STRIP_TYP_LIB := $(wildcard build/corner_strip/corner_strip_typ.lib)
-TOP_STRIP_FAST_LIB := $(wildcard build/corner_strip/corner_strip_fast.lib)
+# Partition views: the partition's abstract, timing views and layout once they exist, else the planned outline.
+# They are copied in when their content changes, so that no rule here ever runs the partition's own stages.
+TOP_STRIP := build/corner_strip
+TOP_STRIP_COPY := $(TOP_BUILD)/strip
+TOP_STRIP_LEF := $(if $(wildcard $(TOP_STRIP)/corner_strip.lef),$(TOP_STRIP_COPY)/corner_strip.lef,$(TOP_BUILD)/corner_strip.lef)
+TOP_STRIP_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_slow.lib),$(TOP_STRIP_COPY)/corner_strip_slow.lib)
+TOP_STRIP_TYP_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_typ.lib),$(TOP_STRIP_COPY)/corner_strip_typ.lib)
+TOP_STRIP_FAST_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_fast.lib),$(TOP_STRIP_COPY)/corner_strip_fast.lib)
+TOP_STRIP_VIEWS := $(TOP_STRIP_LEF) $(TOP_STRIP_LIB) $(TOP_STRIP_TYP_LIB) $(TOP_STRIP_FAST_LIB)
+
+$(TOP_STRIP_COPY)/%: FORCE
+	@mkdir -p $(@D)
+	@test -f $(TOP_STRIP)/$* || { echo "top: $(TOP_STRIP)/$* does not exist"; exit 1; }
+	@cmp -s $(TOP_STRIP)/$* $@ || { cp $(TOP_STRIP)/$* $@; echo "top: took $(TOP_STRIP)/$*"; }
 
 # Sources as the design description names them; synthesis keeps the partition as a box
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -39,7 +48,7 @@ TOP_ENV := \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # Synthesize with the partition and the readout macro as boxes
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json $(TOP_STRIP_VIEWS)
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top: synthesis, log in $(TOP_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
@@ -56,7 +65,7 @@ $(TOP_BUILD)/corner_strip.lef: $(TOP_FLOW)/strip_outline.tcl
 # Floorplan, pins and grid, one saved stage each
 TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_LEF) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) TOP_NETLIST=$< $(call layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
@@ -78,13 +87,43 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/cts_repair.tcl $
     flow/lib/checks.tcl flow/lib/stage_report.tcl
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/4_2_cts.log,$(TOP_FLOW)/cts_repair.tcl)
 
+# Partition diodes, global route, repair on the routes, antennas and fillers
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antennas.tcl
+	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_FLOW)/global_route.tcl)
+
+# Detailed route and extraction
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
+	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/5_2_route.log,$(TOP_FLOW)/route.tcl)
+
+# Mend the last misses on the routed database, and write the final netlist and parasitics
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl
+	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/6_final.log,$(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/6_final.odb
+	cp $(TOP_BUILD)/6_final.def $@
+
+# Merge the kit's cells, the region SRAMs and the partition's layout into the final DEF; the readout macro
+# is a black box and stays an empty cell
+TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_STRIP_COPY)/final.gds flow/lib/gds_merge.py
+	@echo "top: GDS, log in $(TOP_BUILD)/logs/gds.log"
+	@klayout -zz -rd def=$< -rd out=$@ -rd top=corner_detector \
+	  -rd lyt=$(TOP_PLATFORM)/sg13g2.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_SRAM) \
+	    views/event_readout.lef $(TOP_STRIP_LEF)" \
+	  -rd gds="$(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(TOP_STRIP_COPY)/final.gds" \
+	  -rd allow_empty='event_readout|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  -r flow/lib/gds_merge.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/gds.log
+
 # Clock insertion and skew of a stage, one corner a session: make top-clock STAGE=4_2_cts
 TOP_CLOCK_STAGE ?= 4_2_cts
 top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb
 	@mkdir -p $(TOP_BUILD)/reports
 	@for corner in slow fast; do \
 	  $(TOP_ENV) CORNERS=$$corner STAGE=$< CLOCK_REPORT=$(TOP_BUILD)/reports/$(TOP_CLOCK_STAGE)_clock_$$corner.txt \
-	    SPEF=$(if $(filter 5_3_route 6_final,$(TOP_CLOCK_STAGE)),$(TOP_BUILD)/$(TOP_CLOCK_STAGE)_$$corner.spef) \
+	    SPEF=$(wildcard $(TOP_BUILD)/$(TOP_CLOCK_STAGE).spef) \
 	    $(call layout,$(TOP_BUILD)/logs/clock_$$corner.log,$(TOP_FLOW)/clock_report.tcl) > /dev/null || exit 1; \
 	  cat $(TOP_BUILD)/reports/$(TOP_CLOCK_STAGE)_clock_$$corner.txt; done
 
@@ -105,8 +144,12 @@ top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_2_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/reports/ir_trial.log
 top-picture: doc/img/corner_detector_place.png
 
-TARGETS += top-synth top-floorplan top-place top-cts top-clock top-ir top-picture
-.PHONY: top-synth top-floorplan top-place top-cts top-clock top-ir top-picture
+TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture

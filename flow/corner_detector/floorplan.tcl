@@ -101,9 +101,10 @@ set readout_box [list \
   [expr {$readout_x + $readout_width + $readout_halo}] $die_height]
 create_blockage -region $readout_box
 
-# Block every routing layer over the readout macro
+# Block every routing layer over the readout macro but Metal4, its pin layer, which its own abstract
+# blocks short of the pins; a blockage over the pins leaves the router no way into them
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
+  if {[$layer getType] eq "ROUTING" && [$layer getName] ne "Metal4"} {
     odb::dbObstruction_create $block $layer \
       [expr {round($readout_x * $dbu)}] [expr {round($readout_y * $dbu)}] \
       [expr {round(($readout_x + $readout_width) * $dbu)}] [expr {round($die_height * $dbu)}]

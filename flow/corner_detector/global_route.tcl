@@ -1,0 +1,57 @@
+# Top level global route
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/antennas.tcl
+source [file dirname [info script]]/../lib/stage_report.tcl
+load_stage $::env(BUILD)/4_2_cts.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+set_dont_use $::env(DONT_USE_CELLS)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
+# Put diodes at the partitions' pins
+partition_antennas sg13g2_antennanp
+global_connect
+detailed_placement
+
+# Route with less room kept than in the partition: the north band is a long, low strip, and its
+# horizontal layers carry most of its wires
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(BUILD)/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage reports/5_1_grt_before_repair
+
+# Repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas on the routes, with a margin below the ratios
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $::env(BUILD)/reports/5_1_grt_antennas.txt
+
+# Fill the rows with plain fillers; decap cells break Metal1 spacing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage reports/5_1_grt
+save_stage 5_1_grt
+
+check_fanout_limit 8
+check_top_supplies
+finish_checks
