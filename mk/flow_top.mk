@@ -117,6 +117,58 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_STRIP_COPY)/final.gds flow/
 	  -r flow/lib/gds_merge.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/gds.log
 
+# Flat timing of both levels, a session for each corner and mode. Each level's netlist and parasitics come from
+# its last sign-off run where one has written them, else from its flow, whose one extraction serves both corners.
+FLAT_TOP_SIGNOFF ?= build/signoff/corner_detector build/signoff_top_full build/signoff_top_timing
+FLAT_STRIP_SIGNOFF ?= build/signoff/corner_strip build/signoff_strip_full
+FLAT_BUILD := $(TOP_BUILD)/flat
+FLAT_CORNER_NAMES := slow=slow_1p08V_125C fast=fast_1p32V_m40C
+flat_signoff = $(firstword $(foreach out,$(1),$(if $(wildcard $(out)/layout/final.v $(out)/parasitics/slow_1p08V_125C.spef),$(out))))
+flat_spef_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLAT_CORNER_NAMES)))
+
+FLAT_LIBS_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_LIB) \
+  $(TOP_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib views/event_readout_slow_1p08V_125C.lib
+FLAT_LIBS_fast := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM_VIEW)_fast_1p32V_m55C.lib \
+  $(TOP_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib views/event_readout_fast_1p32V_m40C.lib
+
+# Write the partition's flow netlist from its final database
+$(FLAT_BUILD)/corner_strip.v: $(TOP_STRIP_COPY)/final.odb
+	@mkdir -p $(@D)
+	$(TOP_ENV) MACRO_LEFS="$(TOP_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" STAGE=$< NETLIST=$@ \
+	  $(call layout,$(TOP_BUILD)/logs/flat_strip_netlist.log,flow/lib/functional_netlist.tcl) > /dev/null
+
+FLAT_TOP_OUT = $(call flat_signoff,$(FLAT_TOP_SIGNOFF))
+FLAT_STRIP_OUT = $(call flat_signoff,$(FLAT_STRIP_SIGNOFF))
+FLAT_TOP_NETLIST = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/layout/final.v,$(TOP_BUILD)/6_final.v)
+FLAT_STRIP_NETLIST = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/layout/final.v,$(FLAT_BUILD)/corner_strip.v)
+flat_top_spef = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_BUILD)/6_final.spef)
+flat_strip_spef = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_STRIP_COPY)/final.spef)
+
+# Run one corner and mode: $(call flat_session,CORNER,MODE,STRIP_SPEF)
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=constraints/corner_detector_$(2).sdc \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STRIP_NETLIST=$(FLAT_STRIP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+  FLAT_STRIP_SPEF=$(3) FLAT_REPORTS=$(FLAT_BUILD) $(call layout,$(FLAT_BUILD)/$(2)_$(1).log,flow/flat_timing.tcl) > /dev/null
+
+FLAT_INPUTS = $(if $(FLAT_TOP_OUT),,$(TOP_BUILD)/6_final.odb) $(if $(FLAT_STRIP_OUT),,$(FLAT_BUILD)/corner_strip.v \
+  $(TOP_STRIP_COPY)/final.spef)
+
+flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
+	@mkdir -p $(FLAT_BUILD)
+	@echo "flat: top from $(or $(FLAT_TOP_OUT),the flow), partition from $(or $(FLAT_STRIP_OUT),the flow)"
+	@failed=0; $(foreach corner,slow fast,$(foreach mode,func shift, \
+	  if $(call flat_session,$(corner),$(mode),$(call flat_strip_spef,$(corner))); then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  grep -h '^flat: \(FAIL\|$(mode) $(corner) setup\)\|^Error' $(FLAT_BUILD)/$(mode)_$(corner).log | sed "s/^flat:/$$result/";)) \
+	  exit $$failed
+
+# Show that flat timing fails on a missing partition SPEF and on one that holds the wires of a single net
+flat-timing-negative: $(FLAT_INPUTS) flow/flat_timing.tcl
+	@mkdir -p $(FLAT_BUILD)
+	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(call flat_strip_spef,slow) > $(FLAT_BUILD)/one_net.spef
+	@$(foreach spef,$(FLAT_BUILD)/missing.spef $(FLAT_BUILD)/one_net.spef, \
+	  if $(call flat_session,slow,func,$(spef)); then echo "flat: passed with the partition SPEF $(spef)"; exit 1; fi; \
+	  echo "flat: failed, as it should, with the partition SPEF $(spef): $$(grep -h 'flat: FAIL\|^Error' $(FLAT_BUILD)/func_slow.log)";)
+
 # Clock insertion and skew of a stage, one corner a session: make top-clock STAGE=4_2_cts
 TOP_CLOCK_STAGE ?= 4_2_cts
 top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb
@@ -151,5 +203,6 @@ top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/reports/ir_trial.log
 top-picture: doc/img/corner_detector_place.png
 
-TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture
+TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture flat-timing flat-timing-negative
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture \
+  flat-timing flat-timing-negative

@@ -1,0 +1,132 @@
+# Flat timing across both levels
+
+# One corner and one mode a session, as sign-off times them. The environment names every input:
+# FLAT_CORNER, FLAT_MODE, FLAT_LIBS, FLAT_SDC, FLAT_TOP_NETLIST, FLAT_STRIP_NETLIST, FLAT_TOP_SPEF,
+# FLAT_STRIP_SPEF and FLAT_REPORTS.
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat: FAIL $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc fail {text} {
+  puts "flat: FAIL $text"
+  exit 1
+}
+
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+set reports [setting FLAT_REPORTS]
+set libs [setting FLAT_LIBS]
+set sdc [setting FLAT_SDC]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set strip_netlist [setting FLAT_STRIP_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set strip_spef [setting FLAT_STRIP_SPEF]
+set_thread_count 4
+file mkdir $reports
+set base $reports/${mode}_$corner
+puts "flat: $mode at $corner"
+
+# Check that every input is there
+foreach file [list {*}$libs $sdc $top_netlist $strip_netlist $top_spef $strip_spef] {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+}
+
+# Read the cells and both netlists, and link the top with its partitions as modules
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $strip_netlist
+read_verilog $top_netlist
+link_design corner_detector
+set strips [get_cells -filter "ref_name == corner_strip" *]
+if {[llength $strips] != 4} {
+  fail "the top holds [llength $strips] partition instances, not 4"
+}
+puts "flat: linked [llength [get_cells -hierarchical *]] instances, partitions [lmap strip $strips {get_full_name $strip}]"
+
+# Read the top's wires, then each partition's at its instance
+read_spef $top_spef
+foreach strip $strips {
+  read_spef -path [get_full_name $strip] $strip_spef
+}
+
+# Fail where a driver that has loads lacks its wires, in full or in part; unused macro outputs have neither
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set file [open $base.annotation.txt w]
+puts $file $annotation
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  fail "no annotation count from the timer"
+}
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $name
+  }
+}
+puts "flat: $listed drivers without wires, [llength $bare] of them with loads"
+if {[llength $bare]} {
+  fail "the parasitics leave [llength $bare] drivers with loads bare, such as [lrange $bare 0 2]; see $base.annotation.txt"
+}
+
+# Constrain the mode as the built tree stands
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Report the whole design and the paths through the partitions' pins
+set boundary [get_pins -of_objects $strips]
+report_checks -path_delay max -group_path_count 20 -format end > $base.setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $base.hold_ends.txt
+report_checks -path_delay max -through $boundary -group_path_count 10 -format end > $base.crossing_setup_ends.txt
+report_checks -path_delay min -through $boundary -group_path_count 10 -format end > $base.crossing_hold_ends.txt
+report_checks -path_delay max -through $boundary -group_path_count 3 -fields {slew cap} -digits 3 \
+  > $base.crossing_setup_paths.txt
+report_checks -path_delay min -through $boundary -group_path_count 3 -fields {slew cap} -digits 3 \
+  > $base.crossing_hold_paths.txt
+
+# Take the worst slack of a report's endpoint table
+proc worst_in {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set worst ""
+  foreach {- slack} [regexp -all -inline -line {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set crossing_setup [worst_in $base.crossing_setup_ends.txt]
+set crossing_hold [worst_in $base.crossing_hold_ends.txt]
+set summary [format "%s %s setup %.3f hold %.3f crossing setup %s hold %s" $mode $corner $setup $hold \
+  $crossing_setup $crossing_hold]
+set file [open $base.summary.txt w]
+puts $file $summary
+close $file
+puts "flat: $summary"
+
+# Fail on any negative slack
+if {$setup < 0 || $hold < 0} {
+  fail [format "%s at %s misses: setup %.3f, hold %.3f ns" $mode $corner $setup $hold]
+}
+puts "flat: pass $mode at $corner"
