@@ -1,0 +1,7 @@
+# Continuous integration
+
+ci:
+	bash tests/ci.sh
+
+TARGETS += ci
+.PHONY: ci

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/ci
+mkdir -p "$out"
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1 | sed 's/^/    /'
+}
+
+# Compare the locked limits
+step lock signoff lock
+
+# Sources, bench and mutants of both levels
+step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,mutants --out "$out/strip-front"
+step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,mutants --out "$out/top-front"
+
+# Partition through global placement, equivalence and the floorplan check
+step strip-place make ci-place
+
+# Constraints and taps of each level before routing
+step strip-early signoff run -j 8 signoff/corner_strip.toml --early build/corner_strip/placed.def --out "$out/strip-early"
+step top-synth make top-synth
+step top-early signoff run -j 8 signoff/corner_detector.toml --early build/corner_detector/synth.v --out "$out/top-early"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
