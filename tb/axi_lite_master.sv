@@ -291,15 +291,15 @@ module axi_lite_master (
     if (write_requests.size() > 0 && (overlap_requests || write_outstanding.size() == 0)) begin
       request = write_requests.pop_front();
       @(posedge checked);
-      awaddr  <= request.address;
-      wdata   <= request.data;
-      wstrb   <= request.strobe;
-      awvalid <= 1'b1;
-      wvalid  <= 1'b1;
+      awaddr  = request.address;
+      wdata   = request.data;
+      wstrb   = request.strobe;
+      awvalid = 1'b1;
+      wvalid  = 1'b1;
       await_handshake(1'b0, handshake_edge);
       @(posedge checked);
-      awvalid <= 1'b0;
-      wvalid  <= 1'b0;
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
       write_outstanding.push_back(handshake_edge);
     end
   end
@@ -335,7 +335,7 @@ module axi_lite_master (
         void'(write_outstanding.pop_front());
       if (answered > 0)
         waited = 0;
-      bready <= random_percent(bready_percent);
+      bready = random_percent(bready_percent);
     end
   end
 
@@ -348,11 +348,11 @@ module axi_lite_master (
     if (read_requests.size() > 0 && (overlap_requests || read_outstanding.size() == 0)) begin
       request = read_requests.pop_front();
       @(posedge checked);
-      araddr  <= request.address;
-      arvalid <= 1'b1;
+      araddr  = request.address;
+      arvalid = 1'b1;
       await_handshake(1'b1, handshake_edge);
       @(posedge checked);
-      arvalid <= 1'b0;
+      arvalid = 1'b0;
       read_outstanding.push_back(handshake_edge);
     end
   end
@@ -388,7 +388,7 @@ module axi_lite_master (
         void'(read_outstanding.pop_front());
       if (answered > 0)
         waited = 0;
-      rready <= random_percent(rready_percent);
+      rready = random_percent(rready_percent);
     end
   end
 
