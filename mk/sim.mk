@@ -1,0 +1,58 @@
+# Bench runs in Verilator
+
+SIM_DIR        := build/sim
+SIM_TOP        := corner_detector_tb
+SIM_FILE_LIST  := tb/bench.f
+SIM_PERIOD_NS  ?= 8.695
+SIM_THREADS    ?= 4
+VERILATOR      ?= verilator
+
+# Runs, each named after its plusargs
+SIM_RUNS := workload latency resets axi_phase boundaries backpressure axi halo_bank random_1 random_2
+
+SIM_ARGS_random_1 := +test=random +seed=1
+SIM_ARGS_random_2 := +test=random +seed=2
+
+sim_args = $(or $(SIM_ARGS_$(1)),+test=$(1))
+
+SIM_SOURCES := $(shell grep -v '^[+$$]' $(SIM_FILE_LIST) 2>/dev/null)
+SIM_BINARY  := $(SIM_DIR)/obj/$(SIM_TOP)
+
+SIM_SELECTED := $(if $(TEST),$(filter $(TEST) $(TEST)_%,$(SIM_RUNS)),$(SIM_RUNS))
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                   --top-module $(SIM_TOP) -j $(SIM_THREADS) -Mdir $(SIM_DIR)/obj -o $(SIM_TOP)
+
+TARGETS += sim sim-build
+
+$(SIM_BINARY): $(SIM_SOURCES) $(SIM_FILE_LIST)
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: building the bench"
+	@start=$$(date +%s); \
+	$(VERILATOR) $(VERILATOR_FLAGS) -f $(SIM_FILE_LIST) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/build.log; exit 1; }; \
+	echo "sim: built in $$(( $$(date +%s) - start )) s"
+
+sim-build: $(SIM_BINARY)
+
+# Run each selected entry; a run passes when its last line is BENCH PASS
+sim: $(SIM_BINARY)
+	@test -n "$(SIM_SELECTED)" || { echo "sim: no run named $(TEST)"; exit 1; }
+	@failed=0; total_start=$$(date +%s.%N); \
+	$(foreach run,$(SIM_SELECTED), \
+	  start=$$(date +%s.%N); \
+	  ./$(SIM_BINARY) $(call sim_args,$(run)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$(run).log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$(run).log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$(run).log; then \
+	    printf 'sim: %-14s PASS  %6.2f s  %s\n' $(run) $$seconds "$$(grep '^FIGURE' $(SIM_DIR)/$(run).log | tr '\n' ' ')"; \
+	  else \
+	    printf 'sim: %-14s FAIL  %6.2f s  %s\n' $(run) $$seconds "$$last"; failed=$$((failed + 1)); \
+	  fi; ) \
+	echo "sim: $(words $(SIM_SELECTED)) runs, $$failed failed, $$(echo "$$(date +%s.%N) - $$total_start" | bc) s in all"; \
+	test $$failed -eq 0
+
+.PHONY: sim sim-build
+
+# Runs in the simulator
+-include tools/sim.mk
