@@ -1,0 +1,35 @@
+# Bench runs in the simulator named by SIM
+
+ifndef SIM_TOOL_RUNS_MK
+SIM_TOOL_RUNS_MK := 1
+
+POPPY_DIR     := build/sim-poppy
+POPPY_SEED    ?= 1
+POPPY_THREADS ?= 4
+POPPY_FLAGS   := --top $(SIM_TOP) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
+                 --timescale 1ns/1ps
+
+TARGETS += sim-poppy
+
+# Compile and run each selected entry; a run passes on exit 0 with BENCH PASS as its last line
+sim-poppy:
+	@test -n "$(SIM_SELECTED)" || { echo "sim-poppy: no run named $(TEST)"; exit 1; }
+	@mkdir -p $(POPPY_DIR)
+	@failed=0; total_start=$$(date +%s.%N); \
+	$(foreach run,$(SIM_SELECTED), \
+	  start=$$(date +%s.%N); \
+	  $(SIM) sim -f $(SIM_FILE_LIST) $(POPPY_FLAGS) $(call sim_args,$(run)) +period_ns=$(SIM_PERIOD_NS) \
+	    > $(POPPY_DIR)/$(run).log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(tail -1 $(POPPY_DIR)/$(run).log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$(run).log; then \
+	    printf 'sim-poppy: %-14s PASS  %6.2f s  %s\n' $(run) $$seconds "$$(grep '^FIGURE' $(POPPY_DIR)/$(run).log | tr '\n' ' ')"; \
+	  else \
+	    printf 'sim-poppy: %-14s FAIL  %6.2f s  exit %s, %s\n' $(run) $$seconds $$status "$$last"; failed=$$((failed + 1)); \
+	  fi; ) \
+	echo "sim-poppy: $(words $(SIM_SELECTED)) runs, $$failed failed, $$(echo "$$(date +%s.%N) - $$total_start" | bc) s in all"; \
+	test $$failed -eq 0
+
+.PHONY: sim-poppy
+
+endif
