@@ -37,12 +37,12 @@ package corner_model_pkg;
   } tensor_t;
 
   function automatic event_t make_event(int x, int y, bit polarity, logic [19:0] timestamp);
-    event_t e;
-    e.x         = 10'(x);
-    e.y         = 9'(y);
-    e.polarity  = polarity;
-    e.timestamp = timestamp;
-    return e;
+    event_t word;
+    word.x         = 10'(x);
+    word.y         = 9'(y);
+    word.polarity  = polarity;
+    word.timestamp = timestamp;
+    return word;
   endfunction
 
   function automatic int region_of(int x, int y);

@@ -225,11 +225,11 @@ package bench_pkg;
   endfunction
 
   function automatic string describe(logic [63:0] word);
-    scored_t s;
-    s = scored_t'(word);
-    return $sformatf("(x %0d, y %0d, pol %0b, ts %h) corner %0b score %0d seq %0d",
-                     s.event_data.x, s.event_data.y, s.event_data.polarity, s.event_data.timestamp,
-                     s.corner, $signed(s.score), s.sequence_number);
+    scored_t fields;
+    fields = scored_t'(word);
+    return $sformatf("(x %0d, y %0d, polarity %0b, time %h) corner %0b score %0d sequence %0d",
+                     fields.event_data.x, fields.event_data.y, fields.event_data.polarity,
+                     fields.event_data.timestamp, fields.corner, $signed(fields.score), fields.sequence_number);
   endfunction
 
   // Compare one delivered word with the oldest expectation

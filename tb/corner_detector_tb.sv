@@ -150,26 +150,26 @@ module corner_detector_tb;
   longint      stuck_edges   = 0;
 
   function automatic void check_edge();
-    longint          n;
-    bit              held;
-    bit              delivered;
-    bit              taken;
+    longint                   edge_now;
+    bit                       held;
+    bit                       delivered;
+    bit                       taken;
     readout_pkg::acceptance_t item;
-    scored_t         word;
+    scored_t                  word;
 
-    n         = cycle;
+    edge_now  = cycle;
     held      = (reset_pins[3] === 1'b0);
     delivered = 1'b0;
     taken     = 1'b0;
 
     // Follow the core reset pin
     if (reset_pins[0] === 1'b0 && reset_pins[1] !== 1'b0) begin
-      core_reset_edge = n;
+      core_reset_edge = edge_now;
       clear_done_edge = -1;
       clear_running   = 1'b0;
     end
     if (reset_pins[0] === 1'b1 && reset_pins[1] === 1'b0) begin
-      release_edge  = n;
+      release_edge  = edge_now;
       clear_running = 1'b1;
     end
 
@@ -177,20 +177,21 @@ module corner_detector_tb;
     if (clear_running && !held) begin
       if (readout_pkg::ready_sampled === 1'b1) begin
         clear_running   = 1'b0;
-        clear_done_edge = n;
-        if (n - release_edge < CLEAR_FIRST || n - release_edge > CLEAR_LAST)
+        clear_done_edge = edge_now;
+        if (edge_now - release_edge < CLEAR_FIRST || edge_now - release_edge > CLEAR_LAST)
           fail($sformatf("event_ready first high %0d edges after the core reset release, expected %0d to %0d",
-                         n - release_edge, CLEAR_FIRST, CLEAR_LAST));
+                         edge_now - release_edge, CLEAR_FIRST, CLEAR_LAST));
         else
-          note($sformatf("event_ready first high %0d edges after the core reset release", n - release_edge));
-      end else if (n - release_edge > CLEAR_LAST) begin
+          note($sformatf("event_ready first high %0d edges after the core reset release",
+                         edge_now - release_edge));
+      end else if (edge_now - release_edge > CLEAR_LAST) begin
         clear_running = 1'b0;
-        fail($sformatf("event_ready still low %0d edges after the core reset release", n - release_edge));
+        fail($sformatf("event_ready still low %0d edges after the core reset release", edge_now - release_edge));
       end
     end
 
     // Take accepted events into the model
-    apply_option_log(n, 1'b0);
+    apply_option_log(edge_now, 1'b0);
     while (readout_pkg::accepted.size() > 0) begin
       item = readout_pkg::accepted.pop_front();
       if (held)
@@ -202,7 +203,7 @@ module corner_detector_tb;
       latency_armed    = 1'b1;
       taken            = 1'b1;
     end
-    apply_option_log(n, 1'b1);
+    apply_option_log(edge_now, 1'b1);
 
     if (held) begin
       if (checks_on && sample_valid !== 1'b0)
@@ -230,14 +231,14 @@ module corner_detector_tb;
         if ($isunknown(sample_data))
           fail($sformatf("score_data has unknown bits: %h", sample_data));
         if (latency_armed) begin
-          latency_last  = n - 1 - last_accept_edge;
+          latency_last  = edge_now - 1 - last_accept_edge;
           latency_armed = 1'b0;
         end
         if (sample_ready === 1'b1) begin
           word = scored_t'(sample_data);
           if (tracked_strip >= 0 && strip_of(int'(word.event_data.x)) == tracked_strip)
-            strip_deliveries.push_back(n);
-          deliver_word(sample_data, n);
+            strip_deliveries.push_back(edge_now);
+          deliver_word(sample_data, edge_now);
           delivered = 1'b1;
           if (delivered_count % 1000 == 0)
             note($sformatf("%0d words delivered and checked", delivered_count));
@@ -271,8 +272,8 @@ module corner_detector_tb;
     last_ready = sample_ready;
     last_data  = sample_data;
 
-    if (n > watchdog_limit) begin
-      $display("[%0d] ERROR watchdog: the run did not end within %0d edges", n, watchdog_limit);
+    if (edge_now > watchdog_limit) begin
+      $display("[%0d] ERROR watchdog: the run did not end within %0d edges", edge_now, watchdog_limit);
       $display("BENCH FAIL: watchdog after %0d edges", watchdog_limit);
       $finish;
     end

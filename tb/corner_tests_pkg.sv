@@ -232,17 +232,17 @@ package corner_tests_pkg;
     task automatic test_workload();
       int     events;
       int     strip;
-      int     cx;
-      int     cy;
+      int     centre_x;
+      int     centre_y;
 
       if (!$value$plusargs("events=%d", events))
         events = 4096;
       note($sformatf("workload: %0d events in bursts of 8 per strip, strips in turn", events));
       for (int burst = 0; burst < events / 8; burst++) begin
         strip = burst % 4;
-        cx    = strip * STRIP_WIDTH + random_range(6, STRIP_WIDTH - 7);
-        cy    = random_range(6, SENSOR_HEIGHT - 7);
-        offer_cluster(cx, cy, 8, 6);
+        centre_x = strip * STRIP_WIDTH + random_range(6, STRIP_WIDTH - 7);
+        centre_y = random_range(6, SENSOR_HEIGHT - 7);
+        offer_cluster(centre_x, centre_y, 8, 6);
       end
       drain(longint'(events) * 8);
       report_rate();
@@ -264,14 +264,17 @@ package corner_tests_pkg;
     endfunction
 
     task automatic test_latency();
-      int     xs[20] = '{80, 240, 400, 560, 0, 639, 157, 158, 162, 163, 318, 322, 478, 483, 3, 636, 320, 159, 160, 479};
-      int     ys[20] = '{240, 240, 240, 240, 0, 479, 100, 101, 102, 103, 200, 201, 300, 301, 479, 0, 4, 475, 240, 17};
+      int columns[20] = '{80, 240, 400, 560, 0, 639, 157, 158, 162, 163,
+                          318, 322, 478, 483, 3, 636, 320, 159, 160, 479};
+      int rows[20]    = '{240, 240, 240, 240, 0, 479, 100, 101, 102, 103,
+                          200, 201, 300, 301, 479, 0, 4, 475, 240, 17};
 
       worst_latency = 0;
-      foreach (xs[i]) begin
-        offer_at(xs[i], ys[i]);
+      foreach (columns[i]) begin
+        offer_at(columns[i], rows[i]);
         drain();
-        note($sformatf("event at (%0d, %0d): score_valid %0d edges after acceptance", xs[i], ys[i], latency_last));
+        note($sformatf("event at (%0d, %0d): score_valid %0d edges after acceptance", columns[i], rows[i],
+                       latency_last));
         if (latency_last > worst_latency)
           worst_latency = latency_last;
         step(5);
@@ -700,20 +703,20 @@ package corner_tests_pkg;
 
     task automatic test_halo_bank();
       int     triples;
-      int     x_job[16];
+      int     job_columns[16];
       int     first;
       int     last;
       real    interval;
 
       // Strip 1 columns in even tile columns, inside one region
-      x_job = '{224, 225, 226, 227, 236, 237, 238, 239, 240, 241, 242, 243, 252, 253, 254, 255};
+      job_columns = '{224, 225, 226, 227, 236, 237, 238, 239, 240, 241, 242, 243, 252, 253, 254, 255};
       triples = 240;
       note($sformatf("halo_bank: %0d triples, every write in bank 0 of strip 1", triples));
 
       track_strip(1);
       for (int t = 0; t < triples; t++) begin
         offer_at(156 + t % 4, 32 + (t / 4) % 8);
-        offer_at(x_job[t % 16], 32 + (t / 16) % 8);
+        offer_at(job_columns[t % 16], 32 + (t / 16) % 8);
         offer_at(320 + (t + 1) % 4, 32 + (t / 4 + 3) % 8);
       end
       drain();
