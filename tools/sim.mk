@@ -20,14 +20,15 @@ sim-poppy:
 	  start=$$(date +%s.%N); \
 	  $(SIM) sim -f $(SIM_FILE_LIST) $(POPPY_FLAGS) $(call sim_args,$(run)) +period_ns=$(SIM_PERIOD_NS) \
 	    > $(POPPY_DIR)/$(run).log 2>&1; status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(tail -1 $(POPPY_DIR)/$(run).log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$(run).log; then \
 	    printf 'sim-poppy: %-14s PASS  %6.2f s  %s\n' $(run) $$seconds "$$(grep '^FIGURE' $(POPPY_DIR)/$(run).log | tr '\n' ' ')"; \
 	  else \
 	    printf 'sim-poppy: %-14s FAIL  %6.2f s  exit %s, %s\n' $(run) $$seconds $$status "$$last"; failed=$$((failed + 1)); \
 	  fi; ) \
-	echo "sim-poppy: $(words $(SIM_SELECTED)) runs, $$failed failed, $$(echo "$$(date +%s.%N) - $$total_start" | bc) s in all"; \
+	total=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$total_start }"); \
+	echo "sim-poppy: $(words $(SIM_SELECTED)) runs, $$failed failed, $$total s in all"; \
 	test $$failed -eq 0
 
 .PHONY: sim-poppy
