@@ -87,8 +87,13 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/cts_repair.tcl $
     flow/lib/checks.tcl flow/lib/stage_report.tcl
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/4_2_cts.log,$(TOP_FLOW)/cts_repair.tcl)
 
+# Hold repair in scan shift, with its own constraints
+$(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/4_2_cts.odb $(TOP_FLOW)/shift_hold.tcl
+	$(TOP_ENV) FLOW_SDC=constraints/corner_detector_shift.sdc CORNERS="slow fast" \
+	  $(call layout,$(TOP_BUILD)/logs/4_3_shift.log,$(TOP_FLOW)/shift_hold.tcl)
+
 # Partition diodes, global route, repair on the routes, antennas and fillers
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antennas.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_3_shift.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antennas.tcl
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_FLOW)/global_route.tcl)
 
 # Detailed route and extraction
@@ -195,7 +200,7 @@ doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
-top-cts: $(TOP_BUILD)/4_2_cts.odb
+top-cts: $(TOP_BUILD)/4_3_shift.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.odb

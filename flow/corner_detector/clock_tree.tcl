@@ -1,11 +1,12 @@
 # Clock trunk and branches
 
 # Add a clock buffer at a point in microns, driven by a net, and return the net it drives
+# The net takes a name of its own: sign-off's extraction leaves a net bare that shares its name with a cell.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

@@ -29,18 +29,20 @@ if {[llength $parasitics]} {
 }
 report_stage reports/6_eco_start
 
-# Count the corners and limits that miss
+# Count the corners that miss setup by the margin or hold, and the limits broken
+# Sign-off's extraction reads slower than the router's: 0.78 ns on the worst path of the first routed run.
+set setup_margin [env_or ECO_SETUP_MARGIN 0.4]
 set misses 0
 foreach scene [sta::scenes] {
   set name [$scene name]
-  if {[sta::worst_slack -max -scene $name] < 0 || [sta::worst_slack -min -scene $name] < 0} {
+  if {[sta::worst_slack -max -scene $name] < $setup_margin || [sta::worst_slack -min -scene $name] < 0} {
     incr misses
   }
 }
 incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 incr misses [sta::max_fanout_violation_count]
-puts "eco: $misses corners and limits to mend"
+puts "eco: $misses corners and limits to mend, setup margin $setup_margin ns"
 
 if {$misses} {
   # Note each cell's master and place, to find the nets that the repair touches
@@ -53,8 +55,8 @@ if {$misses} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin 0.02 -setup_margin $setup_margin
   detailed_placement
 
   # Take the wires off every net of a new, resized or moved cell, so that they are routed again

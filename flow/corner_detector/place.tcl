@@ -75,6 +75,34 @@ set strip_reset [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $strip_reset
   -buffer_name strip_reset -net_name strip_reset]
 set_dont_touch $strip_reset
 
+# Put a buffer at each port that meets logic: every input but the clock, the column lines and the two test
+# pins, and each output whose register also feeds logic, where the buffer takes that logic
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match pixel_column* $name]
+      || $name in {clk scan_en test_mode}} {
+    continue
+  }
+  set base [string map {[ _ ] {}} $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_$base -net_name port_$base]
+  } else {
+    set logic [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && ![string match port_* [[$iterm getInst] getName]]
+        ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    if {![llength $logic]} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $logic -buffer_name port_$base -net_name port_$base]
+  }
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
 # Place for timing
 global_placement -timing_driven -density 0.9
 

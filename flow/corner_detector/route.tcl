@@ -31,6 +31,30 @@ for {set round 1} {$round <= 2} {incr round} {
   save_stage 5_2_route
 }
 
+# Draw each column line's wire over its pin. The port and the readout macro's pin coincide, so the router
+# draws nothing, and an extraction then finds the net without parasitics; the wire covers the pin and no more.
+set block [ord::get_db_block]
+set encoder [odb::dbWireEncoder]
+set columns 0
+foreach bterm [$block getBTerms] {
+  if {![string match pixel_column* [$bterm getName]] || [[$bterm getNet] getWire] ne "NULL"} {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+  set half [expr {[$layer getWidth] / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  $encoder begin [odb::dbWire_create [$bterm getNet]]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x [expr {[$box yMin] + $half}]
+  $encoder addPoint $x [expr {[$box yMax] - $half}]
+  $encoder end
+  incr columns
+}
+puts "route: $columns column lines drawn over their pins"
+save_stage 5_2_route
+
 # Extract the wires and time them
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/5_2_route.spef
