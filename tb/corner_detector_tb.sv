@@ -8,6 +8,8 @@ module corner_detector_tb;
   import bench_pkg::*;
   import corner_tests_pkg::*;
 
+  // Accept event_ready first seen high 514 to 521 edges after the release: a register that rises at edge
+  // 520 is first sampled high one edge later
   localparam int CLEAR_FIRST = 514;
   localparam int CLEAR_LAST  = 521;
 
