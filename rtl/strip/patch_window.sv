@@ -74,16 +74,19 @@ module patch_window
     end else begin
       stage <= {stage[3:1], read_start};
 
-      // Check frozen-state invariants
-      single_job_in_flight: assert (read_start -> stage == '0);
-      snapshot_kept: assert (stage[4] -> !win_valid);
-      event_held_while_offered: assert (read_start -> !win_valid || win_ready);
-      merge_one_write_per_pixel: assert (stage[4] -> (set_mask & clear_mask) == '0);
-      for (int bank = 0; bank < BANKS; bank++) begin
-        assert (stage[1] -> pending_count[bank] >= geometry.frozen_count[bank]);
-        for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
-          assert (stage[4] && (frozen[bank][slot].set || frozen[bank][slot].clear)
-                  -> geometry.row_valid[frozen[bank][slot].row]);
+      // Skip the checks while a four-state simulation still reads the reset as unknown
+      if (rst_n) begin
+        // Check frozen-state invariants
+        single_job_in_flight: assert (read_start -> stage == '0);
+        snapshot_kept: assert (stage[4] -> !win_valid);
+        event_held_while_offered: assert (read_start -> !win_valid || win_ready);
+        merge_one_write_per_pixel: assert (stage[4] -> (set_mask & clear_mask) == '0);
+        for (int bank = 0; bank < BANKS; bank++) begin
+          assert (stage[1] -> pending_count[bank] >= geometry.frozen_count[bank]);
+          for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
+            assert (stage[4] && (frozen[bank][slot].set || frozen[bank][slot].clear)
+                    -> geometry.row_valid[frozen[bank][slot].row]);
+          end
         end
       end
     end

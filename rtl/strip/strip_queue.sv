@@ -97,11 +97,14 @@ module strip_queue
       count         <= count_next;
       msg_ready     <= clear_done && count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
 
-      // Check flow invariants
-      queue_room_for_push: assert (push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
-      head_taken_when_valid: assert (head_take -> head_valid);
-      queue_within_depth: assert (count <= QUEUE_COUNT_BITS'(QUEUE_DEPTH));
-      no_message_before_clear: assert (msg_ready -> clear_done);
+      // Skip the checks while a four-state simulation still reads the reset as unknown
+      if (rst_n) begin
+        // Check flow invariants
+        queue_room_for_push: assert (push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
+        head_taken_when_valid: assert (head_take -> head_valid);
+        queue_within_depth: assert (count <= QUEUE_COUNT_BITS'(QUEUE_DEPTH));
+        no_message_before_clear: assert (msg_ready -> clear_done);
+      end
     end
   end
 

@@ -103,18 +103,21 @@ module surface_store
     end else begin
       read_issued <= read_start;
 
-      // Check message geometry
-      job_carries_centre: assert (head_valid && head_job -> head_set_valid
-        && head_set_x >= X_BITS'(4) && head_set_x < X_BITS'(LOCAL_COLUMNS - 4));
-      clear_in_strip: assert (head_valid && head_clear_valid
-        -> head_clear_x < X_BITS'(LOCAL_COLUMNS) && head_clear_y < Y_BITS'(SENSOR_ROWS));
-      set_in_strip: assert (head_valid && head_set_valid
-        -> head_set_x < X_BITS'(LOCAL_COLUMNS) && head_set_y < Y_BITS'(SENSOR_ROWS));
-      clear_bank_matches: assert (head_valid -> head_clear_banks
-        == (head_clear_valid ? BANKS'(1) << {head_clear_y[3], head_clear_x[3] ^ head_clear_y[4]} : BANKS'(0)));
-      set_bank_matches: assert (head_valid -> head_set_banks
-        == (head_set_valid ? BANKS'(1) << {head_set_y[3], head_set_x[3] ^ head_set_y[4]} : BANKS'(0)));
-      read_waits_for_clear: assert (head_take -> clear_done);
+      // Skip the checks while a four-state simulation still reads the reset as unknown
+      if (rst_n) begin
+        // Check message geometry
+        job_carries_centre: assert (head_valid && head_job -> head_set_valid
+          && head_set_x >= X_BITS'(4) && head_set_x < X_BITS'(LOCAL_COLUMNS - 4));
+        clear_in_strip: assert (head_valid && head_clear_valid
+          -> head_clear_x < X_BITS'(LOCAL_COLUMNS) && head_clear_y < Y_BITS'(SENSOR_ROWS));
+        set_in_strip: assert (head_valid && head_set_valid
+          -> head_set_x < X_BITS'(LOCAL_COLUMNS) && head_set_y < Y_BITS'(SENSOR_ROWS));
+        clear_bank_matches: assert (head_valid -> head_clear_banks
+          == (head_clear_valid ? BANKS'(1) << {head_clear_y[3], head_clear_x[3] ^ head_clear_y[4]} : BANKS'(0)));
+        set_bank_matches: assert (head_valid -> head_set_banks
+          == (head_set_valid ? BANKS'(1) << {head_set_y[3], head_set_x[3] ^ head_set_y[4]} : BANKS'(0)));
+        read_waits_for_clear: assert (head_take -> clear_done);
+      end
     end
   end
 
@@ -154,10 +157,13 @@ module surface_store
       end else begin
         count <= base + WRITE_COUNT_BITS'(pushes);
 
-        // Check the bank's queue and schedule
-        write_queue_within_depth: assert (count <= WRITE_COUNT_BITS'(WRITE_DEPTH));
-        no_write_at_read: assert (read_start -> !ram_write);
-        queued_word_in_use: assert (pop -> entry_data[0].word < ADDRESS_BITS'(USED_WORDS));
+        // Skip the checks while a four-state simulation still reads the reset as unknown
+        if (rst_n) begin
+          // Check the bank's queue and schedule
+          write_queue_within_depth: assert (count <= WRITE_COUNT_BITS'(WRITE_DEPTH));
+          no_write_at_read: assert (read_start -> !ram_write);
+          queued_word_in_use: assert (pop -> entry_data[0].word < ADDRESS_BITS'(USED_WORDS));
+        end
       end
     end
 
