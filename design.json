@@ -23,22 +23,73 @@
     "rtl/top/corner_detector.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "corner_detector_tb",
-    "files": ["model/corner_model_pkg.sv", "tb/readout_pkg.sv", "tb/corner_detector_tb.sv"],
+    "files": [
+      "model/corner_model_pkg.sv",
+      "tb/readout_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/axi_lite_master.sv",
+      "tb/corner_tests_pkg.sv",
+      "tb/corner_detector_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=axi_phase",
+      "+test=boundaries",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=halo_bank",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/corner_model_pkg.sv",
-  "macros": ["event_readout", "corner_strip", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "event_readout",
+    "corner_strip",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/corner_detector_func.sdc"]},
-  "goal": {"figure": "bench_mevents_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/corner_detector_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mevents_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

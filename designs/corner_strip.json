@@ -30,7 +30,6 @@
     "files": [
       "rtl/lib/reset_sync.sv",
       "rtl/lib/region_ram.sv",
-      "rtl/top/event_readout.sv",
       "rtl/top/event_ingress.sv",
       "rtl/top/region_store.sv",
       "rtl/top/event_dispatch.sv",
@@ -40,6 +39,9 @@
       "rtl/top/corner_detector.sv",
       "model/corner_model_pkg.sv",
       "tb/readout_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/axi_lite_master.sv",
+      "tb/corner_tests_pkg.sv",
       "tb/corner_detector_tb.sv"
     ],
     "inc": [],
@@ -48,8 +50,17 @@
     "instance": "dut.u_strip0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=resets",
+      "+test=axi_phase",
+      "+test=boundaries",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=halo_bank",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/corner_model_pkg.sv",
