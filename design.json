@@ -65,7 +65,8 @@
       "+test=axi",
       "+test=halo_bank",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -762,6 +762,36 @@ package corner_tests_pkg;
       drain();
     endtask
 
+    // Replay the protocol models' counterexamples
+    task automatic test_model_cases();
+      int strips[4] = '{0, 160, 320, 480};
+
+      note("model_cases: C1, a halo update one edge ahead of a job on the other side of the boundary");
+      offer_at(160, 104);
+      offer_at(159, 103);
+      drain();
+
+      note("model_cases: C2, two jobs one edge apart in one neighbourhood");
+      offer_at(20, 20);
+      offer_at(21, 21);
+      drain();
+
+      note("model_cases: both cases in every strip, with clears from wrapped regions");
+      foreach (strips[s]) begin
+        for (int round = 0; round < 18; round++) begin
+          offer_at(strips[s] + 40 + round % 3, 300 + round % 5);
+          offer_at(strips[s] + 41 + round % 3, 301 + round % 5);
+        end
+        if (s > 0) begin
+          for (int round = 0; round < 18; round++) begin
+            offer_at(strips[s] + round % 4, 200 + round % 3);
+            offer_at(strips[s] - 1 - round % 4, 199 + round % 3);
+          end
+        end
+      end
+      drain();
+    endtask
+
     task automatic run(string test_name);
       start_up();
       clear_counters();
@@ -775,6 +805,7 @@ package corner_tests_pkg;
         "axi":          test_axi();
         "halo_bank":    test_halo_bank();
         "random":       test_random();
+        "model_cases":  test_model_cases();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
