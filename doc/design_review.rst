@@ -28,8 +28,8 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        its bank at edge 7, and a merge at edge 10 that looks only at what is still pending misses A's set.
      - high
      - The pending-write list is frozen, with its order, at the read edge and carried to the merge.
-     - ``make model`` (window model, with the counterexample of a merge without the frozen list), bench
-       ``test=boundaries`` and ``test=random``
+     - ``make model`` (window model; ``make model-fail`` shows a merge without the frozen list failing),
+       bench ``test=model_cases`` (the model's counterexamples C1 and C2) and ``test=random``
    * - R3
      - Both resets low at power-up clear a divider. Releasing ``axi_rst_n`` alone leaves ``axi_clk`` stopped, so
        its synchronizer never releases and no AXI write completes while the core is held.
