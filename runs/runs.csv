@@ -10,3 +10,4 @@ top-03,39b13ce,corner_detector,placed,1.060,0.000,-0.035,-,-,287827,54.1,12784
 top-05,c8063b0,corner_detector,placed,0.941,0.000,-0.080,-,-,291215,54.2,12939
 strip-05,0fcf036,corner_strip,final,1.232,0.000,0.094,0,0,362107,53.2,21700
 strip-06,84e764c,corner_strip,final,1.223,0.000,0.050,0,0,361205,53.2,21666
+strip-07,d96286e,corner_strip,final,1.274,0.000,0.088,0,0,363981,53.3,21691
