@@ -6,7 +6,7 @@ banks, the logic bands, the pin edges and the power grid. The flow computes the 
 ``flow/corner_strip/floorplan.tcl`` from the settings in ``flow/corner_strip/setup.tcl``, and
 ``flow/check_floorplan.tcl`` holds every placed run to them. The size comes from the first synthesis,
 run strip-01 (``runs/strip_01.rst``), and stays fixed since, so that the top can plan around one outline;
-the placement figure is that of run strip-04, and the clock tree, routing and views follow run strip-06.
+the placement figure is that of run strip-04, and the clock tree, routing and views follow run strip-07.
 
 Size
 ----
@@ -105,9 +105,9 @@ Power grid
 ----------
 
 - Metal1 rails, 0.44 um wide, along every row.
-- TopMetal1 straps, 2.2 um wide, over the whole core and over the banks: VSS from x = 20.32 um and VDD
-  25.2 um further, each net every 50.4 um. These straps are the partition's supply pins: the top joins them from its
-  TopMetal2 straps and needs no ring of ours. Each strap reaches the Metal1 rails by a via stack.
+- TopMetal1 straps, 2.2 um wide, over the whole core and over the banks: VSS from x = 14.02 um and VDD
+  12.6 um further, each net every 25.2 um. These straps are the partition's supply pins: the top joins them
+  from its TopMetal2 straps and needs no ring of ours. Each strap reaches the Metal1 rails by a via stack.
 - Metal5 straps, 2.0 um wide, at a pitch of 19.8 um over each bank. They cross the banks' upright Metal4
   pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and join them by Metal4 to Metal5 vias, and they reach the
   TopMetal1 straps above. ``VDD!`` covers only the 38.8 um of a bank next to its pin edge, and the pitch
@@ -117,7 +117,10 @@ The check holds every bank supply pin to at least one via of its net, and each n
 The partition's share of IR drop is 1.0% of the supply. The worst drop lies in the rails and their via
 stacks under dense logic, not in the straps, so the strap pitch sets it: at 75.6 um a placed trial at 43 mW
 (no clock tree, inputs toggling at 0.1) dropped 0.77% on VSS; at 50.4 um, 0.68% at 50 mW (strip-04). The
-clock tree still adds power, so you hold the routed partition to the limit again.
+routed partition, with its tree and extracted wires, then dropped 0.99% on VDD at 58 mW, at the limit, so
+the pitch was halved again to 25.2 um, which gave 0.32% on VDD and 0.34% on VSS at 55 mW (strip-07). The
+rail between two via stacks of one net is then half as long, and its drop, fed from both ends, falls to
+about a third.
 
 Scan
 ----
@@ -147,9 +150,9 @@ The tree is built on the placed partition and serves 2,988 registers, the 4 bank
 gates. Liberty limits every IHP cell to a fanout of 8, clock buffers too, so you cluster at most 8 sinks
 under each leaf buffer. Sign-off wants the registers on port paths within 300 ps of their mean arrival (2%
 of 8.695 ns is only 174 ps, and the larger bound holds), or 500 ps with macros. The flow bounds the tree's
-skew at 150 ps, half of that, which leaves the rest to routing. In strip-06 the tree has 633 buffers in 8
-levels, and after routing the registers lie from -101 to +70 ps about a mean of 1.363 ns at the slow corner
-and the banks' clock pins 44 to 121 ps early, so the banks need no tree of their own.
+skew at 150 ps, half of that, which leaves the rest to routing. In strip-07 the tree has 680 buffers in 8
+levels, and after routing the registers lie from -97 to +101 ps about a mean of 1.422 ns at the slow corner
+and the banks' clock pins 63 to 112 ps early, so the banks need no tree of their own.
 
 Once the tree stands, the flow reads the constraints again with ``::clock_tree_built`` set, so that the port
 budgets count from the registers' mean arrival as sign-off counts them. Setup is then repaired with a
@@ -174,7 +177,7 @@ Signals and clocks route on Metal2 to Metal5, on tracks of 0.48 um in x and 0.42
 floorplan lays on the cells' grid. Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
 Metal5 in reserve, because detailed routing is slowest where Metal2 and Metal3 are crowded at the cells'
 pins. A global route that overflows the real capacity stops the stage before detailed routing, with the
-congestion report in ``build/corner_strip/grt_congestion.rpt``. In strip-06, 120 gcell edges were over the
+congestion report in ``build/corner_strip/grt_congestion.rpt``. In strip-07, 29 gcell edges were over the
 adjusted capacity and none over the real one.
 
 The top's wires reach the gates behind the partition's pins, and the abstract hides how long those wires
@@ -192,7 +195,7 @@ cells that it added, resized or moved.
 .. figure:: img/corner_strip_route.png
    :width: 60%
 
-   Routed partition of run strip-06, fillers hidden: the four banks on the west edge, the logic of the three
+   Routed partition of run strip-07, fillers hidden: the four banks on the west edge, the logic of the three
    bands and the east strip, and the TopMetal1 straps upright over all.
 
 Views
