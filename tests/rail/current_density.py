@@ -54,7 +54,7 @@ def read_technology(path):
     text = re.sub(r"#[^\n]*", "", Path(path).read_text())
     layers = {}
     order = []
-    for match in re.finditer(r"^\s*LAYER\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)(?=\s)(.*?)^\s*END\s+\1(?=\s|$)", text, re.S | re.M):
         name, body = match.group(1), match.group(2)
         kind = re.search(r"\bTYPE\s+(\w+)", body)
         if not kind or kind.group(1) not in ("ROUTING", "CUT"):
@@ -80,9 +80,52 @@ def read_technology(path):
         layers[name] = layer
         order.append(layer)
     vias = {}
-    for match in re.finditer(r"^\s*VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+    for match in re.finditer(r"^\s*VIA\s+(\S+)(?=\s)[^\n]*\n(.*?)^\s*END\s+\1(?=\s|$)", text, re.S | re.M):
         vias[match.group(1)] = via_from_rects(match.group(2), layers, 1000, path)
     return layers, order, vias
+
+
+def read_macros(paths):
+    """Size and pin rectangles of each macro in the LEFs, in database units"""
+    macros = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(?=\s)(.*?)^\s*END\s+\1(?=\s|$)", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            macro = {"size": tuple(round(float(value) * 1000) for value in size.groups()) if size else (0, 0),
+                     "pins": {}}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(?=\s)(.*?)^\s*END\s+\1(?=\s|$)", body, re.S | re.M):
+                rects = []
+                layer = None
+                for statement in pin.group(2).split(";"):
+                    words = statement.split()
+                    if not words:
+                        continue
+                    if words[0] == "PORT" and len(words) > 1:
+                        words = words[1:]
+                    if words[0] == "LAYER":
+                        layer = words[1]
+                    elif words[0] == "RECT" and layer:
+                        values = [float(value) for value in words[1:] if value not in ("MASK",)][-4:]
+                        x0, y0, x1, y1 = (round(value * 1000) for value in values)
+                        rects.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                macro["pins"][pin.group(1)] = rects
+            macros[match.group(1)] = macro
+    return macros
+
+
+def placed_box(box, origin, orient, size):
+    """A macro's rectangle placed at ORIGIN in ORIENT"""
+    width, height = size
+    corners = []
+    for x, y in ((box[0], box[1]), (box[2], box[3])):
+        corners.append({"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+                        "W": (height - y, x), "E": (y, width - x), "FE": (height - y, width - x),
+                        "FW": (y, x)}.get(orient, (x, y)))
+    xs = [origin[0] + x for x, _ in corners]
+    ys = [origin[1] + y for _, y in corners]
+    return min(xs), min(ys), max(xs), max(ys)
 
 
 def via_from_rects(body, layers, units, where):
@@ -113,8 +156,8 @@ def section(text, name):
     return match.group(1) if match else ""
 
 
-def read_layout(path, nets, layers, fixed_vias):
-    """Wire shapes and vias of the named supply nets in a DEF"""
+def read_layout(path, nets, layers, fixed_vias, macros):
+    """Wire shapes, instance pins and vias of the named supply nets in a DEF"""
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     if not units:
@@ -150,15 +193,39 @@ def read_layout(path, nets, layers, fixed_vias):
                     box = merge_box(box, (int(x0), int(y0), int(x1), int(y1)))
             vias[name] = {"cut": cut, "cuts": cuts, "box": box} if cuts else None
 
+    components = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*(\w+)",
+                         statement, re.S)
+        if found:
+            components[found.group(1)] = (found.group(2), (int(found.group(3)), int(found.group(4))), found.group(5))
+
     shapes = {net: defaultdict(list) for net in nets}
     placed = {net: defaultdict(list) for net in nets}
     seen = set()
+    unknown = set()
     for statement in section(text, "SPECIALNETS").split(";"):
         tokens = statement.split()
         if len(tokens) < 2 or tokens[0] != "-" or tokens[1] not in nets:
             continue
         net = tokens[1]
         seen.add(net)
+
+        # Add the pins of the instances on the net, from their LEF
+        joins = defaultdict(set)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]):
+            joins[pin].add(instance)
+        for name, (master, origin, orient) in components.items():
+            for pin, instances in joins.items():
+                if "*" not in instances and name not in instances:
+                    continue
+                if master not in macros:
+                    unknown.add(master)
+                    continue
+                for layer, box in macros[master]["pins"].get(pin, ()):
+                    box = placed_box(box, origin, orient, macros[master]["size"])
+                    add_shape(shapes[net], layer, box)
+                    shapes[net][("pin", layer, box)] = name
         for wire in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+|\bNEW\s+", statement)[1:]:
             add_wire(wire, shapes[net], placed[net], vias, layers, path)
         for layer, x0, y0, x1, y1 in re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*"
@@ -170,19 +237,20 @@ def read_layout(path, nets, layers, fixed_vias):
         net = re.search(r"\+\s*NET\s+(\S+)", statement)
         if not net or net.group(1) not in nets:
             continue
-        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*(\w+)", statement)
-        if not place:
-            continue
-        origin = int(place.group(1)), int(place.group(2))
-        orient = place.group(3)
-        for layer, x0, y0, x1, y1 in re.findall(r"\+\s*LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+|SPACING\s+\d+\s+|"
-                                                r"DESIGNRULEWIDTH\s+\d+\s+)?\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*"
-                                                r"\(\s*([-\d]+)\s+([-\d]+)\s*\)", statement):
-            corners = [rotate(int(x), int(y), orient) for x, y in ((x0, y0), (x1, y1))]
-            xs = [origin[0] + x for x, _ in corners]
-            ys = [origin[1] + y for _, y in corners]
-            add_shape(shapes[net.group(1)], layer, (min(xs), min(ys), max(xs), max(ys)))
-    return shapes, placed, seen
+        for port in re.split(r"\+\s*PORT\b", statement):
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*(\w+)", port)
+            if not place:
+                continue
+            origin = int(place.group(1)), int(place.group(2))
+            orient = place.group(3)
+            for layer, x0, y0, x1, y1 in re.findall(r"\+\s*LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+|SPACING\s+\d+\s+|"
+                                                    r"DESIGNRULEWIDTH\s+\d+\s+)?\(\s*([-\d]+)\s+([-\d]+)\s*\)\s*"
+                                                    r"\(\s*([-\d]+)\s+([-\d]+)\s*\)", port):
+                corners = [rotate(int(x), int(y), orient) for x, y in ((x0, y0), (x1, y1))]
+                xs = [origin[0] + x for x, _ in corners]
+                ys = [origin[1] + y for _, y in corners]
+                add_shape(shapes[net.group(1)], layer, (min(xs), min(ys), max(xs), max(ys)))
+    return shapes, placed, seen, unknown
 
 
 def rotate(x, y, orient):
@@ -268,6 +336,12 @@ def cross_section(index, layer, x, y, along_x):
     return (high - low) / 1000
 
 
+def cell_at(index, layer, x, y):
+    """The instance whose pin is all the metal at (x, y), if any"""
+    owners = {index.get(("pin", layer, box)) for box in near(index, layer, x, y)}
+    return owners.pop() if len(owners) == 1 and None not in owners else None
+
+
 def cuts_at(placed, cut, x, y):
     found = near(placed, cut, x, y, slack=0)
     if not found:
@@ -281,11 +355,12 @@ def main():
     parser.add_argument("--nets", nargs="+", required=True)
     parser.add_argument("--layout", type=Path, help="DEF that the run analysed; default RUN/layout/final.def")
     parser.add_argument("--tech-lef", type=Path, required=True)
+    parser.add_argument("--lefs", type=Path, nargs="*", default=[], help="cell and macro LEFs, for the pins' metal")
     args = parser.parse_args()
 
     layout = args.layout or args.run / "layout" / "final.def"
     tables = {net: args.run / "ir" / f"{net}.current.csv" for net in args.nets}
-    missing = [str(path) for path in [args.tech_lef, layout, *tables.values()] if not path.is_file()]
+    missing = [str(path) for path in [args.tech_lef, *args.lefs, layout, *tables.values()] if not path.is_file()]
     if missing:
         fail(f"missing {', '.join(missing)}")
 
@@ -300,9 +375,12 @@ def main():
             value = layer.limit if layer.table is None else f"table {layer.table}"
             say(f"  {layer.name:10s} {value} {unit}")
     say(f"rail metal from {layout}")
-    shapes, placed, seen = read_layout(layout, set(args.nets), layers, fixed_vias)
+    macros = read_macros(args.lefs)
+    shapes, placed, seen, unknown = read_layout(layout, set(args.nets), layers, fixed_vias, macros)
     if absent := sorted(set(args.nets) - seen):
         fail(f"{layout} has no special net {', '.join(absent)}")
+    if unknown:
+        say(f"no LEF for {', '.join(sorted(unknown)[:5])}: their pins' metal is judged at minimum width")
 
     failed = []
     for net in args.nets:
@@ -333,17 +411,16 @@ def main():
                 # Judge a segment by its width, a via by its cuts
                 if first == second:
                     layer = layers[first]
-                    if x0 != x1 and y0 != y1:
-                        fail(f"{tables[net]}:{number} is a diagonal segment")
                     mx, my = (x0 + x1) // 2, (y0 + y1) // 2
-                    if x0 != x1:
+                    if y0 == y1 and x0 != x1:
                         size = cross_section(shapes[net], first, mx, my, along_x=True)
-                    elif y0 != y1:
+                    elif x0 == x1 and y0 != y1:
                         size = cross_section(shapes[net], first, mx, my, along_x=False)
                     else:
+                        # The solver also joins nodes inside one shape at a slant: take the narrower section
                         sizes = [cross_section(shapes[net], first, mx, my, along) for along in (True, False)]
                         size = min(sizes) if None not in sizes else None
-                    # Judge a segment off the rail's known metal at the layer's minimum width
+                    # Judge a segment off the known metal at the layer's minimum width
                     if size is None:
                         size = layer.width
                         guessed[first] += 1
@@ -354,17 +431,24 @@ def main():
                     if len(between) != 1 or between[0].kind != "CUT":
                         fail(f"{tables[net]}:{number} joins {first} and {second}, which no single cut layer joins")
                     layer = between[0]
-                    # Judge a via without a found array as one cut
-                    size = cuts_at(placed[net], layer.name, x0, y0)
+                    # Find the array at a node, or where the two nodes' wires cross; else judge one cut
+                    # The solver may put each node at the nearest node of its own wire, off the via.
+                    size = None
+                    for vx, vy in ((x1, y1), (x0, y0), (x1, y0), (x0, y1)):
+                        size = cuts_at(placed[net], layer.name, vx, vy)
+                        if size:
+                            break
                     if size is None:
                         size = 1
                         guessed[layer.name] += 1
-                    where = f"({x0 / 1000:.2f}, {y0 / 1000:.2f}), {size} cuts"
+                    where = f"({vx / 1000:.2f}, {vy / 1000:.2f}), {size} cuts"
                 if layer.limit is None and layer.table is None:
                     fail(f"{tables[net]}:{number} is on {layer.name}, which has no DCCURRENTDENSITY")
                 ratio = current / layer.allowed(size)
                 counts[layer.name] += 1
                 if layer.name not in worst or ratio > worst[layer.name][0]:
+                    if layer.kind == "ROUTING" and (cell := cell_at(shapes[net], first, mx, my)):
+                        where += f", in the pin of {cell}"
                     worst[layer.name] = (ratio, current, where)
 
         if not counts:
