@@ -112,17 +112,46 @@ RAIL_RUN ?= $(patsubst %/ir/$(firstword $(RAIL_NETS)).current.csv,%,$(firstword 
   build/signoff*/ir/$(firstword $(RAIL_NETS)).current.csv build/signoff*/*/ir/$(firstword $(RAIL_NETS)).current.csv \
   2> /dev/null)))
 
+RAIL_LEFS ?= $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_KIT)/sg13g2_sram/lef/$(SCAN_BANK).lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/$(SCAN_REGION_RAM).lef views/event_readout.lef \
+  $(wildcard build/corner_strip/corner_strip.lef)
+RAIL_DENSITY := python3 tests/rail/current_density.py --tech-lef $(RAIL_TECH_LEF) --lefs $(RAIL_LEFS)
+
 rail-em:
 	@test -n "$(RAIL_RUN)" || { echo "rail-em: FAIL: no sign-off run with ir/$(firstword $(RAIL_NETS)).current.csv" \
 	  "under build/signoff*; run the top's sign-off or name a run folder in RAIL_RUN"; exit 1; }
 	@echo "rail-em: $(RAIL_NETS) of $(RAIL_RUN)"
-	@python3 tests/rail/current_density.py --run $(RAIL_RUN) --nets $(RAIL_NETS) --tech-lef $(RAIL_TECH_LEF)
+	@$(RAIL_DENSITY) --run $(RAIL_RUN) --nets $(RAIL_NETS)
+
+# Rehearse the check on currents from OpenROAD's own grid analysis of a routed layout, not sign-off's
+REHEARSAL_TOP_DEF ?= build/corner_detector/final.def
+REHEARSAL_STRIP_DEF ?= build/corner_strip/final.def
+
+# Write a run folder with the layout and its currents: $(call rehearse,FOLDER,DEF,LEFS,LIBS,SDC,NETS AND VOLTS)
+define rehearse
+	@test -f $(2) || { echo "rail-em-rehearsal: FAIL: no layout $(2)"; exit 1; }
+	@mkdir -p $(1)/layout
+	@cp $(2) $(1)/layout/final.def
+	@echo "rail-em-rehearsal: currents of $(2) ($$(date -r $(2) '+%F %T')), log in $(1)/rehearsal.log"
+	@REHEARSAL_LEFS="$(3)" REHEARSAL_DEF=$(1)/layout/final.def REHEARSAL_LIBS="$(4)" REHEARSAL_SDC=$(5) \
+	  REHEARSAL_NETS="$(6)" REHEARSAL_OUT=$(1) openroad -no_splash -threads $(CHECK_THREADS) -exit \
+	  tests/rail/rehearsal.tcl > $(1)/rehearsal.log 2>&1 || { tail -20 $(1)/rehearsal.log; exit 1; }
+endef
+
+rail-em-rehearsal:
+	$(call rehearse,build/rail/top_rehearsal,$(REHEARSAL_TOP_DEF),$(SCAN_TOP_LEFS),$(SCAN_CELL_LIB) \
+	  $(CHECK_KIT)/sg13g2_sram/lib/$(SCAN_REGION_RAM)_typ_1p20V_25C.lib views/event_readout_typ_1p20V_25C.lib \
+	  $(SCAN_TOP_STRIP_LEF:.lef=_typ.lib),constraints/corner_detector_func.sdc,VDD_RO 1.2 VSS_RO 0.0)
+	@$(RAIL_DENSITY) --run build/rail/top_rehearsal --nets VDD_RO VSS_RO
+	$(call rehearse,build/rail/strip_rehearsal,$(REHEARSAL_STRIP_DEF),$(SCAN_STRIP_LEFS),$(SCAN_CELL_LIB) \
+	  $(CHECK_KIT)/sg13g2_sram/lib/$(SCAN_BANK)_typ_1p20V_25C.lib,constraints/corner_strip_func.sdc,VDD 1.2 VSS 0.0)
+	@$(RAIL_DENSITY) --run build/rail/strip_rehearsal --nets VDD VSS
 
 # A small rail with one TopMetal2 segment at 70 mA on 4 um, where 64 mA is allowed
 rail-em-negative:
 	@mkdir -p build/rail
-	@( python3 tests/rail/current_density.py --run tests/rail/over_limit --nets VDD_RO VSS_RO \
-	    --tech-lef $(RAIL_TECH_LEF); echo "rail-em: exit $$?" ) 2>&1 | tee build/rail/negative.log
+	@( $(RAIL_DENSITY) --run tests/rail/over_limit --nets VDD_RO VSS_RO; echo "rail-em: exit $$?" ) 2>&1 \
+	  | tee build/rail/negative.log
 	@! grep -q '^rail-em: exit 0$$' build/rail/negative.log \
 	  || { echo "rail-em-negative: FAIL: the segment over its limit passed"; exit 1; }
 	@grep -q '^rail-em: VDD_RO: TopMetal2 .* ratio 1.0938 .*: FAIL$$' build/rail/negative.log \
@@ -149,6 +178,6 @@ checks-negative:
 	$(call run_checks,$(CHECKS_NEGATIVE))
 
 CHECK_TARGETS := scan-flush scan-flush-strip scan-flush-top scan-flush-negative reset-x reset-x-negative rail-em \
-  rail-em-negative checks checks-negative
+  rail-em-negative rail-em-rehearsal checks checks-negative
 TARGETS += $(CHECK_TARGETS)
 .PHONY: $(CHECK_TARGETS)
