@@ -66,7 +66,8 @@
       "+test=halo_bank",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

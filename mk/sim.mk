@@ -8,7 +8,7 @@ SIM_THREADS    ?= 4
 VERILATOR      ?= verilator
 
 # Runs, each named after its plusargs
-SIM_RUNS := workload latency resets axi_phase boundaries backpressure axi halo_bank random_seed1 random_seed2 model_cases
+SIM_RUNS := workload latency resets axi_phase boundaries backpressure axi halo_bank random_seed1 random_seed2 model_cases stress
 
 SIM_ARGS_random_seed1 := +test=random +seed=1
 SIM_ARGS_random_seed2 := +test=random +seed=2

@@ -12,6 +12,7 @@ package corner_tests_pkg;
   localparam logic [7:0] ADDRESS_STATUS    = 8'h08;
 
   localparam int  LATENCY_LIMIT       = 30;
+  localparam int  PIPELINE_LATENCY    = 27;
   localparam real RATE_LIMIT          = 65.0;
   localparam real HALO_INTERVAL_LIMIT = 7.2;
 
@@ -275,6 +276,8 @@ package corner_tests_pkg;
         drain();
         note($sformatf("event at (%0d, %0d): score_valid %0d edges after acceptance", columns[i], rows[i],
                        latency_last));
+        if (latency_last != PIPELINE_LATENCY)
+          fail($sformatf("latency %0d edges differs from the plan's pipeline of %0d", latency_last, PIPELINE_LATENCY));
         if (latency_last > worst_latency)
           worst_latency = latency_last;
         step(5);
@@ -792,6 +795,58 @@ package corner_tests_pkg;
       drain();
     endtask
 
+    // Sweep every region, every halo offset and every write queue
+    task automatic test_stress();
+      note("stress: 17 events in each of the 300 regions, the strips in turn");
+      for (int region_row = 0; region_row < 15; region_row++)
+        for (int i = 0; i < 17; i++)
+          for (int column = 0; column < 5; column++)
+            for (int strip = 0; strip < 4; strip++)
+              offer_at(32 * (5 * strip + column) + random_range(0, 31), 32 * region_row + random_range(0, 31));
+      drain();
+
+      note("stress: a halo set one edge ahead of a job, at every window offset");
+      for (int strip = 1; strip < 4; strip++)
+        for (int lane = 0; lane < 4; lane++)
+          for (int offset = -4; offset <= 4; offset++) begin
+            offer_at(STRIP_WIDTH * strip - 4 + lane, 100 + 20 * lane + offset);
+            offer_at(STRIP_WIDTH * strip + lane, 100 + 20 * lane);
+            offer_at(STRIP_WIDTH * strip + lane, 300 + 20 * lane + offset);
+            offer_at(STRIP_WIDTH * strip - 4 + lane, 300 + 20 * lane, 12);
+          end
+      drain();
+
+      note("stress: the outer columns never reach the other outer strip");
+      for (int row = 0; row < 8; row++) begin
+        for (int lane = 0; lane < 4; lane++)
+          offer_at(636 + lane, 40 * row + 20);
+        for (int lane = 0; lane < 4; lane++)
+          offer_at(lane, 40 * row + 20 + random_range(-2, 2));
+        for (int lane = 0; lane < 4; lane++)
+          offer_at(lane, 40 * row + 24);
+        for (int lane = 0; lane < 4; lane++)
+          offer_at(636 + lane, 40 * row + 24 + random_range(-2, 2));
+      end
+      drain();
+
+      note("stress: bursts of halo clears and sets into one bank of each strip");
+      for (int strip = 0; strip < 4; strip++)
+        for (int bank_row = 0; bank_row < 4; bank_row++) begin
+          int source_column;
+          int region_column;
+          source_column = strip < 3 ? STRIP_WIDTH * (strip + 1) : STRIP_WIDTH * strip - 4;
+          region_column = strip < 3 ? source_column : source_column - 28;
+          for (int i = 0; i < 16; i++)
+            offer_at(region_column + 28 * (strip == 3) + random_range(0, 3), 256 + 8 * bank_row + random_range(0, 7));
+          for (int i = 0; i < 24; i++)
+            offer_at(source_column + random_range(0, 3), 256 + 8 * bank_row + random_range(0, 7));
+          set_score_ready(READY_LOW);
+          step(60);
+          set_score_ready(READY_HIGH);
+          drain();
+        end
+    endtask
+
     task automatic run(string test_name);
       start_up();
       clear_counters();
@@ -806,6 +861,7 @@ package corner_tests_pkg;
         "halo_bank":    test_halo_bank();
         "random":       test_random();
         "model_cases":  test_model_cases();
+        "stress":       test_stress();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
