@@ -1,0 +1,143 @@
+Verification checks
+===================
+
+Three checks look at what the other flows cannot see on their own: whether every scan chain of the routed
+netlists shifts, whether the RTL leaves its resets with no unknown control output, and whether the readout
+rail carries its current within the technology's limits. Each check prints its progress as it runs and exits
+non-zero on any failure, and a missing input, an unreadable line, a crash or a time-out counts as a failure.
+Each has a negative case that plants one fault and passes only when the check fails on that fault.
+
+Running
+-------
+
+=============================== ================================================================================
+Target                          What it does
+=============================== ================================================================================
+``make checks``                 runs ``scan-flush``, ``reset-x`` and ``rail-em``, goes on after a failure, and
+                                prints each verdict and time
+``make checks-negative``        runs the three negative cases the same way
+``make scan-flush``             flushes the partition's chains, then the top's (``scan-flush-strip``,
+                                ``scan-flush-top``)
+``make reset-x``                runs the reset bench in four states
+``make rail-em``                judges the readout rail's currents from the newest sign-off run
+``make rail-em-rehearsal``      judges currents from OpenROAD's own grid analysis of both levels' layouts
+=============================== ================================================================================
+
+Every check uses 4 threads at most (``CHECK_THREADS``) and writes under ``build/scan``, ``build/xprop`` and
+``build/rail``. Inputs can be named on the make line; the defaults are given below.
+
+Scan flush
+----------
+
+The check copies a level's routed DEF and the stitching report that the flow wrote with it
+(``scan_chains.txt``), writes a netlist from the DEF with OpenROAD, and then:
+
+1. traces each chain from ``scan_in[k]`` through buffers, hold delays and scan cells to ``scan_out[k]``. At the
+   top, a partition's chain counts with the length traced in the partition's netlist. The trace must reach the
+   chain's own output with no fork and no inversion, and its length must equal the report's;
+2. builds a bench in Verilator with the partition's netlist linked into the top's, cells modelled from the
+   kit's typical Liberty, the clock gates from ``tests/scan/clock_gate.v``, and the SRAMs and the readout macro
+   as empty boxes;
+3. holds ``test_mode``, ``scan_en``, ``rst_n`` and ``axi_rst_n`` at 1 and shifts a pseudo-random bit stream,
+   one per chain, for 256 cycles more than the longest chain, with every register starting at a random value;
+4. finds every delay at which ``scan_out[k]`` repeats ``scan_in[k]`` over at least 128 bits. A chain passes
+   when that delay is its length and no other.
+
+The Liberty reader leaves integrated clock gates out, which is why their model is written by hand. The netlist
+writer renames the cells that share a net's name, since the bench's compiler refuses them; fillers, taps and
+antenna diodes are dropped.
+
+Defaults: ``SCAN_STRIP_DEF`` = ``build/corner_strip/final.def`` with ``build/corner_strip/scan_chains.txt``;
+``SCAN_TOP_DEF`` = the first of ``final.def``, ``6_final.def`` and ``5_2_route.def`` in
+``build/corner_detector``, with ``build/corner_detector/reports/scan_chains.txt``.
+
+Last run, at commit 7c98097, on the partition of run strip-07 and on the routed top in
+``build/corner_detector/final.def``, which has no run record yet:
+
+=========== ======================== ============== =====================================================
+Level       Chains                   Build, shift   Result
+=========== ======================== ============== =====================================================
+partition   0 to 3: 747 cells each   32 s, <0.1 s   pass: each pattern back after exactly 747 cycles
+top         0 to 15: 747 (partition  128 s, <0.1 s  pass: 747 cycles on bits 0 to 15, 780 on bits 16 to 19
+            k on 4k to 4k+3);
+            16 to 19: 780 each
+=========== ======================== ============== =====================================================
+
+The whole target took 172 s. The top's netlist holds 3,120 scan cells and each partition's 2,988, as the
+reports list them, and the traces follow the reports' order.
+
+Negative case, ``make scan-flush-negative``: a copy of the partition's netlist in ``build/scan/strip_broken``
+has the scan input of cell 374 of 747 in chain 2 tied low. The trace stops after cell 373, no delay brings
+chain 2's pattern back, and chains 0, 1 and 3 pass. It took 41 s.
+
+Reset run
+---------
+
+The simulator runs the top RTL as ``design.json`` lists it, with the readout macro's bench model
+(``tb/event_readout_model.sv``) in place of its black box and the kit's SRAM and clock gate models, in four
+states from X. ``score_ready`` and every AXI input stay low, and ``axi_phase`` alternates from the start.
+
+* ``rst_n`` is low at core edges 1 to 4, its minimum of 4 core cycles, and high from edge 5 (R).
+* ``axi_rst_n`` is low at its AXI edges 2, 4, 6 and 8, its minimum of 4 AXI cycles, and high from edge 10.
+* From edge A+2 = 3, ``score_valid`` and the macro's ``event_ready`` pin must be known, and low until R.
+* From the second AXI edge after the first one that sees the reset (edge 6), ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` must be known, and low while
+  ``axi_rst_n`` is low.
+* Once ``event_ready`` rises, every output port must be known for 64 more cycles. If it has not risen
+  700 cycles after R, the run fails.
+
+The bench turns the design's own assertions off until edge 3. Before the synchronized reset reaches the
+partitions, every register is X, and the partitions' invariants then fail on X alone; from edge 3 they run.
+
+Last run, at commit 7c98097: pass, in 1 s. ``event_ready`` rose 515 core cycles after R, within the
+interface's 514 to 520, and no output bit was X or Z afterwards.
+
+Negative case, ``make reset-x-negative``: a copy of ``rtl/top/event_egress.sv`` in ``build/xprop/negative``
+loses the synchronous reset of ``score_valid``. The run fails with ``score_valid`` unknown from edge 3, and with
+no other signal.
+
+Readout rail current density
+----------------------------
+
+Sign-off writes each supply's currents to ``ir/NET.current.csv`` in its run folder, one line for each segment
+and via in amperes, and the layout that it analysed to ``layout/final.def``. The check reads ``VDD_RO`` and
+``VSS_RO`` from the newest folder under ``build/signoff*`` that has them, or from ``RAIL_RUN``, and compares each
+line with the DCCURRENTDENSITY limit of its layer in the kit's technology LEF:
+
+================= ============ ================= ============
+Layer             mA per um    Cut layer         mA per cut
+================= ============ ================= ============
+Metal1            1.0          Via1 to Via4      0.4
+Metal2 to Metal5  2.0          TopVia1           1.4
+TopMetal1         15           TopVia2           10
+TopMetal2         16
+================= ============ ================= ============
+
+A segment's width is the section of the net's metal through its middle: the net's special wires and pins in the
+DEF, and the supply pins of its cells and macros from their LEFs. The solver also joins nodes inside one shape
+at a slant; such a segment takes the narrower of its two sections. A via's cuts are those of the array at
+either node, or where the two nodes' wires cross, since the solver may put a node off the via. Metal that is
+not found is judged at the layer's minimum width and a via at one cut, and the count of such items is printed.
+The check prints the worst ratio of each layer and fails above 1.0, on a layer without a limit, on a missing
+file or net, and on any line it cannot read. Limits given as tables are interpolated in width. The kit gives
+the cut limits per cut, and they are read so.
+
+Last run, at commit 7c98097: fail. No sign-off run has written ``ir/VDD_RO.current.csv``: the top has had no
+whole sign-off yet, and the partition's last whole sign-off, in ``build/signoff_strip_full``, stopped its power
+and drop checks because the bench did not build, so it wrote no current files either. The readout rail is
+therefore unchecked by sign-off.
+
+``make rail-em-rehearsal`` runs the same check on currents from OpenROAD's own analysis of the routed layouts,
+fed at the nets' pins, with the typical Liberty at an input activity of 0.1. These are not sign-off's figures.
+At commit 7c98097:
+
+* Top, ``build/corner_detector/final.def``: the readout macro draws 7.2 mW. The worst ``VDD_RO`` segment carries
+  3.0 mA on the 4 um TopMetal2 strap, a ratio of 0.047, and the worst ``VSS_RO`` segment 3.1 mA, 0.048. No
+  via lies on either rail.
+* Partition of run strip-07, ``VDD`` and ``VSS`` over about 338,000 items: every layer stays below 0.70 but one
+  ``VSS`` item on Metal1 at 1.32. It is the 0.26 um finger of the ground pin of ``clkbuf_0__00263_``, a buf_8
+  at the root of a gated clock, where the solver injects the cell's whole 0.34 mA at one node. The rehearsal
+  fails on it. Where sign-off's own currents show the same, look at that cell first.
+
+Negative case, ``make rail-em-negative``: the small rail in ``tests/rail/over_limit`` carries 70 mA on a 4 um
+TopMetal2 strap, where 64 mA is allowed. The check fails on that segment, ratio 1.094, and passes the rest.
