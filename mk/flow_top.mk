@@ -8,19 +8,22 @@ TOP_SRAM_VIEW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_5
 TOP_SRAM_LIB := $(TOP_SRAM_VIEW)_slow_1p08V_125C.lib
 
 # Partition views: the partition's abstract, timing views and layout once they exist, else the planned outline.
-# They are copied in when their content changes, so that no rule here ever runs the partition's own stages.
+# A top goal copies them in as make starts, where their content changed, so that no rule here ever runs the
+# partition's own stages and the copies keep their dates while the content stays.
 TOP_STRIP := build/corner_strip
 TOP_STRIP_COPY := $(TOP_BUILD)/strip
+TOP_STRIP_FILES := corner_strip.lef corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib final.gds final.odb \
+  final.spef
+ifneq ($(filter top-% flat-% $(TOP_BUILD)/% doc/img/corner_detector_%,$(MAKECMDGOALS)),)
+$(foreach file,$(filter $(notdir $(wildcard $(TOP_STRIP)/*)),$(TOP_STRIP_FILES)),$(eval TOP_TOOK := $(shell \
+  mkdir -p $(TOP_STRIP_COPY) && { cmp -s $(TOP_STRIP)/$(file) $(TOP_STRIP_COPY)/$(file) || \
+  { cp $(TOP_STRIP)/$(file) $(TOP_STRIP_COPY)/$(file) && echo "top: took $(TOP_STRIP)/$(file)"; }; }))$(if $(TOP_TOOK),$(info $(TOP_TOOK))))
+endif
 TOP_STRIP_LEF := $(if $(wildcard $(TOP_STRIP)/corner_strip.lef),$(TOP_STRIP_COPY)/corner_strip.lef,$(TOP_BUILD)/corner_strip.lef)
 TOP_STRIP_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_slow.lib),$(TOP_STRIP_COPY)/corner_strip_slow.lib)
 TOP_STRIP_TYP_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_typ.lib),$(TOP_STRIP_COPY)/corner_strip_typ.lib)
 TOP_STRIP_FAST_LIB := $(if $(wildcard $(TOP_STRIP)/corner_strip_fast.lib),$(TOP_STRIP_COPY)/corner_strip_fast.lib)
 TOP_STRIP_VIEWS := $(TOP_STRIP_LEF) $(TOP_STRIP_LIB) $(TOP_STRIP_TYP_LIB) $(TOP_STRIP_FAST_LIB)
-
-$(TOP_STRIP_COPY)/%: FORCE
-	@mkdir -p $(@D)
-	@test -f $(TOP_STRIP)/$* || { echo "top: $(TOP_STRIP)/$* does not exist"; exit 1; }
-	@cmp -s $(TOP_STRIP)/$* $@ || { cp $(TOP_STRIP)/$* $@; echo "top: took $(TOP_STRIP)/$*"; }
 
 # Sources as the design description names them; synthesis keeps the partition as a box
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -103,6 +106,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
 # Mend the last misses on the routed database, and write the final netlist and parasitics
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/6_final.log,$(TOP_FLOW)/eco.tcl)
+
+# Mend what sign-off's parasitics show on the final layout, then write the final DEF and GDS again:
+# make top-eco ECO_SIGNOFF=FOLDER, the folder of a sign-off run on this final DEF
+ECO_SIGNOFF ?= build/signoff_top_timing
+top-eco:
+	@test $(ECO_SIGNOFF)/layout/final.def -nt $(TOP_BUILD)/final.def \
+	  || { echo "top: $(ECO_SIGNOFF) was run before the last final DEF"; exit 1; }
+	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_1_eco_input.odb
+	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_1_eco_input ECO_SETUP_MARGIN=0.1 ECO_MAX_SLEW=0.75 \
+	  ECO_PARASITICS="slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef" \
+	  $(call layout,$(TOP_BUILD)/logs/6_final_signoff_eco.log,$(TOP_FLOW)/eco.tcl)
+	$(MAKE) --no-print-directory top-gds
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/6_final.odb
 	cp $(TOP_BUILD)/6_final.def $@
@@ -197,6 +212,15 @@ doc/img/corner_detector_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.
 	  openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
 	convert $@ -colors 32 PNG8:$@
 
+# Draw the routed layout
+doc/img/corner_detector_route.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/img
+	TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(TOP_SRAM) views/event_readout.lef $(TOP_STRIP_LEF)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -206,8 +230,8 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/reports/ir_trial.log
-top-picture: doc/img/corner_detector_place.png
+top-picture: doc/img/corner_detector_place.png doc/img/corner_detector_route.png
 
-TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture flat-timing flat-timing-negative
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture \
+TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco top-clock top-ir top-picture flat-timing flat-timing-negative
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco top-clock top-ir top-picture \
   flat-timing flat-timing-negative

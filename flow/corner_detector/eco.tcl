@@ -3,7 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/../lib/stage_report.tcl
-load_stage $::env(BUILD)/5_2_route.odb
+source [file dirname [info script]]/clock_tree.tcl
+set input [env_or ECO_INPUT 5_2_route]
+load_stage $::env(BUILD)/$input.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
@@ -25,9 +27,58 @@ if {[llength $parasitics]} {
     read_spef -corner $corner $spef
   }
 } else {
-  read_spef $::env(BUILD)/5_2_route.spef
+  read_spef $::env(BUILD)/$input.spef
 }
 report_stage reports/6_eco_start
+
+# Worst slack of an endpoint table, by endpoint
+proc table_slacks {text} {
+  set slacks {}
+  foreach {- pin slack} [regexp -all -inline -line {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+
+# Delay the clock of each clock gate whose registers still miss the margin, by buffers before the gate, where
+# the paths that those registers launch keep room for it; a buffer of the tree takes about 0.1 ns
+proc delay_late_gates {margin} {
+  set step 0.1
+  sta::with_output_to_variable text {report_checks -path_delay max -slack_max $margin -group_path_count 200 \
+    -endpoint_path_count 1 -format end}
+  set needs {}
+  dict for {pin slack} [table_slacks $text] {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL" || [set gate [clock_gate_driver $inst]] eq ""} {
+      continue
+    }
+    set need [expr {$margin - $slack}]
+    if {![dict exists $needs [$gate getName]] || $need > [dict get $needs [$gate getName]]} {
+      dict set needs [$gate getName] $need
+    }
+  }
+  dict for {name need} $needs {
+    set gate [[ord::get_db_block] findInst $name]
+    set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    sta::with_output_to_variable text {report_checks -path_delay max -from [get_cells $registers] \
+      -group_path_count 1 -format end}
+    set room [tcl::mathfunc::min 100 {*}[dict values [table_slacks $text]]]
+    set count [expr {int(ceil($need / $step))}]
+    if {$room - $count * $step < $margin} {
+      puts [format "eco: %s needs %.3f ns later, but its registers launch with %.3f ns" $name $need $room]
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name/CLK] \
+        -buffer_name clock_skew -net_name clock_skew]
+    }
+    puts [format "eco: %s clocked %d buffers later for %.3f ns, its registers launch with %.3f ns" $name $count $need $room]
+  }
+}
 
 # Count the corners that miss setup by the margin or hold, and the limits broken
 # Sign-off's extraction reads slower than the router's: 0.78 ns on the worst path of the first routed run.
@@ -52,10 +103,16 @@ if {$misses} {
   }
 
   # Repair with the fillers out, and place only the new and resized cells
+  # On sign-off's parasitics a slew limit below the kit's lets design repair mend the weak gates that drive
+  # long wires, where timing repair on routed wires gives up; on the router's own it did harm (-1.09 ns).
   remove_fillers
   global_route -start_incremental
+  if {[env_or ECO_MAX_SLEW] ne ""} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  delay_late_gates $setup_margin
   repair_timing -hold -hold_margin 0.02 -setup_margin $setup_margin
   detailed_placement
 
@@ -94,7 +151,7 @@ if {$misses} {
     global_connect
     detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
   }
-} else {
+} elseif {$input eq "5_2_route"} {
   file copy -force $reports/5_2_route_drc.rpt $reports/6_eco_drc.rpt
 }
 save_stage 6_final

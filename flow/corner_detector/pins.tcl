@@ -45,7 +45,8 @@ foreach pin $south_pins {
   set x [expr {$x + $pitch}]
 }
 
-# North edge: each column line on its readout macro pin
+# North edge: each column line on its readout macro pin, 0.05 um wider on each side
+# A port shape inside the macro's pin stops the sign-off extraction (ODB-0420) once the net has a wire.
 set columns 0
 foreach bterm [$block getBTerms] {
   if {![string match "pixel_column*" [$bterm getName]]} {
@@ -64,7 +65,7 @@ foreach bterm [$block getBTerms] {
   set box [$macro_pin getBBox]
   place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+    -pin_size [list [expr {[$box dx] / double($dbu) + 0.1}] [expr {[$box dy] / double($dbu)}]]
   incr columns
 }
 puts "pins: $columns column pins on the readout macro's pins"
