@@ -101,3 +101,27 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
      - Registers that drive the south ports, the macro's ``event_ready``, K and THRESHOLD are reset through
        their D input, so their reset is timed as data.
      - sign-off timing (setup and hold of those registers' reset paths); bench ``test=resets``
+   * - F1
+     - A partition's ``msg_ready`` feeds the dispatch decision of all four strips after about 8 gate levels.
+       If a partition used its whole 3.0 ns output budget, the top's side of that path would exceed its share.
+     - medium
+     - None in the RTL. The budgets give both sides their share, and both levels are timed against them.
+     - top placement timing (paths out of a partition +1.73 ns, run top-05); flat timing
+   * - F2
+     - The surface and region SRAMs need about 0.85 ns of hold on their inputs at the slow corner, far more
+       than a flip-flop, so a tree that clocks a bank early breaks hold into it.
+     - medium
+     - Hold is repaired with 0.1 ns of margin into the SRAMs at both corners.
+     - sign-off hold slack of the partition (+0.081 ns at the fast corner, run strip-07)
+   * - F3
+     - In four-state simulation the synchronized reset is unknown for two edges after power-up, and the
+       partition's invariant checks failed on unknown values before the reset reached them.
+     - low
+     - The checks are skipped while the reset is unknown.
+     - ``make sim-poppy`` (every run), ``make reset-x``
+   * - F4
+     - The result-slot read index of ``harris_score`` is 3 bits wide for 7 slots. Index 7 is never reached,
+       but an equivalence reference reads it as unknown.
+     - low
+     - None in the RTL. The equivalence check treats that unknown as free.
+     - ``make strip-equiv``
