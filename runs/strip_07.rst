@@ -32,8 +32,11 @@ Flow hold fast (ns)       +0.050       +0.088
 No gcell edge was over its real capacity, detailed routing ended with no marker, and the ECO stage found
 nothing to mend. The final netlist is equivalent to the RTL with ``scan_en`` held at 0.
 
-Sign-off (``runs/strip_07_signoff.txt``, 31 min on 4 threads) passed 22 checks, among them drc, lvs,
-routing, antenna, grid, macros, placement, equiv, rtl, slack, clocks, electrical and sdc:
+Sign-off ran twice on this layout. The first run failed the bench and all that needs it, because the top's
+bench did not compile then (``corner_tests`` named before its declaration), and record. The second run,
+with ``--record`` once the bench built (``runs/strip_07_signoff.txt``, 24 min on 4 threads), passed 26
+checks, drc, lvs, routing, antenna, grid, power, ir, equiv, rtl, slack, clocks, electrical and sdc among
+them, and wrote the partition's figures to ``runs/signoff.csv``:
 
 ========================= ========= ========= =========
 Sign-off                  slow      typical   fast
@@ -43,11 +46,17 @@ Hold slack, func (ns)     +0.342    +0.166    +0.081
 Hold slack, shift (ns)    +0.342    +0.166    +0.081
 ========================= ========= ========= =========
 
-Clock skew 0.195 ns, port skew 0.104 ns, clock slew 60 ps. The verdict is FAIL on bench, coverage,
-mutants, gatesim, power and ir, because the top's bench does not compile (``tb/corner_detector_tb.sv:295``
-names ``corner_tests`` before its declaration), and on record, since ``runs/signoff.csv`` has no row for
-the partition yet. Power and drop are therefore still measured only by the trial above, not by sign-off's
-workload.
+Clock skew 0.195 ns, port skew 0.104 ns, clock slew 60 ps. Sign-off's workload draws 7.9 mW, a seventh of
+the trial's, and drops 0.028%. Scaled to that power, the straps of strip-06 would also have passed (about
+0.13%), so the denser straps are margin for traffic busier than the bench's.
+
+The verdict is FAIL on two checks that the layout does not decide:
+
+- gatesim: every run fails from the all-ones start, and two also from one random start, on the synthesised
+  netlist as on the final one, because ``s_axi_bvalid`` or ``s_axi_arready`` of the top is 1 at the bench's
+  first check after reset.
+- mutants: the bench caught 25 of 30 mutants, 83.3% against 85%; the survivors lie in the merge masks of
+  ``u_window``, the write slots of ``u_surface`` and one operand bit of ``u_score``.
 
 The ECO stage was also tried on strip-06's routed database with sign-off's parasitics and a hold margin
 raised to 0.08 ns, to prove its path: it added 591 hold buffers, routed 1,166 nets again with no marker or
