@@ -2,6 +2,7 @@
 
 # Content stamps. A stamp is written again only when its file's hash changes, and stages depend on stamps, so
 # a fresh checkout or a touched file redoes nothing while any change of content redoes the stages behind it.
+# make -n and make -q can't know which stamps will stay, so they list every stage behind a stamp.
 STAMPS := build/stamps
 stamps = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 

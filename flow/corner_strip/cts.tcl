@@ -33,7 +33,7 @@ estimate_parasitics -placement
 report_stage cts
 save_stage cts
 
-# Hold the tree to the fanout limit and the scan_en tree to its buffers
+# Hold every net, the tree's and scan_en's too, to the fanout limit
 check_fanout_limit 8
 check_supplies {VDD VSS}
 finish_checks

@@ -83,7 +83,11 @@ if {$misses} {
   global_connect
   detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
   if {[check_antennas]} {
+    remove_fillers
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
     detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

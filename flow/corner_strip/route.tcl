@@ -20,12 +20,16 @@ for {set round 1} {$round <= 2} {incr round} {
   if {!$antennas} {
     break
   }
+  remove_fillers
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
+  filler_placement $filler_cells
+  global_connect
   detailed_route -output_drc $::env(BUILD)/route_drc.rpt -verbose 1
 }
 
 # Extract the wires and time them
+# The timer takes the extraction only through a SPEF file, so the file is written and read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD)/routed.spef
 read_spef $::env(BUILD)/routed.spef
