@@ -844,6 +844,14 @@ package corner_tests_pkg;
           step(60);
           set_score_ready(READY_HIGH);
           drain();
+
+          // Read the halo back while its writes still wait in the queue
+          for (int i = 0; i < 24; i++) begin
+            offer_at(source_column + random_range(0, 3), 256 + 8 * bank_row + random_range(0, 7));
+            offer_at(strip < 3 ? source_column - 1 - random_range(0, 3) : source_column + 4 + random_range(0, 3),
+                     256 + 8 * bank_row + random_range(0, 7));
+          end
+          drain();
         end
     endtask
 
