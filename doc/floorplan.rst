@@ -148,9 +148,9 @@ Clock tree
 
 The tree is built on the placed partition and serves 2,988 registers, the 4 bank clock pins and the clock
 gates. Liberty limits every IHP cell to a fanout of 8, clock buffers too, so you cluster at most 8 sinks
-under each leaf buffer. Sign-off wants the registers on port paths within 300 ps of their mean arrival (2%
-of 8.695 ns is only 174 ps, and the larger bound holds), or 500 ps with macros. The flow bounds the tree's
-skew at 150 ps, half of that, which leaves the rest to routing. In strip-07 the tree has 680 buffers in 8
+under each leaf buffer. Sign-off wants the registers on port paths within 2% of the period (174 ps) or 300 ps of
+their mean arrival, and within 3% (261 ps) or 500 ps with macros. The flow bounds the tree's skew at
+150 ps, under the tightest of these, which leaves some room to routing. In strip-07 the tree has 680 buffers in 8
 levels, and after routing the registers lie from -97 to +101 ps about a mean of 1.422 ns at the slow corner
 and the banks' clock pins 63 to 112 ps early, so the banks need no tree of their own.
 
