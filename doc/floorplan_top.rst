@@ -2,12 +2,12 @@ Top level floorplan
 ===================
 
 This document derives the floorplan of ``corner_detector``: the partition row, the two bands, the die, the
-macros, the pins and the power grid, with the readout rail. ``flow/corner_detector/floorplan.tcl``,
+macros, the pins and the power grid, with the readout rail, and then the clock tree and the routing. ``flow/corner_detector/floorplan.tcl``,
 ``pins.tcl`` and ``pdn.tcl`` compute the same numbers from the masters they find; no instance name is
 written into a script. The partitions are found by their master ``corner_strip`` and sorted by name
 (``u_strip0`` to ``u_strip3``, west to east), the region SRAMs by their master and their hierarchy name
 (``u_region_store.u_ram0`` to ``u_ram3``, which serve strips 0 to 3), and the readout macro by its master.
-The figures below are those of run top-05 (``runs/top_05.rst``).
+The floorplan figures below are those of run top-05 (``runs/top_05.rst``), the clock and routing figures those of run top-09.
 
 Partition row
 -------------
@@ -55,7 +55,9 @@ The bands' heights follow from the utilization target below; the north band take
 
 - Core height: 83.16 + 1,663.20 + 317.52 = 2,063.88 um (546 rows of 3.78 um).
 - Die: the core plus 10.08 um (21 sites) at the west and east and 11.34 um (3 rows) at the south. The core
-  reaches the north edge, so that the readout macro can sit flush with it. The die is 4,615.20 x
+  reaches the north edge, so that the readout macro can sit flush with it. The rows that reach the north
+  edge, beside the readout macro, are dropped, since the rail on their upper edge and its vias would
+  stand half outside the die. The die is 4,615.20 x
   2,075.22 um, 2.22:1.
 - The partitions' lower edge is at y = 94.50 um, their upper edge at 1,757.70 um.
 
@@ -105,7 +107,9 @@ north. The SRAMs' tops are flush with the north edge, in one row with the macro.
 the readout macro lie 156 um, of which 30 um are the SRAM's row cut and 30 um the macro's keep-out.
 
 The readout macro has a placement keep-out of 30 um on its west, south and east sides, and a routing
-blockage on every layer over its own outline. The ingress registers, the flip-flops on its signal pins, are
+blockage over its own outline on every layer but Metal4, its pin layer. Its abstract blocks Metal4 from
+1.5 to 158.5 um of its height and leaves the pins open; a blockage over them left the router 43 shorts at
+the signal pins (``runs/top_08.rst``). The ingress registers, the flip-flops on its signal pins, are
 held in a region of six rows (22.68 um) directly south of the keep-out, 240 um wide and centred on the
 macro's signal pins (x = 2,185.44 to 2,425.44 um, y = 1,859.76 to 1,882.44 um). The nets between those
 pins and the registers are marked untouchable before the timed placement, so that repair puts no buffer
@@ -116,8 +120,14 @@ Pins
 
 The 210 south pins are on Metal2, 21.60 um apart, from ``rst_n`` at x = 50.40 um to ``clk`` at x = 4,564.80
 um, west to east in the order of the port table of ``interface.rst``, each bus from bit 0. ``clk`` is thus
-the eastmost pin. The 640 ``pixel_column`` ports are on Metal4 at the north edge, each one the same shape
-and place as the readout macro's column pin that its net reaches, so the two overlap and need no wire.
+the eastmost pin. The 640 ``pixel_column`` ports are on Metal4 at the north edge, each one on the readout
+macro's column pin that its net reaches, 0.3 x 1.0 um against the pin's 0.2 x 1.0 um. The route step draws
+a Metal4 wire over each macro pin, the pin's own size, so that the extraction finds each net; a port
+wholly inside the macro's pin stops OpenROAD's extraction once the net has a wire.
+
+Every port that meets logic has a buffer of its own, placed with the cells: each input but ``clk``, the
+column lines, ``scan_en`` and ``test_mode``, and each output whose register also feeds logic, where the
+buffer takes that logic. 172 ports have one.
 
 Signals route on Metal2 to TopMetal1. TopMetal2 carries supply only.
 
@@ -191,3 +201,47 @@ between -2.44 and +0.93 ns (``runs/top_01.rst``).
 
    Placement of run top-05: the partition row, the four region SRAMs and the readout macro on the north
    edge, the cells of the pointer table and dispatch under them, and the south band.
+
+Clock tree
+----------
+
+``clk`` enters at the eastmost south pin. A trunk of seven ``sg13g2_buf_16``, no two more than 400 um
+apart, runs west along the south band to the root at x = 2,307.6 um, below the middle channel. The root
+drives seven heads, within the fanout limit of 8:
+
+- the north band, by one wire up the middle channel, 1,680 um long: the channels have no rows, so the
+  climb has a driver at the root and a receiver at the foot of the north band and nothing between;
+- the south band;
+- the AXI clock gate in ``control_regs``, whose output is ``axi_clk``;
+- one branch to each partition's clock pin, along the south band, no two buffers more than 500 um apart.
+
+The tree builder makes the leaves of each band, at most 8 sinks a cluster, after the trees behind the 91
+clock gates, deepest gate first, so that each tree counts the delay behind its sinks. The readout macro's
+clock pin and the SRAMs' are plain sinks of the north band's tree. Then every group is delayed at the root,
+with ``sg13g2_buf_2``, until its mean arrival meets the latest group's at the slow corner: the bands by
+their registers, the AXI gate by its registers, and each partition by its pin's arrival plus the mean of
+the minimum and maximum clock tree path of its timing view (1.39 ns at the slow corner, 0.60 ns at the
+fast). The south band takes the most delay, 11 to 12 buffers, since the north band's registers sit behind
+the climb and a deeper tree.
+
+At the final layout, on the router's extraction (``make top-clock TOP_CLOCK_STAGE=6_final``), the core
+clock's 3,120 registers have a mean insertion of 2.97 ns at the slow corner and 1.34 ns at the fast, and
+the registers on port paths lie from -0.09 to +0.16 ns of the mean (slow). The partitions' registers lie
+within 0.07 ns of the top's mean at both corners.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1, and the clock's trunk, heads and climb on Metal4 to TopMetal1. Global
+routing keeps 40% of Metal2, 20% of Metal3 and 10% of Metal4 and Metal5 free, less than the partition does:
+the north band is a long strip 77.75 um high, whose wires run east-west on Metal3 and Metal5, and with the
+partition's settings the route overflowed there by 13,461 tracks (``runs/top_07.rst``). The clock leaves
+have no non-default rules for the same reason. A diode ``sg13g2_antennanp`` stands beside each partition
+input and each gate that a partition output drives, since the partition's abstract carries no diode of
+the top's wires (724 diodes).
+
+.. figure:: img/corner_detector_route.png
+   :width: 100%
+
+   Routed layout of run top-09: the signal and clock routes of both bands and the channels, with the
+   clock's climb in the middle channel; supply straps and fillers are left out.

@@ -143,7 +143,8 @@ FLAT_TOP_SIGNOFF ?= build/signoff/corner_detector build/signoff_top_full build/s
 FLAT_STRIP_SIGNOFF ?= build/signoff/corner_strip build/signoff_strip_full
 FLAT_BUILD := $(TOP_BUILD)/flat
 FLAT_CORNER_NAMES := slow=slow_1p08V_125C fast=fast_1p32V_m40C
-flat_signoff = $(firstword $(foreach out,$(1),$(if $(wildcard $(out)/layout/final.v $(out)/parasitics/slow_1p08V_125C.spef),$(out))))
+flat_signoff = $(firstword $(foreach out,$(1),$(if $(and $(wildcard $(out)/layout/final.v),$(wildcard \
+  $(out)/parasitics/slow_1p08V_125C.spef),$(wildcard $(out)/parasitics/fast_1p32V_m40C.spef)),$(out))))
 flat_spef_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(FLAT_CORNER_NAMES)))
 
 FLAT_LIBS_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_LIB) \
@@ -164,10 +165,10 @@ FLAT_STRIP_NETLIST = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/layout/final.v,$(F
 flat_top_spef = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_BUILD)/6_final.spef)
 flat_strip_spef = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_STRIP_COPY)/final.spef)
 
-# Run one corner and mode: $(call flat_session,CORNER,MODE,STRIP_SPEF)
+# Run one corner and mode: $(call flat_session,CORNER,MODE,STRIP_SPEF,REPORTS)
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=constraints/corner_detector_$(2).sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STRIP_NETLIST=$(FLAT_STRIP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
-  FLAT_STRIP_SPEF=$(3) FLAT_REPORTS=$(FLAT_BUILD) $(call layout,$(FLAT_BUILD)/$(2)_$(1).log,flow/flat_timing.tcl) > /dev/null
+  FLAT_STRIP_SPEF=$(3) FLAT_REPORTS=$(4) $(call layout,$(4)/$(2)_$(1).log,flow/flat_timing.tcl) > /dev/null
 
 FLAT_INPUTS = $(if $(FLAT_TOP_OUT),,$(TOP_BUILD)/6_final.odb) $(if $(FLAT_STRIP_OUT),,$(FLAT_BUILD)/corner_strip.v \
   $(TOP_STRIP_COPY)/final.spef)
@@ -176,18 +177,20 @@ flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
 	@mkdir -p $(FLAT_BUILD)
 	@echo "flat: top from $(or $(FLAT_TOP_OUT),the flow), partition from $(or $(FLAT_STRIP_OUT),the flow)"
 	@failed=0; $(foreach corner,slow fast,$(foreach mode,func shift, \
-	  if $(call flat_session,$(corner),$(mode),$(call flat_strip_spef,$(corner))); then result=pass; \
+	  if $(call flat_session,$(corner),$(mode),$(call flat_strip_spef,$(corner)),$(FLAT_BUILD)); then result=pass; \
 	  else result=FAIL; failed=1; fi; \
 	  grep -h '^flat: \(FAIL\|$(mode) $(corner) setup\)\|^Error' $(FLAT_BUILD)/$(mode)_$(corner).log | sed "s/^flat:/$$result/";)) \
 	  exit $$failed
 
 # Show that flat timing fails on a missing partition SPEF and on one that holds the wires of a single net
 flat-timing-negative: $(FLAT_INPUTS) flow/flat_timing.tcl
-	@mkdir -p $(FLAT_BUILD)
-	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(call flat_strip_spef,slow) > $(FLAT_BUILD)/one_net.spef
-	@$(foreach spef,$(FLAT_BUILD)/missing.spef $(FLAT_BUILD)/one_net.spef, \
-	  if $(call flat_session,slow,func,$(spef)); then echo "flat: passed with the partition SPEF $(spef)"; exit 1; fi; \
-	  echo "flat: failed, as it should, with the partition SPEF $(spef): $$(grep -h 'flat: FAIL\|^Error' $(FLAT_BUILD)/func_slow.log)";)
+	@mkdir -p $(FLAT_BUILD)/negative
+	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(call flat_strip_spef,slow) > $(FLAT_BUILD)/negative/one_net.spef
+	@$(foreach spef,$(FLAT_BUILD)/negative/missing.spef $(FLAT_BUILD)/negative/one_net.spef, \
+	  if $(call flat_session,slow,func,$(spef),$(FLAT_BUILD)/negative); then \
+	    echo "flat: passed with the partition SPEF $(spef)"; exit 1; fi; \
+	  echo "flat: failed, as it should, with the partition SPEF $(spef): \
+	    $$(grep -h 'flat: FAIL\|^Error' $(FLAT_BUILD)/negative/func_slow.log)";)
 
 # Clock insertion and skew of a stage, one corner a session: make top-clock STAGE=4_2_cts
 TOP_CLOCK_STAGE ?= 4_2_cts

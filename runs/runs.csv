@@ -11,3 +11,7 @@ top-05,c8063b0,corner_detector,placed,0.941,0.000,-0.080,-,-,291215,54.2,12939
 strip-05,0fcf036,corner_strip,final,1.232,0.000,0.094,0,0,362107,53.2,21700
 strip-06,84e764c,corner_strip,final,1.223,0.000,0.050,0,0,361205,53.2,21666
 strip-07,d96286e,corner_strip,final,1.274,0.000,0.088,0,0,363981,53.3,21691
+top-06,322abc2,corner_detector,cts,0.881,0.000,0.053,-,-,321191,55.7,14076
+top-07,8c7492d,corner_detector,grt,0.257,0.000,-0.142,13461,-,325701,55.9,14833
+top-08,03806f3,corner_detector,routed,0.261,0.000,0.061,66,0,327853,56.0,14905
+top-09,58c9501,corner_detector,final,0.180,0.000,0.056,8,0,341319,56.6,16677
