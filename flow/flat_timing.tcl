@@ -1,8 +1,6 @@
 # Flat timing across both levels
 
-# One corner and one mode a session, as sign-off times them. The environment names every input:
-# FLAT_CORNER, FLAT_MODE, FLAT_LIBS, FLAT_SDC, FLAT_TOP_NETLIST, FLAT_STRIP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_STRIP_SPEF and FLAT_REPORTS.
+# Take a setting from the environment, or fail
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat: FAIL $name is not set"
@@ -16,6 +14,7 @@ proc fail {text} {
   exit 1
 }
 
+# Time one corner and one mode a session, as sign-off does
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE]
 set reports [setting FLAT_REPORTS]

@@ -1,6 +1,6 @@
 # Top level clock report
 
-# Time one corner a session, as sign-off does: CORNERS names it, STAGE the database, SPEF its wires if routed
+# Load a stage at one corner, as sign-off times it, with its extracted wires where given
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_tree.tcl
 load_stage $::env(STAGE)
