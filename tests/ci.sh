@@ -33,8 +33,8 @@ step() {
 step lock signoff lock
 
 # Sources, bench and mutants of both levels
-step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,mutants --out "$out/strip-front"
-step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,mutants --out "$out/top-front"
+step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip-front"
+step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,coverage,mutants --out "$out/top-front"
 
 # Partition through global placement, equivalence and the floorplan check
 step strip-place make ci-place
