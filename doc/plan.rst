@@ -206,8 +206,23 @@ Ports                               Input delay      Output delay
 scan ports in ``shift``             25% of 40 ns     25% of 40 ns
 =================================== ================ ================
 
+Floorplan
+---------
+
+The partition is 1,111.20 x 1,663.20 um, sized for 52% utilization by the plan's definition from its first
+synthesis, with its four banks stacked in facing pairs on the west side (``floorplan.rst``). The top is
+4,615.20 x 2,075.22 um (2.22:1), with the readout macro and the region SRAMs in the north band, the four
+partitions in one row with 30.24 um channels, and the merge, egress and register logic in the south band
+(``floorplan_top.rst``). Both documents derive their sizes, pin orders, grids and clock trees.
+
 IR drop
 -------
 
 The drops of the two levels add, so the 2% limit of each rail is split into 1.0% for the partition and 1.0% for
 the top.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and its commit names that reason.
