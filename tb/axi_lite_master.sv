@@ -58,10 +58,13 @@ module axi_lite_master (
   target_t     write_target;
 
   // Reset pin at the last two master edges, for the two-stage synchronizer
-  logic pin_last   = 1'bx;
-  logic pin_before = 1'bx;
-  bit   held_last  = 1'b0;
-  bit   checking   = 1'b0;
+  // A count of the samples marks the history as unknown at power-up. An X start value would not, because
+  // runs from random starts may replace it with 0 or 1.
+  logic pin_last     = 1'b1;
+  logic pin_before   = 1'b1;
+  int   pins_sampled = 0;
+  bit   held_last    = 1'b0;
+  bit   checking     = 1'b0;
 
   initial begin
     awaddr  = '0;
@@ -148,10 +151,18 @@ module axi_lite_master (
     end
 
     // Start checking once a sampled reset has reached the registers
-    held       = (pin_before !== 1'b1);
-    checking   = checking || pin_before === 1'b0;
-    pin_before = pin_last;
-    pin_last   = axi_rst_n;
+    held     = pins_sampled >= 2 && pin_before !== 1'b1;
+    checking = checking || (pins_sampled >= 2 && pin_before === 1'b0);
+
+    // Sample the pin as the synchronizer does
+    // The gate's enable has no reset and is first loaded at core edge 1, so the block's AXI clock may or may
+    // not rise there. A master edge at core edge 1 is therefore not taken as a sample of the pin.
+    if (cycle > 1) begin
+      pin_before = pin_last;
+      pin_last   = axi_rst_n;
+      if (pins_sampled < 2)
+        pins_sampled++;
+    end
 
     if (held) begin
       // Reset the registers through D, at one edge

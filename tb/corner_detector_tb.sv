@@ -207,10 +207,11 @@ module corner_detector_tb;
     end
     apply_option_log(edge_now, 1'b1);
 
+    // The pin sampled low three edges ago has reset the outputs seen now, from power-up on
     if (held) begin
-      if (checks_on && sample_valid !== 1'b0)
+      if (sample_valid !== 1'b0)
         fail("score_valid is not low while the core is in reset");
-      if (checks_on && readout_pkg::ready_sampled !== 1'b0)
+      if (readout_pkg::ready_sampled !== 1'b0)
         fail("event_ready is not low while the core is in reset");
       if (!flushed && checks_on)
         note($sformatf("core reset: %0d words in flight dropped", pending.size()));
