@@ -48,6 +48,7 @@ module axi_lite_master (
   logic        expect_rvalid;
   logic [1:0]  expect_rresp;
   logic [31:0] expect_rdata;
+  bit          expect_reset       = 1'b0;
   bit          either_ready_write = 1'b0;
   bit          either_ready_read  = 1'b0;
   bit          status_read        = 1'b0;
@@ -134,6 +135,9 @@ module axi_lite_master (
       compare("bvalid", bvalid, expect_bvalid);
       compare("arready", arready, expect_ready_read);
       compare("rvalid", rvalid, expect_rvalid);
+      if (expect_reset && {bresp, rresp, rdata} !== '0)
+        fail($sformatf("AXI bresp %b, rresp %b and rdata %h are not all 0 during the register reset",
+                       bresp, rresp, rdata));
       if (expect_bvalid && bresp !== expect_bresp)
         fail($sformatf("AXI bresp is %b, expected %b", bresp, expect_bresp));
       if (expect_rvalid && rresp !== expect_rresp)
@@ -180,7 +184,9 @@ module axi_lite_master (
       expect_rvalid      = 1'b0;
       either_ready_write = 1'b0;
       either_ready_read  = 1'b0;
+      expect_reset       = 1'b1;
     end else if (checking) begin
+      expect_reset       = 1'b0;
       bvalid_before      = expect_bvalid;
       rvalid_before      = expect_rvalid;
       write_handshake    = expect_ready_write && awvalid === 1'b1 && wvalid === 1'b1;
