@@ -3,17 +3,17 @@
 ifndef SIM_TOOL_RUNS_MK
 SIM_TOOL_RUNS_MK := 1
 
-POPPY_DIR     := build/sim-poppy
+POPPY_DIR     := build/sim-four-state
 POPPY_SEED    ?= 1
 POPPY_THREADS ?= 4
 POPPY_FLAGS   := --top $(SIM_TOP) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
                  --timescale 1ns/1ps
 
-TARGETS += sim-poppy
+TARGETS += sim-four-state
 
 # Compile and run each selected entry; a run passes on exit 0 with BENCH PASS as its last line
-sim-poppy:
-	@test -n "$(SIM_SELECTED)" || { echo "sim-poppy: no run named $(TEST)"; exit 1; }
+sim-four-state:
+	@test -n "$(SIM_SELECTED)" || { echo "sim-four-state: no run named $(TEST)"; exit 1; }
 	@mkdir -p $(POPPY_DIR)
 	@failed=0; total_start=$$(date +%s.%N); \
 	$(foreach run,$(SIM_SELECTED), \
@@ -23,14 +23,14 @@ sim-poppy:
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(tail -1 $(POPPY_DIR)/$(run).log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$(run).log; then \
-	    printf 'sim-poppy: %-14s PASS  %6.2f s  %s\n' $(run) $$seconds "$$(grep '^FIGURE' $(POPPY_DIR)/$(run).log | tr '\n' ' ')"; \
+	    printf 'sim-four-state: %-14s PASS  %6.2f s  %s\n' $(run) $$seconds "$$(grep '^FIGURE' $(POPPY_DIR)/$(run).log | tr '\n' ' ')"; \
 	  else \
-	    printf 'sim-poppy: %-14s FAIL  %6.2f s  exit %s, %s\n' $(run) $$seconds $$status "$$last"; failed=$$((failed + 1)); \
+	    printf 'sim-four-state: %-14s FAIL  %6.2f s  exit %s, %s\n' $(run) $$seconds $$status "$$last"; failed=$$((failed + 1)); \
 	  fi; ) \
 	total=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$total_start }"); \
-	echo "sim-poppy: $(words $(SIM_SELECTED)) runs, $$failed failed, $$total s in all"; \
+	echo "sim-four-state: $(words $(SIM_SELECTED)) runs, $$failed failed, $$total s in all"; \
 	test $$failed -eq 0
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
 endif
