@@ -118,7 +118,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        partition's invariant checks failed on unknown values before the reset reached them.
      - low
      - The checks are skipped while the reset is unknown.
-     - ``make sim-poppy`` (every run), ``make reset-x``
+     - ``make sim-four-state`` (every run), ``make reset-x``
    * - F4
      - The result-slot read index of ``harris_score`` is 3 bits wide for 7 slots. Index 7 is never reached,
        but an equivalence reference reads it as unknown.
