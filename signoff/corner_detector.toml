@@ -69,3 +69,15 @@ reason = "test_mode bypasses the synchronizers, so the pins drive the resets dir
 # The readout macro's 6 mA on VDD_RO is in its Liberty leakage
 [power]
 mode = "func"
+
+# Register bits that the specification fixes at 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "every register reads 0 in bits 31 to 16, and the slave answers only OKAY (00) or SLVERR (10)"
+
+# Address and data bits that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1 and 0 are ignored, and bytes 2 and 3 of K and THRESHOLD are ignored on writes"
