@@ -168,15 +168,15 @@ The macro ``u_readout`` is a black box of 1,500 x 160 um on the north edge. The 
 ``event_ready`` and takes ``event_valid`` and ``event_data``. A transfer completes at a rising edge of ``clk``
 at which both ``event_valid`` and ``event_ready`` are high. That edge is cycle 0 for the latency.
 
-=============== ===== ======= =====================================================
-Pin             Dir   Width   Timing
-=============== ===== ======= =====================================================
-``clk``         in    1       1.1 ns insertion inside the macro
-``event_valid`` out   1       3.2 ns after ``clk`` (1.4 ns at the fast corner)
-``event_data``  out   40      as ``event_valid``
-``event_ready`` in    1       1.5 ns setup, 0.4 ns hold
-``pixel_column`` in   640     not timed
-=============== ===== ======= =====================================================
+================ ===== ======= =====================================================
+Pin              Dir   Width   Timing
+================ ===== ======= =====================================================
+``clk``          in    1       1.1 ns insertion inside the macro
+``event_valid``  out   1       3.2 ns after ``clk`` (1.4 ns at the fast corner)
+``event_data``   out   40      as ``event_valid``
+``event_ready``  in    1       1.5 ns setup, 0.4 ns hold
+``pixel_column`` in    640     not timed
+================ ===== ======= =====================================================
 
 Its rail pair ``VDD_RO`` and ``VSS_RO`` (1.2 V, 6 mA) is separate from the core supply.
 
