@@ -506,8 +506,32 @@ package corner_tests_pkg;
       mixed_traffic(10, 40, 0);
     endtask
 
+    // Offer stripes two pixels wide and two apart over a 9 x 9 window, its centre last
+    // Every Sobel position then sees a full step, so the window's Sxx, or Syy for horizontal stripes, is 4096,
+    // the top of its range, and the trace has bit 12 set. No region takes more than 15 of the events.
+    function void offer_stripes(int centre_x, int centre_y, bit vertical);
+      int stripes[5] = '{-4, -3, 0, 1, 4};
+      foreach (stripes[s])
+        for (int along = -4; along <= 4; along++)
+          if (stripes[s] != 0 || along != 0)
+            offer_at(vertical ? centre_x + stripes[s] : centre_x + along,
+                     vertical ? centre_y + along : centre_y + stripes[s]);
+      offer_at(centre_x, centre_y);
+    endfunction
+
     task automatic test_boundaries();
-      int boundaries[3] = '{160, 320, 480};
+      int      boundaries[3] = '{160, 320, 480};
+      tensor_t vertical;
+      tensor_t horizontal;
+
+      note("boundaries: Sxx and Syy at 4096, on windows across a strip boundary and a region corner");
+      offer_stripes(320, 256, 1'b1);
+      offer_stripes(160, 384, 1'b0);
+      drain();
+      vertical   = model.tensor_at(320, 256);
+      horizontal = model.tensor_at(160, 384);
+      if (vertical.sxx != 4096 || horizontal.syy != 4096)
+        fail($sformatf("stripes give Sxx %0d and Syy %0d, expected 4096", vertical.sxx, horizontal.syy));
 
       note("boundaries: strip and halo columns");
       foreach (boundaries[b])
