@@ -877,6 +877,24 @@ package corner_tests_pkg;
           end
           drain();
         end
+
+      note("stress: a job read just behind a burst of halo writes into one bank");
+      for (int boundary = 1; boundary < 4; boundary++)
+        for (int side = 0; side < 2; side++)
+          for (int bank_row = 0; bank_row < 4; bank_row++) begin
+            int halo_column;
+            int job_column;
+            int row;
+            halo_column = side == 0 ? STRIP_WIDTH * boundary : STRIP_WIDTH * boundary - 4;
+            job_column  = side == 0 ? STRIP_WIDTH * boundary - 4 : STRIP_WIDTH * boundary;
+            row         = 128 + 8 * bank_row;
+            for (int burst = 0; burst < 3; burst++) begin
+              for (int i = 0; i < 8; i++)
+                offer_at(halo_column + random_range(0, 3), row + random_range(0, 7));
+              offer_at(job_column + random_range(0, 3), random_percent(50) ? row - 1 : row + 8);
+              drain();
+            end
+          end
     endtask
 
     task automatic run(string test_name);
