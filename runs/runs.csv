@@ -15,3 +15,4 @@ top-06,322abc2,corner_detector,cts,0.881,0.000,0.053,-,-,321191,55.7,14076
 top-07,8c7492d,corner_detector,grt,0.257,0.000,-0.142,13461,-,325701,55.9,14833
 top-08,03806f3,corner_detector,routed,0.261,0.000,0.061,66,0,327853,56.0,14905
 top-09,58c9501,corner_detector,final,0.180,0.000,0.056,8,0,341319,56.6,16677
+top-10,58c9501,corner_detector,signoff,0.180,0.000,0.056,-,-,341319,56.6,16677
