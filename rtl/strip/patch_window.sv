@@ -67,6 +67,17 @@ module patch_window
   // Admit one job at a time
   assign window_free = stage == '0 && (!win_valid || win_ready);
 
+  // Arm the checks at the first reset. From a random power-up they would judge states that no reset has
+  // cleared yet, as in the top's first edges, before its reset synchronizer holds the partitions in reset.
+  // Only the checks read this flag, so synthesis drops it with them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Step the job pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,8 +85,8 @@ module patch_window
     end else begin
       stage <= {stage[3:1], read_start};
 
-      // Skip the checks while a four-state simulation still reads the reset as unknown
-      if (rst_n) begin
+      // Skip the checks before the first reset, and while a four-state simulation reads the reset as unknown
+      if (rst_n && checks_armed) begin
         // Check frozen-state invariants
         single_job_in_flight: assert (read_start -> stage == '0);
         snapshot_kept: assert (stage[4] -> !win_valid);

@@ -81,6 +81,17 @@ module strip_queue
     assign stored[entry] = entry_message;
   end
 
+  // Arm the checks at the first reset. From a random power-up they would judge states that no reset has
+  // cleared yet, as in the top's first edges, before its reset synchronizer holds the partitions in reset.
+  // Only the checks read this flag, so synthesis drops it with them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Track occupancy and ready
   // msg_ready promises a place at the next edge, so it counts the message taken at this one.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,8 +108,8 @@ module strip_queue
       count         <= count_next;
       msg_ready     <= clear_done && count_next != QUEUE_COUNT_BITS'(QUEUE_DEPTH);
 
-      // Skip the checks while a four-state simulation still reads the reset as unknown
-      if (rst_n) begin
+      // Skip the checks before the first reset, and while a four-state simulation reads the reset as unknown
+      if (rst_n && checks_armed) begin
         // Check flow invariants
         queue_room_for_push: assert (push -> count != QUEUE_COUNT_BITS'(QUEUE_DEPTH) || load_from_queue);
         head_taken_when_valid: assert (head_take -> head_valid);

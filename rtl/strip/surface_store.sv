@@ -96,6 +96,17 @@ module surface_store
   assign head_take  = clear_done && head_valid && &room && (window_free || !head_job);
   assign read_start = head_take && head_job;
 
+  // Arm the checks at the first reset. From a random power-up they would judge states that no reset has
+  // cleared yet, as in the top's first edges, before its reset synchronizer holds the partitions in reset.
+  // Only the checks read this flag, so synthesis drops it with them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Mark reads for the tile registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,8 +114,8 @@ module surface_store
     end else begin
       read_issued <= read_start;
 
-      // Skip the checks while a four-state simulation still reads the reset as unknown
-      if (rst_n) begin
+      // Skip the checks before the first reset, and while a four-state simulation reads the reset as unknown
+      if (rst_n && checks_armed) begin
         // Check message geometry
         job_carries_centre: assert (head_valid && head_job -> head_set_valid
           && head_set_x >= X_BITS'(4) && head_set_x < X_BITS'(LOCAL_COLUMNS - 4));
@@ -157,8 +168,8 @@ module surface_store
       end else begin
         count <= base + WRITE_COUNT_BITS'(pushes);
 
-        // Skip the checks while a four-state simulation still reads the reset as unknown
-        if (rst_n) begin
+        // Skip the checks before the first reset, and while a four-state simulation reads the reset as unknown
+        if (rst_n && checks_armed) begin
           // Check the bank's queue and schedule
           write_queue_within_depth: assert (count <= WRITE_COUNT_BITS'(WRITE_DEPTH));
           no_write_at_read: assert (read_start -> !ram_write);
