@@ -104,6 +104,8 @@ module surface_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
     end
   end
 
