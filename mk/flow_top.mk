@@ -51,7 +51,7 @@ TOP_ENV := \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # Synthesize with the partition and the readout macro as boxes
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json $(TOP_STRIP_VIEWS)
+$(TOP_BUILD)/synth.v: $(call stamps,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json $(TOP_STRIP_VIEWS))
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top: synthesis, log in $(TOP_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(TOP_BUILD) SYNTH_FILES="$(TOP_RTL)" \
@@ -61,71 +61,81 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json $(
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_BUILD)/logs/synth.log
 
 # Write the planned partition outline
-$(TOP_BUILD)/corner_strip.lef: $(TOP_FLOW)/strip_outline.tcl
+$(TOP_BUILD)/corner_strip.lef: $(call stamps,$(TOP_FLOW)/strip_outline.tcl)
 	@mkdir -p $(TOP_BUILD)
-	tclsh $< $@
+	tclsh $(TOP_FLOW)/strip_outline.tcl $@
 
-# Floorplan, pins and grid, one saved stage each
-TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl
+# Floorplan, pins and grid, one saved stage each. Stages depend on their scripts' and inputs' content, as the
+# partition's do, and on the stage before by date.
+TOP_SETUP := $(call stamps,$(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl)
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_STRIP_VIEWS) $(TOP_SETUP) $(TOP_FLOW)/floorplan.tcl
+$(TOP_BUILD)/2_1_floorplan.odb: $(call stamps,$(TOP_BUILD)/synth.v $(TOP_STRIP_VIEWS) $(TOP_FLOW)/floorplan.tcl) $(TOP_SETUP)
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) TOP_NETLIST=$< $(call layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
+	$(TOP_ENV) TOP_NETLIST=$(TOP_BUILD)/synth.v $(call layout,$(TOP_BUILD)/logs/2_1_floorplan.log,$(TOP_FLOW)/floorplan.tcl)
 
-$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SETUP) $(TOP_FLOW)/pins.tcl
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SETUP) $(call stamps,$(TOP_FLOW)/pins.tcl)
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_2_pins.log,$(TOP_FLOW)/pins.tcl)
 
-$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SETUP) $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb $(TOP_SETUP) $(call stamps,$(TOP_FLOW)/pdn.tcl)
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/2_3_pdn.log,$(TOP_FLOW)/pdn.tcl)
 
 # Place with scan stitched by location
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(call stamps,$(TOP_FLOW)/place.tcl)
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
 # Clock trunk, branches and leaves, balanced at the slow corner; then repair at the slow and fast corners
-$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_SETUP) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_STRIP_LIB)
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_SETUP) \
+    $(call stamps,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_STRIP_LIB))
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/4_1_tree.log,$(TOP_FLOW)/cts.tcl)
 
-$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/checks.tcl \
-    flow/lib/checks.tcl flow/lib/stage_report.tcl
+TOP_REPORTS := $(call stamps,$(TOP_FLOW)/checks.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl)
+
+$(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(call stamps,$(TOP_FLOW)/cts_repair.tcl) $(TOP_REPORTS)
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/4_2_cts.log,$(TOP_FLOW)/cts_repair.tcl)
 
 # Hold repair in scan shift, with its own constraints
-$(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/4_2_cts.odb $(TOP_FLOW)/shift_hold.tcl
+$(TOP_BUILD)/4_3_shift.odb: $(TOP_BUILD)/4_2_cts.odb $(call stamps,$(TOP_FLOW)/shift_hold.tcl \
+    constraints/corner_detector_shift.sdc)
 	$(TOP_ENV) FLOW_SDC=constraints/corner_detector_shift.sdc CORNERS="slow fast" \
 	  $(call layout,$(TOP_BUILD)/logs/4_3_shift.log,$(TOP_FLOW)/shift_hold.tcl)
 
 # Partition diodes, global route, repair on the routes, antennas and fillers
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_3_shift.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antennas.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_3_shift.odb $(call stamps,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antennas.tcl)
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_FLOW)/global_route.tcl)
 
 # Detailed route and extraction
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamps,$(TOP_FLOW)/route.tcl)
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/5_2_route.log,$(TOP_FLOW)/route.tcl)
 
-# Mend the last misses on the routed database, and write the final netlist and parasitics
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl
+# Mend the last misses on the routed database, on the router's extraction
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(call stamps,$(TOP_FLOW)/eco.tcl)
 	$(TOP_ENV) CORNERS="slow fast" $(call layout,$(TOP_BUILD)/logs/6_final.log,$(TOP_FLOW)/eco.tcl)
 
-# Mend what sign-off's parasitics show on the final layout, then write the final DEF and GDS again:
-# make top-eco ECO_SIGNOFF=FOLDER, the folder of a sign-off run on this final DEF
-ECO_SIGNOFF ?= build/signoff_top_timing
-top-eco:
-	@test $(ECO_SIGNOFF)/layout/final.def -nt $(TOP_BUILD)/final.def \
-	  || { echo "top: $(ECO_SIGNOFF) was run before the last final DEF"; exit 1; }
-	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_1_eco_input.odb
-	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_1_eco_input ECO_SETUP_MARGIN=0.1 ECO_MAX_SLEW=0.75 \
-	  ECO_PARASITICS="slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef" \
-	  $(call layout,$(TOP_BUILD)/logs/6_final_signoff_eco.log,$(TOP_FLOW)/eco.tcl)
-	$(MAKE) --no-print-directory top-gds
+# Extract that layout as sign-off does: the sign-off command's parasitics check on 6_final.def
+TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
+TOP_ECO_SPEF := slow $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_CORES ?= 8
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/6_final.odb
-	cp $(TOP_BUILD)/6_final.def $@
+$(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,signoff/corner_detector.toml)
+	@echo "top: sign-off extraction of 6_final.def, log in $(TOP_BUILD)/logs/eco_signoff.log"
+	@signoff run -j $(SIGNOFF_CORES) --only parasitics -D layout=6_final --out $(TOP_ECO_SIGNOFF) \
+	  signoff/corner_detector.toml > $(TOP_BUILD)/logs/eco_signoff.log 2>&1; tail -1 $(TOP_BUILD)/logs/eco_signoff.log
+	@for spef in $(filter %.spef,$(TOP_ECO_SPEF)); do \
+	  test -s $$spef || { echo "top: no sign-off parasitics in $$spef"; exit 1; }; done
+	@touch $@
+
+# Mend what sign-off's parasitics show, with a slew limit of 0.75 ns, and write the final netlist and parasitics
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco_signoff.done $(call stamps,$(TOP_FLOW)/eco.tcl)
+	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_final ECO_OUTPUT=7_eco ECO_SETUP_MARGIN=0.1 ECO_MAX_SLEW=0.75 \
+	  ECO_PARASITICS="$(TOP_ECO_SPEF)" $(call layout,$(TOP_BUILD)/logs/7_eco.log,$(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/7_eco.odb
+	cp $(TOP_BUILD)/7_eco.def $@
 
 # Merge the kit's cells, the region SRAMs and the partition's layout into the final DEF; the readout macro
 # is a black box and stays an empty cell
 TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_STRIP_COPY)/final.gds flow/lib/gds_merge.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(call stamps,$(TOP_STRIP_COPY)/final.gds flow/lib/gds_merge.py)
 	@echo "top: GDS, log in $(TOP_BUILD)/logs/gds.log"
 	@klayout -zz -rd def=$< -rd out=$@ -rd top=corner_detector \
 	  -rd lyt=$(TOP_PLATFORM)/sg13g2.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
@@ -160,9 +170,9 @@ $(FLAT_BUILD)/corner_strip.v: $(TOP_STRIP_COPY)/final.odb
 
 FLAT_TOP_OUT = $(call flat_signoff,$(FLAT_TOP_SIGNOFF))
 FLAT_STRIP_OUT = $(call flat_signoff,$(FLAT_STRIP_SIGNOFF))
-FLAT_TOP_NETLIST = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/layout/final.v,$(TOP_BUILD)/6_final.v)
+FLAT_TOP_NETLIST = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/layout/final.v,$(TOP_BUILD)/7_eco.v)
 FLAT_STRIP_NETLIST = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/layout/final.v,$(FLAT_BUILD)/corner_strip.v)
-flat_top_spef = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_BUILD)/6_final.spef)
+flat_top_spef = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_BUILD)/7_eco.spef)
 flat_strip_spef = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_STRIP_COPY)/final.spef)
 
 # Run one corner and mode: $(call flat_session,CORNER,MODE,STRIP_SPEF,REPORTS)
@@ -170,7 +180,7 @@ flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLA
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STRIP_NETLIST=$(FLAT_STRIP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
   FLAT_STRIP_SPEF=$(3) FLAT_REPORTS=$(4) $(call layout,$(4)/$(2)_$(1).log,flow/flat_timing.tcl) > /dev/null
 
-FLAT_INPUTS = $(if $(FLAT_TOP_OUT),,$(TOP_BUILD)/6_final.odb) $(if $(FLAT_STRIP_OUT),,$(FLAT_BUILD)/corner_strip.v \
+FLAT_INPUTS = $(if $(FLAT_TOP_OUT),,$(TOP_BUILD)/7_eco.odb) $(if $(FLAT_STRIP_OUT),,$(FLAT_BUILD)/corner_strip.v \
   $(TOP_STRIP_COPY)/final.spef)
 
 flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
@@ -230,11 +240,11 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_3_shift.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-final: $(TOP_BUILD)/6_final.odb
+top-final: $(TOP_BUILD)/7_eco.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-ir: $(TOP_BUILD)/reports/ir_trial.log
 top-picture: doc/img/corner_detector_place.png doc/img/corner_detector_route.png
 
-TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco top-clock top-ir top-picture flat-timing flat-timing-negative
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-eco top-clock top-ir top-picture \
+TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture flat-timing flat-timing-negative
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture \
   flat-timing flat-timing-negative

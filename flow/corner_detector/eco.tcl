@@ -5,6 +5,7 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/../lib/stage_report.tcl
 source [file dirname [info script]]/clock_tree.tcl
 set input [env_or ECO_INPUT 5_2_route]
+set output [env_or ECO_OUTPUT 6_final]
 load_stage $::env(BUILD)/$input.odb
 set ::clock_tree_built 1
 load_constraints
@@ -29,7 +30,7 @@ if {[llength $parasitics]} {
 } else {
   read_spef $::env(BUILD)/$input.spef
 }
-report_stage reports/6_eco_start
+report_stage reports/${output}_start
 
 # Worst slack of an endpoint table, by endpoint
 proc table_slacks {text} {
@@ -142,29 +143,29 @@ if {$misses} {
   # Route the changed nets, fill, and mend what antennas the new wires break
   filler_placement $fillers
   global_connect
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
   if {[check_antennas]} {
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_placement
     filler_placement $fillers
     global_connect
-    detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
   }
 } elseif {$input eq "5_2_route"} {
-  file copy -force $reports/5_2_route_drc.rpt $reports/6_eco_drc.rpt
+  file copy -force $reports/5_2_route_drc.rpt $reports/${output}_drc.rpt
 }
-save_stage 6_final
-write_verilog $::env(BUILD)/6_final.v
+save_stage $output
+write_verilog $::env(BUILD)/$output.v
 
 # Extract the final wires and time them
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/6_final.spef
-read_spef $::env(BUILD)/6_final.spef
-report_stage reports/6_final
+write_spef $::env(BUILD)/$output.spef
+read_spef $::env(BUILD)/$output.spef
+report_stage reports/$output
 
-check_route_violations $reports/6_eco_drc.rpt
-check_antenna_count $reports/6_final_antennas.txt
+check_route_violations $reports/${output}_drc.rpt
+check_antenna_count $reports/${output}_antennas.txt
 check_fanout_limit 8
 check_top_supplies
 finish_checks
