@@ -3,9 +3,14 @@ include = "signoff/corner_detector.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout judged: the final one, or with -D layout=6_final the flow's layout before the ECO on
+# sign-off's parasitics, whose extraction that ECO reads
+[vars]
+layout = "final"
+
 [files]
 synth = "build/corner_detector/synth.v"
-def = "build/corner_detector/final.def"
+def = "build/corner_detector/$layout.def"
 gds = "build/corner_detector/final.gds"
 
 [[macro]]
@@ -25,6 +30,11 @@ name = "corner_strip"
 lef = "build/corner_strip/corner_strip.lef"
 gds = "build/corner_strip/final.gds"
 lib = { slow = "build/corner_strip/corner_strip_slow.lib", typical = "build/corner_strip/corner_strip_typ.lib", fast = "build/corner_strip/corner_strip_fast.lib" }
+
+# Run the kit's main DRC deck alone, as a release over 10,000 cells does. On this die the extra rules had
+# not ended on any tile after 95 minutes (run top-10); the partition's own runs keep them.
+[decks]
+extra_rules = false
 
 # Scan flops are swapped after the floorplan and stitched after placement
 [[inserted]]
