@@ -51,19 +51,18 @@ Defaults: ``SCAN_STRIP_DEF`` = ``build/corner_strip/final.def`` with ``build/cor
 ``SCAN_TOP_DEF`` = the first of ``final.def``, ``6_final.def`` and ``5_2_route.def`` in
 ``build/corner_detector``, with ``build/corner_detector/reports/scan_chains.txt``.
 
-Last run, at commit 7c98097, on the partition of run strip-07 and on the routed top in
-``build/corner_detector/final.def``, which has no run record yet:
+Last run, at commit bfaebf0, on the partition of run strip-08 and on the top of run top-11:
 
 =========== ======================== ============== =====================================================
 Level       Chains                   Build, shift   Result
 =========== ======================== ============== =====================================================
-partition   0 to 3: 747 cells each   32 s, <0.1 s   pass: each pattern back after exactly 747 cycles
-top         0 to 15: 747 (partition  128 s, <0.1 s  pass: 747 cycles on bits 0 to 15, 780 on bits 16 to 19
+partition   0 to 3: 747 cells each   40 s, <0.1 s   pass: each pattern back after exactly 747 cycles
+top         0 to 15: 747 (partition  149 s, 0.1 s   pass: 747 cycles on bits 0 to 15, 780 on bits 16 to 19
             k on 4k to 4k+3);
             16 to 19: 780 each
 =========== ======================== ============== =====================================================
 
-The whole target took 172 s. The top's netlist holds 3,120 scan cells and each partition's 2,988, as the
+The whole target took 201 s. The top's netlist holds 3,120 scan cells and each partition's 2,988, as the
 reports list them, and the traces follow the reports' order.
 
 Negative case, ``make scan-flush-negative``: a copy of the partition's netlist in ``build/scan/strip_broken``
@@ -89,7 +88,7 @@ states from X. ``score_ready`` and every AXI input stay low, and ``axi_phase`` a
 The bench turns the design's own assertions off until edge 3. Before the synchronized reset reaches the
 partitions, every register is X, and the partitions' invariants then fail on X alone; from edge 3 they run.
 
-Last run, at commit 7c98097: pass, in 1 s. ``event_ready`` rose 515 core cycles after R, within the
+Last run, at commit bfaebf0: pass, in 1 s. ``event_ready`` rose 515 core cycles after R, within the
 interface's 514 to 520, and no output bit was X or Z afterwards.
 
 Negative case, ``make reset-x-negative``: a copy of ``rtl/top/event_egress.sv`` in ``build/xprop/negative``
@@ -122,10 +121,14 @@ The check prints the worst ratio of each layer and fails above 1.0, on a layer w
 file or net, and on any line it cannot read. Limits given as tables are interpolated in width. The kit gives
 the cut limits per cut, and they are read so.
 
-Last run, at commit 7c98097: fail. No sign-off run has written ``ir/VDD_RO.current.csv``: the top has had no
-whole sign-off yet, and the partition's last whole sign-off, in ``build/signoff_strip_full``, stopped its power
-and drop checks because the bench did not build, so it wrote no current files either. The readout rail is
-therefore unchecked by sign-off.
+Last run, at commit bfaebf0, on the currents of the top's whole sign-off (run top-11,
+``build/signoff/corner_detector``): pass. The worst ``VDD_RO`` item of 30 carries 3.01 mA on the 4 um
+TopMetal2 strap, a ratio of 0.047, and the worst ``VSS_RO`` item of 7 carries 3.07 mA, 0.048. No via lies on
+either rail.
+
+The same script, run by hand on the partition's sign-off currents (run strip-08, ``--nets VDD VSS``), passes
+as well: the worst item is a 0.26 um Metal1 pin finger at 0.092 of its limit, and every other layer stays
+below 0.01.
 
 ``make rail-em-rehearsal`` runs the same check on currents from OpenROAD's own analysis of the routed layouts,
 fed at the nets' pins, with the typical Liberty at an input activity of 0.1. These are not sign-off's figures.

@@ -16,3 +16,5 @@ top-07,8c7492d,corner_detector,grt,0.257,0.000,-0.142,13461,-,325701,55.9,14833
 top-08,03806f3,corner_detector,routed,0.261,0.000,0.061,66,0,327853,56.0,14905
 top-09,58c9501,corner_detector,final,0.180,0.000,0.056,8,0,341319,56.6,16677
 top-10,58c9501,corner_detector,signoff,0.180,0.000,0.056,-,-,341319,56.6,16677
+strip-08,48ca38f,corner_strip,signoff,1.285,0.000,0.081,-,0,363981,53.3,21691
+top-11,bfaebf0,corner_detector,signoff,0.179,0.000,0.056,-,0,341319,56.6,16677

@@ -1,4 +1,20 @@
 name,figure,value
+corner_detector,bench_cycles,7213
+corner_detector,bench_latency_cycles,27
+corner_detector,bench_mevents_per_s,65.31
+corner_detector,cell_area_um2,341319
+corner_detector,core_area_um2,9.46624e+06
+corner_detector,die_area_um2,9.57756e+06
+corner_detector,excepted_endpoints,3508
+corner_detector,exceptions,6
+corner_detector,hold_slack_ns,0.05638
+corner_detector,max_delays_ns,14
+corner_detector,period_ns,8.695
+corner_detector,power_mw,48.7276
+corner_detector,setup_slack_ns,0.179499
+corner_detector,synth_cells,9130
+corner_detector,timed_endpoints,17576
+corner_detector,wire_length_um,2.06225e+06
 corner_strip,bench_cycles,7213
 corner_strip,bench_latency_cycles,27
 corner_strip,bench_mevents_per_s,65.31
