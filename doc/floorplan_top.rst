@@ -252,5 +252,5 @@ ECO stages
 The routed top goes through two ECO stages. ``6_final`` repairs on the router's own extraction. Its DEF is
 then extracted by the sign-off command (its parasitics check, run with ``-D layout=6_final``), and
 ``7_eco`` repairs on those parasitics under a 0.75 ns slew limit, with 0.1 ns of setup margin. The router's
-extraction read the pointer table about 0.5 ns more optimistic than sign-off did (``runs/top_09.rst``), so
+extraction gave 0.5 to 0.8 ns more setup slack than sign-off did (``runs/top_09.rst``), so
 the second stage is needed. ``7_eco.def`` is the final DEF, and ``make top-gds`` runs both stages.

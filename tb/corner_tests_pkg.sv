@@ -759,6 +759,131 @@ package corner_tests_pkg;
       $display("strip 1 job interval %.2f cycles over %0d jobs", interval, last - first);
       if (interval > HALO_INTERVAL_LIMIT)
         fail($sformatf("strip 1 completes a job every %.2f cycles, above %.1f", interval, HALO_INTERVAL_LIMIT));
+
+      bank_queue_sweep(10);
+    endtask
+
+    // Predict the surface and region lists of the events offered so far, ahead of their acceptance
+    corner_model plan;
+
+    function void plan_offer(int x, int y);
+      bit cleared;
+      int clear_x;
+      int clear_y;
+      plan.apply(x, y, cleared, clear_x, clear_y);
+      offer_at(x, y);
+    endfunction
+
+    // Give the bank of a pixel in a strip's tiles, or -1 for none
+    function int bank_of(int strip, int x, int y);
+      int local_x;
+      if (x < 0 || y < 0)
+        return -1;
+      local_x = x - STRIP_WIDTH * strip + 4;
+      return 2 * ((y >> 3) & 1) + (((local_x >> 3) & 1) ^ ((y >> 4) & 1));
+    endfunction
+
+    // Give the bank of the pixel that the next event of a region clears, or -1 for none
+    function int next_clear_bank(int strip, int x, int y);
+      int          region;
+      int unsigned address;
+      region = region_of(x, y);
+      if (!plan.region_full[region])
+        return -1;
+      address = plan.region_address[region][plan.region_head[region]];
+      return bank_of(strip, int'(address % SENSOR_WIDTH), int'(address / SENSOR_WIDTH));
+    endfunction
+
+    // Offer one halo update for a strip from the neighbour on the given side, at a local column from 0 to 3 or
+    // 164 to 167
+    function void offer_halo(int strip, bit east_side, int lane, int y);
+      plan_offer(east_side ? STRIP_WIDTH * (strip + 1) + lane : STRIP_WIDTH * strip - 4 + lane, y);
+    endfunction
+
+    // Fill the write queue of one bank in every strip and read windows over the queued writes
+    // Each burst gives a strip three halo updates for every job it scores, more than its bank can write, so
+    // the queue is two or three deep at the job's read. The updates sit in an 8-row band that maps to the
+    // bank; once their regions hold 16 addresses, each one also clears a pixel of the band. The update just
+    // before a job sets a pixel that is still 0 where the job's window merges it, one row above the centre
+    // and four columns west when the job writes the bank at most once, four rows above otherwise.
+    task automatic bank_queue_sweep(int bursts);
+      int band_rows[4] = '{0, 16, 8, 24};
+      int base;
+      int band;
+      int groups;
+      int lane;
+      int job_x;
+      int job_y;
+      int shot_lane;
+      int shot_y;
+      int kind;
+      int writes;
+      bit side;
+
+      plan = new();
+      plan.surface        = model.surface;
+      plan.region_address = model.region_address;
+      plan.region_head    = model.region_head;
+      plan.region_full    = model.region_full;
+
+      for (int strip = 0; strip < 4; strip++) begin
+        base   = STRIP_WIDTH * strip;
+        groups = (strip == 0 || strip == 3) ? 3 : 4;
+        for (int bank = 0; bank < 4; bank++) begin
+          band = 96 * bank + 96 + band_rows[bank];
+          note($sformatf("bank sweep: strip %0d, bank %0d, rows %0d to %0d", strip, bank, band, band + 7));
+          for (int burst = 0; burst < bursts; burst++) begin
+            for (int group = 0; group < groups; group++) begin
+              lane = random_range(0, 3);
+              kind = random_range(0, 4);
+              if (kind < 2 && strip == 0)
+                kind = 2;
+              if (kind == 2 && strip == 3)
+                kind = 0;
+
+              // Place the job beside the west halo, beside the east halo or inside the strip
+              case (kind)
+                0, 1:    job_x = base + lane;
+                2:       job_x = base + 156 + lane;
+                default: job_x = base + 16 * random_range(1, 9) + random_range(0, 7) - 4;
+              endcase
+              job_y = band + random_range(1, 7);
+
+              // Send two updates from alternate sides
+              for (int update = 0; update < 2; update++) begin
+                side = strip == 0 ? 1'b1 : (strip == 3 ? 1'b0 : 1'(update));
+                offer_halo(strip, side, random_range(0, 3), band + random_range(0, 7));
+              end
+
+              // Aim the last update at a pixel that is still 0 in the job's window
+              if (kind < 2) begin
+                writes = (bank_of(strip, job_x, band + 1) == bank) + (next_clear_bank(strip, job_x, band + 1) == bank);
+                for (int attempt = 0; attempt < 8; attempt++) begin
+                  shot_lane = attempt < 4 && kind == 0 ? lane : random_range(0, 3);
+                  if (kind == 0 && writes == 2 && attempt < 4)
+                    job_y = band + 8;
+                  else if (kind == 0)
+                    job_y = band + random_range(1, 7);
+                  else
+                    job_y = band + random_range(4, 7);
+                  shot_y = kind == 0 ? job_y - 1 : job_y - 4;
+                  if (!plan.pixel(base - 4 + shot_lane, shot_y))
+                    break;
+                end
+                if (kind == 0)
+                  job_x = base + shot_lane;
+                offer_halo(strip, 1'b0, shot_lane, shot_y);
+              end else if (kind == 2) begin
+                offer_halo(strip, 1'b1, random_range(0, 3), clamp(job_y + random_range(-4, 4), band, band + 7));
+              end else begin
+                offer_halo(strip, strip == 0, random_range(0, 3), band + random_range(0, 7));
+              end
+              plan_offer(job_x, job_y);
+            end
+            drain();
+          end
+        end
+      end
     endtask
 
     task automatic test_random();
