@@ -78,7 +78,8 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        neighbours' halo copies need 1 read and 6 writes in one bank, which misses a 6-cycle job at P = 9.
      - low
      - Bank {ty[0], tx[0] xor ty[1]}, and P above 8 only where that pattern still meets ceil(49/P).
-     - bench ``test=halo_bank`` (job interval)
+     - bench ``test=halo_bank`` (job interval, then windows merged from write queues two and three deep in every
+       bank of every strip)
    * - R11
      - The plan both balanced the macro's 1.1 ns insertion and gave ingress under two thirds of the period,
        which holds only with the pin aligned.

@@ -24,6 +24,8 @@ package corner_tests_pkg;
 
     // Hold values that outlive a waiting loop here: Verilator can drop a local's stores in a loop that calls a method
     longint      worst_latency = 0;
+    int          full_capacity = 0;
+    longint      probe_start   = 0;
     bit          polling       = 1'b0;
 
     // Change bench state only through these methods: Verilator can drop a store that a later store in the same
@@ -336,6 +338,34 @@ package corner_tests_pkg;
       drain();
     endtask
 
+    // Check that a reset left a strip its full pipeline: an isolated event takes the plan's latency, and with
+    // score_ready low the strip and the blocks ahead of it take as many events as before the resets
+    task automatic check_strip_after_reset(int strip, int offset);
+      int taken;
+
+      offer_at(STRIP_WIDTH * strip + 80, 240);
+      drain();
+      if (latency_last != PIPELINE_LATENCY)
+        fail($sformatf("reset at offset %0d: strip %0d latency %0d edges, expected %0d", offset, strip, latency_last,
+                       PIPELINE_LATENCY));
+
+      probe_start = accepted_count;
+      set_score_ready(READY_LOW);
+      for (int i = 0; i < 40; i++)
+        offer_at(STRIP_WIDTH * strip + 40 + 2 * i, 100 + 7 * (i % 5));
+      step(200);
+      taken = int'(accepted_count - probe_start);
+      set_score_ready(READY_HIGH);
+      drain();
+      if (offset < 0) begin
+        full_capacity = taken;
+        note($sformatf("strip %0d takes %0d events with score_ready low", strip, taken));
+      end else if (taken != full_capacity) begin
+        fail($sformatf("reset at offset %0d: strip %0d takes %0d events with score_ready low, %0d before the resets",
+                       offset, strip, taken, full_capacity));
+      end
+    endtask
+
     // Reset the registers a given number of core edges from a request that starts six edges later
     task automatic axi_reset_in_transfer(bit is_read, int reset_step);
       logic [31:0] data;
@@ -434,9 +464,12 @@ package corner_tests_pkg;
       join
       reg_check(ADDRESS_THRESHOLD);
 
-      note("resets: core reset in each cycle of an event transfer");
-      for (int offset = 0; offset <= 30; offset++)
+      note("resets: core reset in each cycle of an event transfer, then the strip's latency and capacity");
+      check_strip_after_reset(0, -1);
+      for (int offset = 0; offset <= 30; offset++) begin
         reset_in_transfer(offset, 20 + (offset * 151) % 600, 30 + (offset * 37) % 420);
+        check_strip_after_reset(strip_of(21 + (offset * 151) % 600), offset);
+      end
 
       note("resets: STATUS polled through a core reset, registers served meanwhile");
       set_polling(1'b1);
