@@ -40,5 +40,14 @@ Own checks
 4 in the partition), the four-state reset run sees ``event_ready`` rise 515 cycles after the reset, and the
 readout rail's worst item is at 0.048 of its TopMetal2 limit on this run's currents.
 
+Clean checkout
+--------------
+
+A clean clone at commit bfaebf0 built both levels with ``make strip-signoff-files`` and ``make top-gds``
+(4 threads, 19 minutes), then ran ``make signoff`` (46 minutes). Its partition DEF, views and GDS and its top
+DEF equal the working build's. The partition passed (``SIGNOFF PASS``). The top gave the same figures as
+top-11 and failed only on ``record``, because at that commit ``runs/signoff.csv`` had no top rows yet (they
+were committed with this record), with placement open as above. Flat timing and ``make checks`` passed.
+
 Not run: the kit's extra DRC rules on the top's GDS. Mutant survivors at the top (8 of 50) are listed in
 the excerpt; they are within the bars but still need better tests.
