@@ -6,20 +6,9 @@ source [file dirname [info script]]/../lib/stage_report.tcl
 source [file dirname [info script]]/clock_tree.tcl
 set input [env_or ECO_INPUT 5_2_route]
 set output [env_or ECO_OUTPUT 6_final]
-load_stage $::env(BUILD)/$input.odb
-set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-set_dont_use $::env(DONT_USE_CELLS)
+load_clocked_stage $input
 set reports $::env(BUILD)/reports
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    set_dont_touch [$inst getName]
-  }
-}
 
 # Time on the router's extraction, or on sign-off's parasitics where ECO_PARASITICS names them by corner
 set parasitics [env_or ECO_PARASITICS]
@@ -97,11 +86,8 @@ incr misses [sta::max_fanout_violation_count]
 puts "eco: $misses corners and limits to mend, setup margin $setup_margin ns"
 
 if {$misses} {
-  # Note each cell's master and place, to find the nets that the repair touches
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  # Note the cells before the repair
+  set before [cell_places]
 
   # Repair with the fillers out, and place only the new and resized cells
   # On sign-off's parasitics a slew limit below the kit's lets design repair mend the weak gates that drive
@@ -117,27 +103,8 @@ if {$misses} {
   repair_timing -hold -hold_margin 0.02 -setup_margin $setup_margin
   detailed_placement
 
-  # Take the wires off every net of a new, resized or moved cell, so that they are routed again
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
+  # Free the nets of new, resized and moved cells
+  unroute_changed_nets $before
   global_route -end_incremental
 
   # Route the changed nets, fill, and mend what antennas the new wires break

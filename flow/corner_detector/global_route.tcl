@@ -4,18 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/antennas.tcl
 source [file dirname [info script]]/../lib/stage_report.tcl
-load_stage $::env(BUILD)/4_3_shift.odb
-set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-set_dont_use $::env(DONT_USE_CELLS)
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    set_dont_touch [$inst getName]
-  }
-}
+load_clocked_stage 4_3_shift
 
 # Put diodes at the partitions' pins
 partition_antennas sg13g2_antennanp

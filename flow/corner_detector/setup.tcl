@@ -5,6 +5,24 @@ source $flow_dir/../lib/setup.tcl
 source $flow_dir/../lib/scan.tcl
 source $flow_dir/../lib/utilization.tcl
 
+# Load a stage behind the clock tree, with the tree's cells held as built and balanced
+proc load_clocked_stage {name {free_scan_enable 1}} {
+  load_stage $::env(BUILD)/$name.odb
+  set ::clock_tree_built 1
+  load_constraints
+  set_propagated_clock [all_clocks]
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+  set_dont_use $::env(DONT_USE_CELLS)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+}
+
 # Find instances by master, sorted by name
 proc instances_of {master} {
   set found {}

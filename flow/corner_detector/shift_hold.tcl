@@ -5,17 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/../lib/stage_report.tcl
-load_stage $::env(BUILD)/4_2_cts.odb
-set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-set_dont_use $::env(DONT_USE_CELLS)
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    set_dont_touch [$inst getName]
-  }
-}
+load_clocked_stage 4_2_cts 0
 estimate_parasitics -placement
 report_stage reports/4_3_shift_before
 

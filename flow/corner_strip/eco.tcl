@@ -41,11 +41,8 @@ incr misses [sta::max_fanout_violation_count]
 puts "eco: $misses corners and limits to mend"
 
 if {$misses} {
-  # Note each cell's master and place, to find the nets that the repair touches
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  # Note the cells before the repair
+  set before [cell_places]
 
   # Repair with the fillers out, then place the new cells legally
   remove_fillers
@@ -56,27 +53,8 @@ if {$misses} {
   repair_shift_hold $eco_hold_margin
   detailed_placement
 
-  # Take the wires off every net of a new, resized or moved cell, so that they are routed again
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
+  # Free the nets of new, resized and moved cells
+  unroute_changed_nets $before
   global_route -end_incremental
 
   filler_placement $filler_cells

@@ -54,5 +54,10 @@ if missing:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(top)
-result.write(setting("out"))
+
+# Write no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+result.write(setting("out"), options)
 print(f"gds: wrote {setting('out')} with {result.cells()} cells")
