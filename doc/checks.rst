@@ -144,3 +144,63 @@ At commit 7c98097:
 
 Negative case, ``make rail-em-negative``: the small rail in ``tests/rail/over_limit`` carries 70 mA on a 4 um
 TopMetal2 strap, where 64 mA is allowed. The check fails on that segment, ratio 1.094, and passes the rest.
+
+Frozen write list proof
+-----------------------
+
+At a job's read edge, ``patch_window`` keeps a copy of each bank's write queue (the frozen list, slots 0 to 3)
+and merges it into the window at ``stage[4]``. The proof shows that slot 3 of that list holds neither a set nor a
+clear at the merge, in every bank and in every state reachable from reset. Slot 3 is filled only when a queue
+holds four entries at a read edge. Room is counted before the edge's pop, so a queue can reach four entries only
+at an edge without a pop, which is a read edge, and the next read is at least five edges later. This is why the
+three mutants of the set and clear masks that act on slot 3 alone survive every bench run.
+
+The bench ``tests/formal/frozen_slot_formal.sv`` connects ``surface_store`` and ``patch_window`` as
+``corner_strip`` does, and binds a checker into ``patch_window``. The RTL is read unchanged:
+
+===================================== =========================================================================
+Part                                  In the proof
+===================================== =========================================================================
+``surface_store``, ``patch_window``,  the RTL as committed
+``clock_gate``, ``surface_ram``
+head message, its bank masks,         free in every cycle, which covers every output of ``strip_queue``
+``head_valid``
+``win_ready``                         free in every cycle, which covers ``sobel_array``
+bank read data                        free in every cycle (the SRAM macro is an empty box)
+``rst_n``                             low through the first clock edge, then free, so resets in mid-stream
+                                      are included
+``test_mode``                         0, since in test mode the clock gates are open and the claim is not made
+``sg13g2_slgcp_1``                    a latch open while the clock is low, ANDed with the clock, as in the
+                                      kit's model (``tests/formal/formal_cells.sv``)
+clock                                 one rising edge every two solver steps (``multiclock on``)
+===================================== =========================================================================
+
+The RTL's own assertions are left out of this job, because several of them judge the message fields, which are
+free here. Induction on the claim alone does not close (it still fails at 60 steps): an unreachable state can
+hold a full queue through the 512-cycle surface clear and read it at the first edge after. Five helper
+invariants close it, and they are proved in the same run:
+
+============================== ==================================================================
+Assertion (each bank)          Holds in every state
+============================== ==================================================================
+``merged_slot_empty``          the claim: at ``stage[4]``, slot 3 holds no set and no clear
+``queue_empty_in_clear``       the queue is empty until ``clear_done``
+``queue_within_depth``         the queue holds 4 entries at most
+``full_queue_after_read``      a queue of 4 entries is seen only after a read edge (``stage[1]``)
+``frozen_count_below_depth``   while a job is in ``stage``, its frozen count is 3 at most
+``frozen_last_slot_empty``     slot 3 is empty from ``stage[2]`` to ``stage[4]``
+============================== ==================================================================
+
+``make formal`` runs the proof (SymbiYosys, k-induction with Yices, 24 steps), and passes only on a completed
+proof. A failed step, an unknown result, an error or the time limit (``FORMAL_TIMEOUT``, 1200 s) fails it. The
+runs use two processes (``FORMAL_JOBS``) and write under ``build/formal``.
+
+Last run, at commit d7b457d: proved by k-induction in 4 s (5 s for the whole target), base case and induction step
+both at 24 steps.
+
+Negative case, ``make formal-negative``: a copy of ``rtl/strip/surface_store.sv`` in
+``build/formal/surface_store_mutant.sv`` counts room after the pop (``count - (count != 0) + needed``). A bounded
+search with ABC's bmc3 to 1,060 steps, on the claim alone, fails ``merged_slot_empty`` of bank 0 at step 1,039,
+about 7 cycles after the surface clear. Bank 0 goes from 3 to 4 entries at an edge with a pop and two writes, the
+next edge reads it, and the write in slot 3 lies in the window. It took 107 s. The target passes only on that
+failure.
