@@ -1,9 +1,10 @@
 Verification checks
 ===================
 
-Three checks look at what the other flows cannot see on their own: whether every scan chain of the routed
-netlists shifts, whether the RTL leaves its resets with no unknown control output, and whether the readout
-rail carries its current within the technology's limits. Each check prints its progress as it runs and exits
+Four checks look at what the other flows cannot see on their own: whether every scan chain of the routed
+netlists shifts, whether the RTL leaves its resets with no unknown control output, whether the readout
+rail carries its current within the technology's limits, and whether a partition's window ever reads slot 3
+of a bank's frozen write list, which a formal proof rules out. Each check prints its progress as it runs and exits
 non-zero on any failure, and a missing input, an unreadable line, a crash or a time-out counts as a failure.
 Each has a negative case that plants one fault and passes only when the check fails on that fault.
 
@@ -21,10 +22,12 @@ Target                          What it does
 ``make reset-x``                runs the reset bench in four states
 ``make rail-em``                judges the readout rail's currents from the newest sign-off run
 ``make rail-em-rehearsal``      judges currents from OpenROAD's own grid analysis of both levels' layouts
+``make formal``                 proves the frozen list's slot 3 empty at every merge (also run by CI)
+``make formal-negative``        runs the proof's negative case, which must fail
 =============================== ================================================================================
 
-Every check uses 4 threads at most (``CHECK_THREADS``) and writes under ``build/scan``, ``build/xprop`` and
-``build/rail``. Inputs can be named on the make line; the defaults are given below.
+Every check uses 4 threads at most (``CHECK_THREADS``) and writes under ``build/scan``, ``build/xprop``,
+``build/rail`` and ``build/formal``. Inputs can be named on the make line; the defaults are given below.
 
 Scan flush
 ----------

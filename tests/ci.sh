@@ -36,6 +36,9 @@ step lock signoff lock
 step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip-front"
 step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,coverage,mutants --out "$out/top-front"
 
+# Proof that the frozen list's slot 3 stays empty
+step formal make formal
+
 # Partition through global placement, equivalence and the floorplan check
 step strip-place make ci-place
 
