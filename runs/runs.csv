@@ -21,3 +21,4 @@ top-11,bfaebf0,corner_detector,signoff,0.179,0.000,0.056,-,0,341319,56.6,16677
 strip-09,8b3e6e0,corner_strip,signoff,1.285,0.000,0.081,-,0,363981,53.3,21691
 top-12,77b09c0,corner_detector,signoff,0.179,0.000,0.056,-,0,341319,56.6,16677
 strip-10,22c00c3,corner_strip,signoff,1.285,0.000,0.081,-,0,363981,53.3,21691
+top-13,378edf8,corner_detector,signoff,0.179,0.000,0.056,-,0,341319,56.6,16677
