@@ -13,3 +13,10 @@ passed: 24 chains flushed, ``event_ready`` 515 cycles after reset, readout rail 
 
 The four surviving mutants are those of top-12. Mutant 25 is shown equivalent by ``make formal``;
 mutants 14, 95 and 105 rest on reasoning (``README.rst``, Known weaknesses).
+
+The kit's own deck was also run outside sign-off on the top's GDS of this layout (``run_drc.py`` with its
+default tables and the extra rules, 6 parts, no density). Its 37 main tables gave markers in one table
+only, ``offgrid``: 4,096 (the report's limit) ``metal1_pin_Offgrid`` markers, each on a pin shape or label
+inside the kit's SRAM cells (``RM_IHPSG13_1P_BLDRV``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8``),
+which sign-off takes as black boxes. No shape of the project's own layout was flagged. The extra rules had
+run for over half an hour on one core without ending when this record was written.
