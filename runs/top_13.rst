@@ -18,5 +18,6 @@ The kit's own deck was also run outside sign-off on the top's GDS of this layout
 default tables and the extra rules, 6 parts, no density). Its 37 main tables gave markers in one table
 only, ``offgrid``: 4,096 (the report's limit) ``metal1_pin_Offgrid`` markers, each on a pin shape or label
 inside the kit's SRAM cells (``RM_IHPSG13_1P_BLDRV``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8``),
-which sign-off takes as black boxes. No shape of the project's own layout was flagged. The extra rules, started with the main tables, had
-run for 80 minutes on one core without ending when this record was written.
+which sign-off takes as black boxes. No shape of the project's own layout was flagged. The extra rules,
+started with the main tables, had run for 80 minutes on one core without ending when this record was
+written.
