@@ -119,7 +119,10 @@ SIGNOFF_CORES ?= 8
 $(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,signoff/corner_detector.toml)
 	@echo "top: sign-off extraction of 6_final.def, log in $(TOP_BUILD)/logs/eco_signoff.log"
 	@signoff run -j $(SIGNOFF_CORES) --only parasitics -D layout=6_final --out $(TOP_ECO_SIGNOFF) \
-	  signoff/corner_detector.toml > $(TOP_BUILD)/logs/eco_signoff.log 2>&1; tail -1 $(TOP_BUILD)/logs/eco_signoff.log
+	  signoff/corner_detector.toml > $(TOP_BUILD)/logs/eco_signoff.log 2>&1 \
+	  && grep -q '^PASS  parasitics' $(TOP_BUILD)/logs/eco_signoff.log \
+	  || { tail -5 $(TOP_BUILD)/logs/eco_signoff.log; echo "top: sign-off extraction of 6_final.def failed"; exit 1; }
+	@grep '^PASS  parasitics' $(TOP_BUILD)/logs/eco_signoff.log
 	@for spef in $(filter %.spef,$(TOP_ECO_SPEF)); do \
 	  test -s $$spef || { echo "top: no sign-off parasitics in $$spef"; exit 1; }; done
 	@touch $@
