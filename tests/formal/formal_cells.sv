@@ -1,24 +1,4 @@
-// Formal models of the kit cells
-
-// Hold the enable while the clock is high, as the kit's latch-based gate does
-module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
-  input  logic CLK,
-  input  logic SCE
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule
+// Formal model of the surface bank
 
 // Leave the read data undriven, so that the proof script makes it free in every step
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
