@@ -174,7 +174,7 @@ bank read data                        free in every cycle (the SRAM macro is an 
                                       are included
 ``test_mode``                         0, since in test mode the clock gates are open and the claim is not made
 ``sg13g2_slgcp_1``                    a latch open while the clock is low, ANDed with the clock, as in the
-                                      kit's model (``tests/formal/formal_cells.sv``)
+                                      kit's model (``tests/scan/clock_gate.v``, shared with the scan flush)
 clock                                 one rising edge every two solver steps (``multiclock on``)
 ===================================== =========================================================================
 
