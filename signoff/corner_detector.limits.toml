@@ -73,3 +73,8 @@ min = 65.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# Outline at the 54% top-logic utilization of the frozen RTL, partitions in: 4,615.20 x 2,075.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 9600000

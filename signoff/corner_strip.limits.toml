@@ -25,3 +25,8 @@ period_ns = 40.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at the 52% utilization of the frozen RTL: 1,111.20 x 1,663.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 1850000
