@@ -251,3 +251,21 @@ top-picture: doc/img/corner_detector_place.png doc/img/corner_detector_route.png
 TARGETS += top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture flat-timing flat-timing-negative
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-clock top-ir top-picture \
   flat-timing flat-timing-negative
+
+# Time each level's routed layout as it stands on the flow's extraction, for comparison with its last sign-off
+# run; the layouts are not rebuilt first
+CORRELATION_BUILD := build/correlation
+correlation: flow/lib/correlation.tcl
+	@for stage in $(TOP_BUILD)/7_eco.odb $(STRIP_BUILD)/final.odb; do \
+	  test -f $$stage || { echo "correlation: FAIL: no routed layout $$stage"; exit 1; }; done
+	@mkdir -p $(CORRELATION_BUILD)/corner_strip $(CORRELATION_BUILD)/corner_detector
+	$(STRIP_ENV) CORNERS="slow fast" LEVEL=corner_strip STAGE=$(STRIP_BUILD)/final.odb \
+	  BUILD=$(CORRELATION_BUILD)/corner_strip \
+	  $(call layout,$(CORRELATION_BUILD)/corner_strip/correlation.log,flow/lib/correlation.tcl) > /dev/null
+	$(TOP_ENV) CORNERS="slow fast" LEVEL=corner_detector STAGE=$(TOP_BUILD)/7_eco.odb \
+	  BUILD=$(CORRELATION_BUILD)/corner_detector \
+	  $(call layout,$(CORRELATION_BUILD)/corner_detector/correlation.log,flow/lib/correlation.tcl) > /dev/null
+	@for level in corner_strip corner_detector; do sed "s/^/$$level: /" $(CORRELATION_BUILD)/$$level/routed_summary.txt; done
+
+TARGETS += correlation
+.PHONY: correlation

@@ -9,7 +9,7 @@ load_constraints
 set_propagated_clock [all_clocks]
 set spef [env_or SPEF]
 if {$spef ne ""} {
-  read_spef $spef
+  read_wires $spef
 } else {
   estimate_parasitics -placement
 }

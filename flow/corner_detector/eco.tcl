@@ -17,7 +17,7 @@ if {[llength $parasitics]} {
     read_spef -corner $corner $spef
   }
 } else {
-  read_spef $::env(BUILD)/$input.spef
+  read_wires $::env(BUILD)/$input.spef
 }
 report_stage reports/${output}_start
 
@@ -126,9 +126,7 @@ save_stage $output
 write_verilog $::env(BUILD)/$output.v
 
 # Extract the final wires and time them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/$output.spef
-read_spef $::env(BUILD)/$output.spef
+extract_wires $::env(BUILD)/$output.spef
 report_stage reports/$output
 
 check_route_violations $reports/${output}_drc.rpt

@@ -56,9 +56,7 @@ puts "route: $columns column lines drawn over their pins"
 save_stage 5_2_route
 
 # Extract the wires and time them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/5_2_route.spef
-read_spef $::env(BUILD)/5_2_route.spef
+extract_wires $::env(BUILD)/5_2_route.spef
 report_stage reports/5_2_route
 
 check_route_violations $reports/5_2_route_drc.rpt

@@ -18,7 +18,7 @@ if {[llength $parasitics]} {
     read_spef -corner $corner $spef
   }
 } else {
-  read_spef $::env(BUILD)/routed.spef
+  read_wires $::env(BUILD)/routed.spef
 }
 report_stage eco_start
 
@@ -68,12 +68,12 @@ if {$misses} {
     global_connect
     detailed_route -output_drc $::env(BUILD)/eco_drc.rpt -verbose 1
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD)/final.spef
-  read_spef $::env(BUILD)/final.spef
+  extract_wires $::env(BUILD)/final.spef
 } else {
   file delete -force $::env(BUILD)/eco_drc.rpt
-  file copy -force $::env(BUILD)/routed.spef $::env(BUILD)/final.spef
+  foreach name [list "" {*}[lmap corner [env_or CORNERS slow] {string cat _ $corner}]] {
+    file copy -force $::env(BUILD)/routed$name.spef $::env(BUILD)/final$name.spef
+  }
 }
 
 report_stage final

@@ -30,9 +30,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Extract the wires and time them
 # The timer takes the extraction only through a SPEF file, so the file is written and read back.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/routed.spef
-read_spef $::env(BUILD)/routed.spef
+extract_wires $::env(BUILD)/routed.spef
 report_stage routed
 report_clock_balance $::env(BUILD)/routed_clock.txt
 save_stage routed

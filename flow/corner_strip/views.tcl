@@ -20,9 +20,7 @@ if {$view eq "lef"} {
   unset_case_analysis [get_ports $scan_enable]
   unset_case_analysis [get_ports test_mode]
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD)/views_$view.spef
-  read_spef $::env(BUILD)/views_$view.spef
+  extract_wires $::env(BUILD)/views_$view.spef
 
   write_timing_model -library_name ${design}_$view -cell_name $design $::env(BUILD)/${design}_$view.lib
   puts "views: wrote $::env(BUILD)/${design}_$view.lib"

@@ -62,7 +62,97 @@ proc load_constraints {{files FLOW_SDC}} {
   foreach sdc [env_or $files] {
     read_sdc $sdc
   }
+  load_wire_values
+}
+
+# Scale the nominal wire capacitance at each corner as sign-off scales its extraction
+set ::wire_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+# Cut resistances of the technology LEF, in ohms
+proc kit_cut_resistances {} {
+  set values {}
+  set layer ""
+  set stream [open $::env(KIT_TECH_LEF)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $stream
+  if {![dict size $values]} {
+    error "setup: no cut resistance in $::env(KIT_TECH_LEF)"
+  }
+  return $values
+}
+
+# Set the platform's wire values at each corner, and the kit's cut resistances
+# The platform's values put 2 ohms on a via where the kit has 20, and set_layer_rc writes them into the
+# database, where the extraction then reads them. Routed timing came out 0.47 ns better than sign-off's.
+proc load_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set corners [env_or CORNERS slow]
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set settings [read $stream]
+  close $stream
+  foreach corner $corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {-> layer ohms farads} [regexp -all -inline -line \
+        {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $settings] {
+      set_layer_rc {*}$scope -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+    foreach {-> use ohms farads} [regexp -all -inline -line \
+        {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $settings] {
+      set_wire_rc {*}$scope -$use -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+  }
+
+  # Give the estimate and the database the kit's cuts, in the timer's unit of kilohms
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [kit_cut_resistances] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    set stored [[$tech findLayer $layer] getResistance]
+    if {abs($stored - $ohms) > 1e-6 * $ohms} {
+      error "setup: $layer holds $stored ohms after setting the kit's $ohms"
+    }
+  }
+}
+
+# Extract the routed wires, write the nominal SPEF and a copy for each corner, scaled as sign-off scales it
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [env_or CORNERS slow] {
+    set scale [dict get $::wire_cap_scale $corner]
+    set in [open $spef]
+    set out [open [file rootname $spef]_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)} $line -> unit name]} {
+        set line "*C_UNIT [expr {$unit * $scale}] $name"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+  }
+  read_wires $spef
+}
+
+# Time each corner on its copy of an extraction
+proc read_wires {spef} {
+  set corners [env_or CORNERS slow]
+  foreach corner $corners {
+    set copy [file rootname $spef]_$corner.spef
+    if {![file exists $copy]} {
+      error "setup: no $corner copy of $spef"
+    }
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $copy
+  }
 }
 
 # Repair hold in the shift mode too, whose inputs have an early budget of 0 ns, then go back to func
