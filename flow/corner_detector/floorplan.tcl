@@ -38,6 +38,7 @@ set margin_x 10.08
 set margin_y 11.34
 set readout_halo 30.0
 set ram_gap 20.16
+set row_halo 4.8
 
 set core_width [expr {ceil((4 * $strip_width + 3 * $channel + 2 * $side) / $site_width) * $site_width}]
 set core_rows [expr {int(ceil(($south_band + $strip_height + $north_band) / $row_height - 1e-6))}]
@@ -84,8 +85,21 @@ foreach ram $rams x [list $west_outer $west_inner $east_inner $east_outer] {
   place_macro -macro_name [$ram getName] -location [list $x $ram_y] -orientation R0 -exact
 }
 
-# Cut rows beside the macros; none are left in the channels
-cut_rows -halo_width_x $channel -halo_width_y 10 -row_min_width 10
+# Cut rows around the macros, so that the channels and the gaps beside the outer partitions keep rows for
+# repeaters and filler; the slot between two region SRAMs is too narrow to keep any
+cut_rows -halo_width_x $row_halo -halo_width_y 10 -row_min_width 15
+
+# Keep the placer's logic out of the channels and the side gaps, whose rows serve the repeaters of the nets
+# that cross the partition row; with logic in them, global route overflowed on Metal2 in the channels
+set gap_edges [list $margin_x]
+foreach strip $strips {
+  set box [$strip getBBox]
+  lappend gap_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend gap_edges [expr {$margin_x + $core_width}]
+foreach {west east} $gap_edges {
+  create_blockage -region [list $west $strip_y $east [expr {$strip_y + $strip_height}]] -soft
+}
 
 # Drop the rows that reach the north edge, whose upper rail and its vias would stand half outside the die
 set die_top [[$block getDieArea] yMax]
@@ -95,11 +109,33 @@ foreach row [$block getRows] {
   }
 }
 
-# Keep cells out of the readout macro's halo on its inner sides
+# Keep cells out of the readout macro's halo on its inner sides, and take the rows out of it
 set readout_box [list \
   [expr {$readout_x - $readout_halo}] [expr {$readout_y - $readout_halo}] \
   [expr {$readout_x + $readout_width + $readout_halo}] $die_height]
 create_blockage -region $readout_box
+set keep_out [lmap value $readout_box {expr {round($value * $dbu)}}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [lindex $keep_out 0] || [$box xMin] >= [lindex $keep_out 2] ||
+      [$box yMax] <= [lindex $keep_out 1] || [$box yMin] >= [lindex $keep_out 3]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_step [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {([lindex $keep_out 0] - [$box xMin]) / $site_step}]
+  set east_x [expr {[$box xMin] + int(ceil(([lindex $keep_out 2] - [$box xMin]) / double($site_step))) * $site_step}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_step}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_step
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $site_step
+  }
+}
 
 # Block every routing layer over the readout macro but Metal4, its pin layer, which its own abstract
 # blocks short of the pins; a blockage over the pins leaves the router no way into them

@@ -53,10 +53,23 @@ foreach strip [instances_of corner_strip] {
     [$box xMin] [expr {round($south * $dbu)}] [$box xMax] [expr {round($north * $dbu)}]]
 }
 
-# Build the core grid: rails, TopMetal1 in the bands, TopMetal2 across the die
+# Space the TopMetal1 pairs at a twelfth of the partition step, 95.12 um, so that every channel and both gaps
+# beside the outer partitions hold one pair over their rows, in the same place. At half that pitch, the
+# stacked vias down to the rails took 8% of Metal2 and the north band overflowed at global route.
+set strips [instances_of corner_strip]
+set strip_west [expr {[[[lindex $strips 0] getBBox] xMin] / double($dbu)}]
+set pair_pitch [expr {([[[lindex $strips 1] getBBox] xMin] / double($dbu) - $strip_west) / 12.0}]
+set pair_width 4.0
+set pair_spacing 12.0
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair_offset [expr {($strip_west - $core_west - $pair_width - $pair_spacing) / 2.0}]
+puts [format "pdn: TopMetal1 pairs at a pitch of %.2f um, offset %.2f um" $pair_pitch $pair_offset]
+
+# Build the core grid: rails, TopMetal1 in the bands and channels, TopMetal2 across the die
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.0 -spacing 21.2
+add_pdn_stripe -grid core -layer TopMetal1 -width $pair_width -pitch $pair_pitch -offset $pair_offset \
+  -spacing $pair_spacing
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -spacing 15.0 -number_of_straps $strap_pairs -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
