@@ -124,6 +124,25 @@ puts $file $summary
 close $file
 puts "flat: $summary"
 
+# Write each port's worst slacks, and the clock arrival that each clock's port budgets count from, so that a
+# timing model of the top can be timed against the same budgets
+set file [open $base.ports.txt w]
+foreach side {max min} {
+  foreach port [all_inputs] {
+    sta::with_output_to_variable text {report_checks -from $port -path_delay $side -format full -digits 4}
+    if {[regexp {\(input port clocked by (\S+)\)} $text -> clock] && ![info exists reference($clock,$side)]
+        && [regexp -line {^\s*(-?\d+\.\d+)\s+\S+\s+clock network delay} $text -> latency]} {
+      set reference($clock,$side) $latency
+      puts $file "reference $clock $side $latency"
+    }
+  }
+}
+foreach port [get_ports *] {
+  puts $file [format "port %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $file
+
 # Fail on any negative slack
 if {$setup < 0 || $hold < 0} {
   fail [format "%s at %s misses: setup %.3f, hold %.3f ns" $mode $corner $setup $hold]
