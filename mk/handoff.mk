@@ -1,0 +1,241 @@
+# Hand-off views of both levels
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_NEGATIVE := build/handoff_negative
+HANDOFF_NOTES := $(HANDOFF_WORK)/notes
+HANDOFF_TOOL := python3 flow/lib/handoff.py
+HANDOFF_STAMP := $(call stamps,flow/lib/handoff.py)
+
+HANDOFF_STRIP_SIGNOFF := build/signoff/corner_strip
+HANDOFF_TOP_SIGNOFF := build/signoff/corner_detector
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+handoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
+HANDOFF_KIT_LEFS := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef
+handoff_kit_lib = $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(call handoff_corner,$(1)).lib
+
+# Files of each level
+HANDOFF_STRIP_VIEWS := $(HANDOFF)/corner_strip.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/corner_strip_$(corner).lib)
+HANDOFF_TOP_VIEWS := $(HANDOFF)/corner_detector.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/corner_detector_$(corner).lib)
+HANDOFF_MODES_strip := $(shell $(HANDOFF_TOOL) modes signoff/corner_strip.toml)
+HANDOFF_MODES_top := $(shell $(HANDOFF_TOOL) modes signoff/corner_detector.toml)
+HANDOFF_READOUT := $(HANDOFF)/event_readout.lef $(HANDOFF)/event_readout.sv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/event_readout_$(call handoff_corner,$(corner)).lib)
+HANDOFF_FILES := $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_READOUT) \
+  $(foreach level,corner_strip corner_detector,$(addprefix $(HANDOFF)/$(level),.gds .v .pg.v _slow.spef _fast.spef)) \
+  $(foreach mode,$(HANDOFF_MODES_strip),$(HANDOFF)/corner_strip_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES_top),$(HANDOFF)/corner_detector_$(mode).sdc)
+
+# Note the content of what each level's hand-off is made from. The hand-off depends on these notes alone, so
+# it never starts a layout stage and takes each level's final database as it stands.
+HANDOFF_STRIP_INPUTS := $(addprefix $(STRIP_BUILD)/,final.odb final.def final.gds corner_strip.lef \
+  corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib) $(STRIP_SDC_FILES)
+HANDOFF_TOP_INPUTS := $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_SDC_FILES) \
+  constraints/corner_detector_shift.sdc $(addprefix $(STRIP_BUILD)/,corner_strip.lef corner_strip_slow.lib \
+  corner_strip_typ.lib corner_strip_fast.lib)
+handoff_signoff_files = $(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
+
+$(HANDOFF_WORK)/corner_strip.inputs: FORCE
+	@$(HANDOFF_TOOL) inputs $@ --required $(HANDOFF_STRIP_INPUTS) \
+	  --optional $(call handoff_signoff_files,$(HANDOFF_STRIP_SIGNOFF))
+
+$(HANDOFF_WORK)/corner_detector.inputs: FORCE
+	@$(HANDOFF_TOOL) inputs $@ --required $(HANDOFF_TOP_INPUTS) \
+	  --optional $(call handoff_signoff_files,$(HANDOFF_TOP_SIGNOFF)) \
+	  $(foreach name,7_eco 7_eco_slow 7_eco_typ 7_eco_fast,$(TOP_BUILD)/$(name).spef)
+
+# Take the partition's views as its flow wrote them, each newer than the final database
+$(HANDOFF_STRIP_VIEWS): $(HANDOFF)/%: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) view $(STRIP_BUILD)/$* $@ --after $(STRIP_BUILD)/final.odb --notes $(HANDOFF_NOTES) \
+	  --generator "make handoff (flow/corner_strip/views.tcl)"
+
+# Write the top's abstract and one timing view a corner, each in a session of its own, with the partitions,
+# SRAMs and readout macro timed by their own views at that corner
+HANDOFF_TOP_ENV := $(TOP_ENV) STAGE=$(TOP_BUILD)/7_eco.odb \
+  MACRO_LEFS="$(TOP_SRAM) views/event_readout.lef $(STRIP_BUILD)/corner_strip.lef" \
+  MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib $(STRIP_BUILD)/corner_strip_slow.lib" \
+  MACRO_TYP_LIBS="$(TOP_SRAM_VIEW)_typ_1p20V_25C.lib views/event_readout_typ_1p20V_25C.lib $(STRIP_BUILD)/corner_strip_typ.lib" \
+  MACRO_FAST_LIBS="$(TOP_SRAM_VIEW)_fast_1p32V_m55C.lib views/event_readout_fast_1p32V_m40C.lib \
+    $(STRIP_BUILD)/corner_strip_fast.lib"
+HANDOFF_TOP_SCRIPTS := $(call stamps,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl)
+
+$(TOP_BUILD)/corner_detector.lef: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_TOP_SCRIPTS)
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "handoff: top abstract, log in $(TOP_BUILD)/logs/views_lef.log"
+	@$(HANDOFF_TOP_ENV) VIEW=lef $(call layout,$(TOP_BUILD)/logs/views_lef.log,$(TOP_FLOW)/views.tcl) > /dev/null
+
+# The views take the wires of sign-off's extraction where its last run judged this layout, else the flow's
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/corner_detector_func_view.sdc
+
+$(TOP_BUILD)/corner_detector_%.lib: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_VIEW_SDC) $(HANDOFF_TOP_SCRIPTS)
+	@mkdir -p $(TOP_BUILD)/logs
+	@spef=$$($(HANDOFF_TOOL) parasitics --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(TOP_BUILD)/final.def \
+	    --signoff $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef \
+	    --flow $(TOP_BUILD)/7_eco_$*.spef $(TOP_BUILD)/7_eco.spef) || { echo "$$spef"; exit 1; }; \
+	  echo "handoff: top timing view at $*, wires from $$spef, log in $(TOP_BUILD)/logs/views_$*.log"; \
+	  $(HANDOFF_TOP_ENV) CORNERS=$* VIEW=$* FLOW_SDC=$(HANDOFF_VIEW_SDC) VIEW_SPEF=$$spef \
+	    $(call layout,$(TOP_BUILD)/logs/views_$*.log,$(TOP_FLOW)/views.tcl) > /dev/null \
+	  && echo "timed on the wires of $$spef" > $@.wires
+
+$(HANDOFF_TOP_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/% $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) view $< $@ --notes $(HANDOFF_NOTES) --detail $<.wires \
+	  --generator "make handoff (flow/corner_detector/views.tcl)"
+
+# Constraints without input drivers, which the timing views would count into every arc
+$(HANDOFF_VIEW_SDC): $(call stamps,$(TOP_SDC_FILES)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --source $(TOP_SDC) --drop set_driving_cell \
+	  --generator "make handoff (flow/lib/handoff.py)"
+
+# Copy each level's GDS, the one its last sign-off run judged
+$(HANDOFF)/corner_strip.gds: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $(STRIP_BUILD)/final.gds $@ --report $(HANDOFF_STRIP_SIGNOFF)/report.json \
+	  --def $(STRIP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+
+$(HANDOFF)/corner_detector.gds: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $(TOP_BUILD)/final.gds $@ --report $(HANDOFF_TOP_SIGNOFF)/report.json \
+	  --def $(TOP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+
+# Write each level's netlists, with and without supply pins
+HANDOFF_NETLIST_SCRIPT := $(call stamps,flow/lib/netlists.tcl)
+
+$(HANDOFF)/corner_strip.v $(HANDOFF)/corner_strip.pg.v &: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_NETLIST_SCRIPT)
+	@mkdir -p $(HANDOFF) $(STRIP_LOGS)
+	@echo "handoff: partition netlists, log in $(STRIP_LOGS)/handoff_netlists.log"
+	@$(STRIP_ENV) STAGE=$(STRIP_BUILD)/final.odb NETLIST=$(HANDOFF)/corner_strip.v PG_NETLIST=$(HANDOFF)/corner_strip.pg.v \
+	  $(call layout,$(STRIP_LOGS)/handoff_netlists.log,flow/lib/netlists.tcl) > /dev/null
+	@for file in corner_strip.v corner_strip.pg.v; do $(HANDOFF_TOOL) note $(HANDOFF)/$$file --notes $(HANDOFF_NOTES) \
+	  "$(STRIP_BUILD)/final.odb, written by flow/lib/netlists.tcl"; done
+
+$(HANDOFF)/corner_detector.v $(HANDOFF)/corner_detector.pg.v &: $(HANDOFF_WORK)/corner_detector.inputs \
+    $(HANDOFF_NETLIST_SCRIPT)
+	@mkdir -p $(HANDOFF) $(TOP_BUILD)/logs
+	@echo "handoff: top netlists, log in $(TOP_BUILD)/logs/handoff_netlists.log"
+	@$(HANDOFF_TOP_ENV) NETLIST=$(HANDOFF)/corner_detector.v PG_NETLIST=$(HANDOFF)/corner_detector.pg.v \
+	  $(call layout,$(TOP_BUILD)/logs/handoff_netlists.log,flow/lib/netlists.tcl) > /dev/null
+	@for file in corner_detector.v corner_detector.pg.v; do $(HANDOFF_TOOL) note $(HANDOFF)/$$file --notes $(HANDOFF_NOTES) \
+	  "$(TOP_BUILD)/7_eco.odb, written by flow/lib/netlists.tcl"; done
+
+# Copy sign-off's parasitics of the slow and fast corners, from a run that judged this very layout
+$(HANDOFF)/corner_strip_%.spef: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $(HANDOFF_STRIP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef $@ \
+	  --report $(HANDOFF_STRIP_SIGNOFF)/report.json --def $(STRIP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+
+$(HANDOFF)/corner_detector_%.spef: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef $@ \
+	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(TOP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+
+# Concatenate the constraints of each mode that sign-off times
+$(HANDOFF)/corner_strip_%.sdc: $(call stamps,$(STRIP_SDC_FILES) signoff/corner_strip.toml) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --notes $(HANDOFF_NOTES) \
+	  --generator "make handoff (flow/lib/handoff.py)"
+
+$(HANDOFF)/corner_detector_%.sdc: $(call stamps,$(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
+    signoff/corner_detector.toml) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --notes $(HANDOFF_NOTES) \
+	  --generator "make handoff (flow/lib/handoff.py)"
+
+# Copy the readout macro's views as the project wrote them
+$(HANDOFF)/event_readout.lef: views/event_readout.lef $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $< $@ --notes $(HANDOFF_NOTES)
+
+$(HANDOFF)/event_readout_%.lib: views/event_readout_%.lib $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $< $@ --notes $(HANDOFF_NOTES)
+
+$(HANDOFF)/event_readout.sv: rtl/top/event_readout.sv $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) copy $< $@ --notes $(HANDOFF_NOTES)
+
+# Read every view back once. Flat timing of the hand-off's own netlists and parasitics, without derates, is the
+# reference for the top's timing model.
+HANDOFF_CHECK_SDC := $(HANDOFF_CHECKS)/corner_detector_func_check.sdc
+HANDOFF_READBACK := python3 tests/handoff/readback.py
+
+# Expected macro views, supply pins (NAME:USE:LAYER:EDGES) and macros (MASTER:COUNT) of each level
+HANDOFF_LEFS_corner_strip := $(STRIP_BANK_LEF)
+HANDOFF_SUPPLIES_corner_strip := VDD:POWER:TopMetal1: VSS:GROUND:TopMetal1:
+HANDOFF_MACROS_corner_strip := $(STRIP_BANK):4
+HANDOFF_LEFS_corner_detector := $(TOP_SRAM) views/event_readout.lef $(HANDOFF)/corner_strip.lef
+HANDOFF_SUPPLIES_corner_detector := VDD:POWER:TopMetal2:west+east VSS:GROUND:TopMetal2:west+east \
+  VDD_RO:POWER:TopMetal2:north VSS_RO:GROUND:TopMetal2:north
+HANDOFF_MACROS_corner_detector := corner_strip:4 RM_IHPSG13_2P_512x32_c2_bm_bist:4 event_readout:1
+
+# Read back a level's abstract and netlists, and a timing view: $(call handoff_level,RESULTS,LEVEL,ABSTRACT)
+# and $(call handoff_liberty,RESULTS,LEVEL,LIBERTY,CORNER)
+handoff_level = $(HANDOFF_READBACK) --results $(1) level --level $(2) --abstract $(3) \
+  --netlist $(HANDOFF)/$(2).v --supply-netlist $(HANDOFF)/$(2).pg.v --lefs "$(HANDOFF_KIT_LEFS) $(HANDOFF_LEFS_$(2))" \
+  --supplies "$(HANDOFF_SUPPLIES_$(2))" --macros "$(HANDOFF_MACROS_$(2))"
+handoff_liberty = $(HANDOFF_READBACK) --results $(1) liberty --level $(2) --liberty $(3) --corner $(4) \
+  --netlist $(HANDOFF)/$(2).v --kit-lib $(call handoff_kit_lib,$(4)) --clock clk
+
+$(HANDOFF_CHECK_SDC): $(call stamps,$(TOP_SDC_FILES)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --source $(TOP_SDC) --drop set_timing_derate \
+	  --generator "make handoff (flow/lib/handoff.py)"
+
+handoff_flat = FLAT_CORNER=$(1) FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(HANDOFF_CHECK_SDC) \
+  FLAT_TOP_NETLIST=$(HANDOFF)/corner_detector.v FLAT_STRIP_NETLIST=$(HANDOFF)/corner_strip.v \
+  FLAT_TOP_SPEF=$(HANDOFF)/corner_detector_$(1).spef FLAT_STRIP_SPEF=$(HANDOFF)/corner_strip_$(1).spef \
+  FLAT_REPORTS=$(HANDOFF_CHECKS)/flat $(call layout,$(HANDOFF_CHECKS)/flat/func_$(1).log,flow/flat_timing.tcl) > /dev/null
+
+HANDOFF_MANIFEST = $(HANDOFF_TOOL) manifest $(HANDOFF)/MANIFEST.rst --folder $(HANDOFF) --notes $(HANDOFF_NOTES) \
+  --results $(HANDOFF_CHECKS)/results/results.json \
+  --signoff corner_strip=$(HANDOFF_STRIP_SIGNOFF)/report.json,$(STRIP_BUILD)/final.def \
+  corner_detector=$(HANDOFF_TOP_SIGNOFF)/report.json,$(TOP_BUILD)/final.def
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
+	@rm -rf $(HANDOFF_CHECKS)/results $(HANDOFF_CHECKS)/flat
+	@mkdir -p $(HANDOFF_CHECKS)/flat
+	@echo "handoff: checks in $(HANDOFF_CHECKS)"
+	@$(foreach level,corner_strip corner_detector, \
+	    $(call handoff_level,$(HANDOFF_CHECKS)/results,$(level),$(HANDOFF)/$(level).lef); \
+	    $(foreach corner,$(HANDOFF_CORNERS), \
+	      $(call handoff_liberty,$(HANDOFF_CHECKS)/results,$(level),$(HANDOFF)/$(level)_$(corner).lib,$(corner));)) \
+	  $(foreach corner,slow fast, \
+	    echo "handoff: flat timing at $(corner), log in $(HANDOFF_CHECKS)/flat/func_$(corner).log"; \
+	    $(call handoff_flat,$(corner)) || grep -h '^flat: FAIL' $(HANDOFF_CHECKS)/flat/func_$(corner).log; \
+	    $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results model --corner $(corner) \
+	      --model-lib $(HANDOFF)/corner_detector_$(corner).lib --netlist $(HANDOFF)/corner_detector.v \
+	      --kit-lib $(call handoff_kit_lib,$(corner)) --sdc $(HANDOFF)/corner_detector_func.sdc \
+	      --flat-ports $(HANDOFF_CHECKS)/flat/func_$(corner).ports.txt \
+	      --flat-log $(HANDOFF_CHECKS)/flat/func_$(corner).log --flat-files $(addprefix $(HANDOFF)/,corner_detector.v \
+	        corner_strip.v corner_detector_$(corner).spef corner_strip_$(corner).spef);) \
+	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect 12; status=$$?; \
+	  $(HANDOFF_MANIFEST) || status=1; \
+	  exit $$status
+
+# Build the views that sign-off compares with the committed ones, one level at a time
+handoff-strip-views: $(HANDOFF_STRIP_VIEWS)
+handoff-top-views: $(HANDOFF_TOP_VIEWS)
+handoff-views: handoff-strip-views handoff-top-views
+
+# Copy the checked views over the committed ones
+handoff-update: handoff
+	@for view in $(notdir $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS)); do \
+	  cmp -s $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view unchanged" || \
+	  { cp $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view updated"; }; done
+
+# Show that the read-back fails on damaged views: the top's abstract without VDD_RO, the slow Liberty cut in
+# half, and the slow Liberty handed off as the fast one
+handoff-negative: $(HANDOFF)/corner_strip.lef $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib .v .pg.v)
+	@rm -rf $(HANDOFF_NEGATIVE)
+	@mkdir -p $(HANDOFF_NEGATIVE)
+	@awk '/^  PIN VDD_RO$$/ { skip = 1 } !skip { print } /^  END VDD_RO$$/ { skip = 0 }' $(HANDOFF)/corner_detector.lef \
+	  > $(HANDOFF_NEGATIVE)/corner_detector.lef
+	@head -c $$(( $$(stat -c %s $(HANDOFF)/corner_detector_slow.lib) / 2 )) $(HANDOFF)/corner_detector_slow.lib \
+	  > $(HANDOFF_NEGATIVE)/corner_detector_slow.lib
+	@failed=0; \
+	  if $(call handoff_level,$(HANDOFF_NEGATIVE)/lef,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector.lef) \
+	    > $(HANDOFF_NEGATIVE)/lef.log; then echo "handoff-negative: FAIL: the abstract without VDD_RO passed"; failed=1; \
+	  else echo "handoff-negative: the abstract without VDD_RO fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/lef.log)"; fi; \
+	  if $(call handoff_liberty,$(HANDOFF_NEGATIVE)/cut,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector_slow.lib,slow) \
+	    > $(HANDOFF_NEGATIVE)/cut.log; then echo "handoff-negative: FAIL: the cut Liberty passed"; failed=1; \
+	  else echo "handoff-negative: the cut Liberty fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/cut.log)"; fi; \
+	  if $(call handoff_liberty,$(HANDOFF_NEGATIVE)/corner,corner_detector,$(HANDOFF)/corner_detector_slow.lib,fast) \
+	    > $(HANDOFF_NEGATIVE)/corner.log; then echo "handoff-negative: FAIL: the slow Liberty passed as the fast one"; failed=1; \
+	  else echo "handoff-negative: the slow Liberty as the fast one fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/corner.log)"; fi; \
+	  exit $$failed
+
+HANDOFF_TARGETS := handoff handoff-views handoff-strip-views handoff-top-views handoff-update handoff-negative
+TARGETS += $(HANDOFF_TARGETS)
+.PHONY: $(HANDOFF_TARGETS)

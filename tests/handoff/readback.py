@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+# Hand-off read-back checks
+
+import argparse
+import json
+import math
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def run_tool(command, script, env, log):
+    print(f"readback: {' '.join(command)} {os.path.relpath(script)}, log in {log}", flush=True)
+    with open(log, "w") as stream:
+        result = subprocess.run([*command, script], env={**os.environ, **env}, stdout=stream,
+                                stderr=subprocess.STDOUT, text=True)
+    return result.returncode, open(log).read()
+
+
+def save(args, name, label, files, failures, detail, extra=None):
+    record = {"name": name, "label": label, "files": [os.path.basename(path) for path in files],
+              "verdict": "FAIL" if failures else "pass", "detail": failures or detail}
+    record.update(extra or {})
+    os.makedirs(args.results, exist_ok=True)
+    slug = re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+    with open(os.path.join(args.results, slug + ".json"), "w") as stream:
+        json.dump(record, stream, indent=1)
+    for line in failures:
+        print(f"readback: FAIL {name}: {line}")
+    print(f"readback: {record['verdict']} {name}" + ("" if failures else f": {'; '.join(detail)}"))
+    return 1 if failures else 0
+
+
+# A wrapper that holds one instance of the level, every port tied to the pin of its name
+def wrapper(netlist, target):
+    if not os.path.isfile(netlist):
+        raise SystemExit(f"readback: FAIL no netlist {netlist}")
+    text = open(netlist).read()
+    found = re.search(r"module\s+(\w+)\s*\((.*?)\);(.*?)\n\s*\n", text, re.S)
+    if not found:
+        raise SystemExit(f"readback: FAIL no module header in {netlist}")
+    name, ports, declarations = found.groups()
+    ports = [port.strip() for port in ports.split(",")]
+    declarations = "\n".join(line for line in declarations.splitlines()
+                             if re.match(r"\s*(input|output|inout)\b", line))
+    bits = 0
+    for found in re.finditer(r"^\s*(?:input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", declarations, re.M):
+        width = abs(int(found.group(1)) - int(found.group(2))) + 1 if found.group(1) else 1
+        bits += width * len(found.group(3).split(","))
+    connections = ",\n    ".join(f".{port}({port})" for port in ports)
+    with open(target, "w") as stream:
+        stream.write(f"module model_check ({', '.join(ports)});\n{declarations}\n\n"
+                     f" {name} u_model (\n    {connections});\nendmodule\n")
+    return name, bits
+
+
+def level(args):
+    status = 0
+    for netlist, with_supplies in ((args.netlist, 0), (args.supply_netlist, 1)):
+        env = {"READBACK_TOP": args.level, "READBACK_ABSTRACT": args.abstract, "READBACK_NETLIST": netlist,
+               "READBACK_SUPPLY_NETLIST": str(with_supplies), "READBACK_LEFS": args.lefs,
+               "READBACK_SUPPLIES": args.supplies, "READBACK_MACROS": args.macros}
+        log = os.path.join(args.results, f"{args.level}_{'supply_' if with_supplies else ''}netlist.log")
+        os.makedirs(args.results, exist_ok=True)
+        code, text = run_tool(["openroad", "-no_splash", "-exit"], os.path.join(HERE, "readback.tcl"), env, log)
+        failures = re.findall(r"^readback: FAIL (.*)$", text, re.M)
+        if code and not failures:
+            failures = [f"OpenROAD stopped with exit {code}; see {log}"]
+        if not re.search(r"^readback: \d+ failed$", text, re.M) and not failures:
+            failures = [f"the session ended before its verdict; see {log}"]
+        detail = re.findall(r"^readback: pass (.*)$", text, re.M)
+        kind = "netlist with supplies" if with_supplies else "netlist"
+        status |= save(args, f"{args.level} abstract and {kind} in OpenROAD", f"OpenROAD with the {kind}",
+                       [args.abstract, netlist], failures, detail)
+    return status
+
+
+# Nominal process point of a Liberty file
+def nominal(path):
+    text = open(path).read(200000)
+    values = {}
+    for key in ("nom_voltage", "nom_temperature"):
+        found = re.search(rf"^\s*{key}\s*:\s*(-?[\d.]+)\s*;", text, re.M)
+        values[key] = float(found.group(1)) if found else None
+    return values
+
+
+def liberty(args):
+    failures = []
+    os.makedirs(args.results, exist_ok=True)
+    if not os.path.isfile(args.liberty):
+        return save(args, f"{os.path.basename(args.liberty)} in OpenSTA", "OpenSTA", [args.liberty],
+                    [f"missing {args.liberty}"], [])
+
+    # Compare the corner with the kit's cells at that corner
+    own, kit = nominal(args.liberty), nominal(args.kit_lib)
+    for key, value in own.items():
+        if value is None:
+            failures.append(f"no {key}")
+        elif kit[key] is None or abs(value - kit[key]) > 1e-6:
+            failures.append(f"{key} {value} differs from the kit's {kit[key]} at {args.corner}")
+
+    # Read it in OpenSTA, in a wrapper of the level's ports
+    target = os.path.join(args.results, f"{args.level}_wrapper.v")
+    cell, ports = wrapper(args.netlist, target)
+    log = os.path.join(args.results, f"{os.path.basename(args.liberty)}.log")
+    env = {"LIBERTY": args.liberty, "LIBERTY_CELL": cell, "LIBERTY_WRAPPER": target, "LIBERTY_CLOCK": args.clock}
+    code, text = run_tool(["sta", "-no_splash", "-exit"], os.path.join(HERE, "liberty.tcl"), env, log)
+    failures += re.findall(r"^liberty: FAIL (.*)$", text, re.M)
+    counts = re.search(r"^liberty: pins (\d+) ports (\d+) open (\d+)$", text, re.M)
+    arcs = re.search(r"^liberty: arcs (\d+) clocked (\d+)$", text, re.M)
+    detail = []
+    if code or not counts or not arcs:
+        failures.append(f"OpenSTA stopped (exit {code}) before its counts; see {log}")
+    else:
+        pins, wrapped, unconnected = map(int, counts.groups())
+        total, clocked = map(int, arcs.groups())
+        if pins != ports or wrapped != ports or unconnected:
+            failures.append(f"{pins} pins against {ports} netlist ports, {unconnected} left open")
+        if not total or not clocked:
+            failures.append(f"{total} arcs, {clocked} of them from {args.clock}")
+        detail = [f"{pins} pins as in the netlist", f"{total} arcs, {clocked} from {args.clock}",
+                  f"{own['nom_voltage']} V, {own['nom_temperature']} C as the kit at {args.corner}"]
+    return save(args, f"{os.path.basename(args.liberty)} in OpenSTA", "OpenSTA", [args.liberty], failures, detail)
+
+
+# Port groups of the top, and whether the model is judged on them
+GROUPS = [
+    ("score bus", r"score_(valid|data|ready)", True),
+    ("AXI", r"s_axi_", True),
+    ("readout columns", r"pixel_column", True),
+    ("scan and phase", r"scan_(in|out)|axi_phase", True),
+    ("resets", r"(axi_)?rst_n$", False),
+    ("clock and test", r"clk$|test_mode$|scan_en$", None),
+]
+
+
+def slack(text):
+    return math.inf if text in ("INF", "inf") else float(text)
+
+
+def model(args):
+    os.makedirs(args.results, exist_ok=True)
+    name = f"{os.path.basename(args.model_lib)} against flat timing"
+    label = f"flat timing at {args.corner}"
+    files = [args.model_lib, args.sdc, *args.flat_files]
+    failures = []
+    flat_log = open(args.flat_log).read() if os.path.isfile(args.flat_log) else ""
+    if not re.search(r"^flat: pass", flat_log, re.M):
+        failures.append(f"flat timing did not pass; see {args.flat_log}")
+    target = os.path.join(args.results, "corner_detector_wrapper.v")
+    wrapper(args.netlist, target)
+    report = os.path.join(args.results, f"model_{args.corner}.txt")
+    if os.path.exists(report):
+        os.remove(report)
+    log = os.path.join(args.results, f"model_{args.corner}.log")
+    env = {"MODEL_CELL_LIB": args.kit_lib, "MODEL_LIB": args.model_lib, "MODEL_WRAPPER": target,
+           "MODEL_SDC": args.sdc, "MODEL_FLAT_PORTS": args.flat_ports, "MODEL_REPORT": report}
+    code, text = run_tool(["sta", "-no_splash", "-exit"], os.path.join(HERE, "model_timing.tcl"), env, log)
+    failures += re.findall(r"^model: FAIL (.*)$", text, re.M)
+    if code or not os.path.isfile(report):
+        failures.append(f"OpenSTA stopped (exit {code}) before the port slacks; see {log}")
+        return save(args, name, label, files, failures, [])
+
+    # Read each port's slacks: model setup, model hold, flat setup, flat hold
+    ports = []
+    for line in open(report):
+        words = line.split()
+        if len(words) != 7 or words[0] != "port":
+            failures.append(f"unread line in {report}: {line.strip()}")
+            continue
+        ports.append((words[1], words[2], *map(slack, words[3:])))
+
+    # Judge each group on the spread of model minus flat over its timed ports
+    groups = []
+    grouped = set()
+    for group, pattern, judged in GROUPS:
+        members = [port for port in ports if re.match(pattern, port[0])]
+        grouped.update(port[0] for port in members)
+        if not members:
+            failures.append(f"no port of the {group}")
+        for check, model_index, flat_index in (("setup", 2, 4), ("hold", 3, 5)):
+            timed = [port for port in members if math.isfinite(port[flat_index])]
+            lost = [port[0] for port in timed if not math.isfinite(port[model_index])]
+            gained = [port[0] for port in members
+                      if math.isfinite(port[model_index]) and not math.isfinite(port[flat_index])]
+            entry = {"corner": args.corner, "group": group, "ports": len(members), "timed": len(timed),
+                     "check": check, "flat": "untimed", "model": "untimed", "difference": "-",
+                     "verdict": "pass" if judged else "not judged"}
+            if timed and not lost:
+                differences = [port[model_index] - port[flat_index] for port in timed]
+                entry.update(flat=f"{min(port[flat_index] for port in timed):.3f}",
+                             model=f"{min(port[model_index] for port in timed):.3f}",
+                             difference=f"{min(differences):+.3f} to {max(differences):+.3f}")
+                if judged and (max(differences) > args.optimism or -min(differences) > args.pessimism):
+                    entry["verdict"] = "FAIL"
+                    failures.append(f"{group} {check}: model minus flat from {min(differences):+.3f} to "
+                                    f"{max(differences):+.3f} ns, outside -{args.pessimism} to +{args.optimism}")
+            if judged and lost:
+                entry["verdict"] = "FAIL"
+                failures.append(f"{group} {check}: the model leaves {lost[:3]} untimed, which flat timing times")
+            if judged and gained:
+                entry["verdict"] = "FAIL"
+                failures.append(f"{group} {check}: the model times {gained[:3]}, which flat timing leaves untimed")
+            if judged is not None and (timed or judged):
+                groups.append(entry)
+    ungrouped = [port[0] for port in ports if port[0] not in grouped]
+    if ungrouped:
+        failures.append(f"ports in no group: {ungrouped[:5]}")
+    detail = [f"{len(ports)} ports, model within -{args.pessimism} to +{args.optimism} ns of flat timing"]
+    return save(args, name, label, files, failures, detail, {"groups": groups})
+
+
+# Gather every result into one file and one verdict
+METHOD = ("Flat timing (flow/flat_timing.tcl) times both levels' hand-off netlists and parasitics under the "
+          "top's func constraints without derates, since a model carries no on-chip variation. The model is timed "
+          "in OpenSTA under the same budgets, counted from the clock arrival that the flat session measured at "
+          "each budget's reference register. At every timed port the model may be pessimistic by up to "
+          "{pessimism} ns and optimistic by up to {optimism} ns. The resets are bounded by set_max_delay, which a "
+          "model's check arc cannot carry, so they are shown but not judged.")
+
+
+def summary(args):
+    records = []
+    for name in sorted(os.listdir(args.results)):
+        if name.endswith(".json") and name != "results.json":
+            records.append(json.load(open(os.path.join(args.results, name))))
+    failed = [record["name"] for record in records if record["verdict"] != "pass"]
+    missing = [] if len(records) >= args.expect else [f"{args.expect - len(records)} checks left no result"]
+    result = {"checks": [{key: record[key] for key in ("name", "label", "files", "verdict", "detail")}
+                         for record in records],
+              "model": {"method": METHOD.format(optimism=args.optimism, pessimism=args.pessimism),
+                        "optimism_ns": args.optimism, "pessimism_ns": args.pessimism,
+                        "groups": [group for record in records for group in record.get("groups", [])]},
+              "failed": failed + missing}
+    with open(os.path.join(args.results, "results.json"), "w") as stream:
+        json.dump(result, stream, indent=1)
+    for record in records:
+        print(f"readback: {record['verdict']:4} {record['name']}")
+    print(f"readback: {len(records) - len(failed)} of {args.expect} checks passed" +
+          (f", failed: {', '.join(failed + missing)}" if failed or missing else ""))
+    return 1 if failed or missing else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="readback.py")
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--optimism", type=float, default=0.030)
+    parser.add_argument("--pessimism", type=float, default=0.5)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("level")
+    for option in ("level", "abstract", "netlist", "supply-netlist", "lefs", "supplies", "macros"):
+        command.add_argument(f"--{option}", required=True)
+    command.set_defaults(run=level)
+
+    command = commands.add_parser("liberty")
+    for option in ("level", "liberty", "netlist", "corner", "kit-lib", "clock"):
+        command.add_argument(f"--{option}", required=True)
+    command.set_defaults(run=liberty)
+
+    command = commands.add_parser("model")
+    for option in ("model-lib", "netlist", "corner", "kit-lib", "sdc", "flat-ports", "flat-log"):
+        command.add_argument(f"--{option}", required=True)
+    command.add_argument("--flat-files", nargs="*", default=[], help="the netlists and parasitics it read")
+    command.set_defaults(run=model)
+
+    command = commands.add_parser("summary")
+    command.add_argument("--expect", type=int, required=True)
+    command.set_defaults(run=summary)
+
+    args = parser.parse_args()
+    sys.exit(args.run(args))
+
+
+if __name__ == "__main__":
+    main()
