@@ -169,6 +169,13 @@ handoff_level = $(HANDOFF_READBACK) --results $(1) level --level $(2) --abstract
 handoff_liberty = $(HANDOFF_READBACK) --results $(1) liberty --level $(2) --liberty $(3) --corner $(4) \
   --netlist $(HANDOFF)/$(2).v --kit-lib $(call handoff_kit_lib,$(4)) --clock clk
 
+# Read a level's constraints on its netlist, with the macros by their slow views: $(call handoff_sdc,RESULTS,LEVEL,SDC)
+HANDOFF_LIBS_corner_strip := $(call handoff_kit_lib,slow) $(STRIP_BANK_LIB)
+HANDOFF_LIBS_corner_detector := $(call handoff_kit_lib,slow) $(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib \
+  $(HANDOFF)/corner_strip_slow.lib
+handoff_sdc = $(HANDOFF_READBACK) --results $(1) constraints --level $(2) --sdc $(3) --netlist $(HANDOFF)/$(2).v \
+  --libs "$(HANDOFF_LIBS_$(2))"
+
 $(HANDOFF_CHECK_SDC): $(call stamps,$(TOP_SDC_FILES)) $(HANDOFF_STAMP)
 	@$(HANDOFF_TOOL) constraints $@ --source $(TOP_SDC) --drop set_timing_derate \
 	  --generator "make handoff (flow/lib/handoff.py)"
@@ -183,6 +190,10 @@ HANDOFF_MANIFEST = $(HANDOFF_TOOL) manifest $(HANDOFF)/MANIFEST.rst --folder $(H
   --signoff corner_strip=$(HANDOFF_STRIP_SIGNOFF)/report.json,$(STRIP_BUILD)/final.def \
   corner_detector=$(HANDOFF_TOP_SIGNOFF)/report.json,$(TOP_BUILD)/final.def
 
+# One result a view and a constraint file, one more for each abstract's second netlist, one a model corner
+HANDOFF_CHECK_COUNT := $(words $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) corner_strip corner_detector slow fast \
+  $(HANDOFF_MODES_strip) $(HANDOFF_MODES_top))
+
 handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	@rm -rf $(HANDOFF_CHECKS)/results $(HANDOFF_CHECKS)/flat
 	@mkdir -p $(HANDOFF_CHECKS)/flat
@@ -191,6 +202,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	    $(call handoff_level,$(HANDOFF_CHECKS)/results,$(level),$(HANDOFF)/$(level).lef); \
 	    $(foreach corner,$(HANDOFF_CORNERS), \
 	      $(call handoff_liberty,$(HANDOFF_CHECKS)/results,$(level),$(HANDOFF)/$(level)_$(corner).lib,$(corner));)) \
+	  $(foreach mode,$(HANDOFF_MODES_strip),$(call handoff_sdc,$(HANDOFF_CHECKS)/results,corner_strip,$(HANDOFF)/corner_strip_$(mode).sdc);) \
+	  $(foreach mode,$(HANDOFF_MODES_top),$(call handoff_sdc,$(HANDOFF_CHECKS)/results,corner_detector,$(HANDOFF)/corner_detector_$(mode).sdc);) \
 	  $(foreach corner,slow fast, \
 	    echo "handoff: flat timing at $(corner), log in $(HANDOFF_CHECKS)/flat/func_$(corner).log"; \
 	    $(call handoff_flat,$(corner)) || grep -h '^flat: FAIL' $(HANDOFF_CHECKS)/flat/func_$(corner).log; \
@@ -200,7 +213,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	      --flat-ports $(HANDOFF_CHECKS)/flat/func_$(corner).ports.txt \
 	      --flat-log $(HANDOFF_CHECKS)/flat/func_$(corner).log --flat-files $(addprefix $(HANDOFF)/,corner_detector.v \
 	        corner_strip.v corner_detector_$(corner).spef corner_strip_$(corner).spef);) \
-	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect 12; status=$$?; \
+	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect $(HANDOFF_CHECK_COUNT); status=$$?; \
 	  $(HANDOFF_MANIFEST) || status=1; \
 	  exit $$status
 
@@ -216,14 +229,16 @@ handoff-update: handoff
 	  { cp $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view updated"; }; done
 
 # Show that the read-back fails on damaged views: the top's abstract without VDD_RO, the slow Liberty cut in
-# half, and the slow Liberty handed off as the fast one
-handoff-negative: $(HANDOFF)/corner_strip.lef $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib .v .pg.v)
+# half, the slow Liberty handed off as the fast one, and func constraints that name a port the top lacks
+handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
+    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib .v .pg.v _func.sdc)
 	@rm -rf $(HANDOFF_NEGATIVE)
 	@mkdir -p $(HANDOFF_NEGATIVE)
 	@awk '/^  PIN VDD_RO$$/ { skip = 1 } !skip { print } /^  END VDD_RO$$/ { skip = 0 }' $(HANDOFF)/corner_detector.lef \
 	  > $(HANDOFF_NEGATIVE)/corner_detector.lef
 	@head -c $$(( $$(stat -c %s $(HANDOFF)/corner_detector_slow.lib) / 2 )) $(HANDOFF)/corner_detector_slow.lib \
 	  > $(HANDOFF_NEGATIVE)/corner_detector_slow.lib
+	@sed 's/score_ready/score_ready_gone/' $(HANDOFF)/corner_detector_func.sdc > $(HANDOFF_NEGATIVE)/corner_detector_func.sdc
 	@failed=0; \
 	  if $(call handoff_level,$(HANDOFF_NEGATIVE)/lef,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector.lef) \
 	    > $(HANDOFF_NEGATIVE)/lef.log; then echo "handoff-negative: FAIL: the abstract without VDD_RO passed"; failed=1; \
@@ -234,6 +249,9 @@ handoff-negative: $(HANDOFF)/corner_strip.lef $(addprefix $(HANDOFF)/corner_dete
 	  if $(call handoff_liberty,$(HANDOFF_NEGATIVE)/corner,corner_detector,$(HANDOFF)/corner_detector_slow.lib,fast) \
 	    > $(HANDOFF_NEGATIVE)/corner.log; then echo "handoff-negative: FAIL: the slow Liberty passed as the fast one"; failed=1; \
 	  else echo "handoff-negative: the slow Liberty as the fast one fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/corner.log)"; fi; \
+	  if $(call handoff_sdc,$(HANDOFF_NEGATIVE)/sdc,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector_func.sdc) \
+	    > $(HANDOFF_NEGATIVE)/sdc.log; then echo "handoff-negative: FAIL: constraints on a missing port passed"; failed=1; \
+	  else echo "handoff-negative: constraints on a missing port fail: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/sdc.log)"; fi; \
 	  exit $$failed
 
 HANDOFF_TARGETS := handoff handoff-views handoff-strip-views handoff-top-views handoff-update handoff-negative

@@ -127,6 +127,26 @@ def liberty(args):
     return save(args, f"{os.path.basename(args.liberty)} in OpenSTA", "OpenSTA", [args.liberty], failures, detail)
 
 
+def constraints(args):
+    os.makedirs(args.results, exist_ok=True)
+    name = f"{os.path.basename(args.sdc)} in OpenSTA"
+    log = os.path.join(args.results, f"{os.path.basename(args.sdc)}.log")
+    env = {"CONSTRAINTS_SDC": args.sdc, "CONSTRAINTS_NETLIST": args.netlist, "CONSTRAINTS_TOP": args.level,
+           "CONSTRAINTS_LIBS": args.libs}
+    code, text = run_tool(["sta", "-no_splash", "-exit"], os.path.join(HERE, "constraints.tcl"), env, log)
+    failures = re.findall(r"^constraints: FAIL (.*)$", text, re.M)
+    failures += [line for line in text.splitlines() if re.match(r"^(Warning|Error)\b", line)][:5]
+    counts = re.search(r"^constraints: clocks (.*) timed ports (\d+)$", text, re.M)
+    if code or not counts:
+        failures.append(f"OpenSTA stopped (exit {code}) before its counts; see {log}")
+        return save(args, name, "OpenSTA", [args.sdc], failures, [])
+    clocks, timed = counts.group(1).split(), int(counts.group(2))
+    if not clocks or not timed:
+        failures.append(f"clocks {clocks}, {timed} timed ports")
+    return save(args, name, "OpenSTA", [args.sdc], failures,
+                [f"clocks {' '.join(clocks)}", f"{timed} timed ports on {os.path.basename(args.netlist)}"])
+
+
 # Port groups of the top, and whether the model is judged on them
 GROUPS = [
     ("score bus", r"score_(valid|data|ready)", True),
@@ -261,6 +281,11 @@ def main():
     for option in ("level", "liberty", "netlist", "corner", "kit-lib", "clock"):
         command.add_argument(f"--{option}", required=True)
     command.set_defaults(run=liberty)
+
+    command = commands.add_parser("constraints")
+    for option in ("level", "sdc", "netlist", "libs"):
+        command.add_argument(f"--{option}", required=True)
+    command.set_defaults(run=constraints)
 
     command = commands.add_parser("model")
     for option in ("model-lib", "netlist", "corner", "kit-lib", "sdc", "flat-ports", "flat-log"):
