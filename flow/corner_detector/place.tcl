@@ -76,7 +76,9 @@ set strip_reset [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $strip_reset
 set_dont_touch $strip_reset
 
 # Put a buffer at each port that meets logic: every input but the clock, the column lines and the two test
-# pins, and each output whose register also feeds logic, where the buffer takes that logic
+# pins, and each output whose register also feeds logic, where the buffer drives the port alone
+# Buffering the logic side instead left the register on the port, which passed only where hold repair
+# later put a delay cell in front of the port (run top-14).
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -96,7 +98,8 @@ foreach bterm [$block getBTerms] {
     if {![llength $logic]} {
       continue
     }
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $logic -buffer_name port_$base -net_name port_$base]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports $name] -buffer_name port_$base \
+      -net_name port_$base]
   }
   set_dont_touch $buffer
   incr port_buffers
