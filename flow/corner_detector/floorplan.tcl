@@ -90,7 +90,9 @@ foreach ram $rams x [list $west_outer $west_inner $east_inner $east_outer] {
 cut_rows -halo_width_x $row_halo -halo_width_y 10 -row_min_width 15
 
 # Keep the placer's logic out of the channels and the side gaps, whose rows serve the repeaters of the nets
-# that cross the partition row; with logic in them, global route overflowed on Metal2 in the channels
+# that cross the partition row; with logic in them, global route overflowed on Metal2 in the channels.
+# The blockages are hard until placement ends, since legalization put pointer table registers into soft
+# ones, and soft from the clock tree on, so that later buffers may take the rows.
 set gap_edges [list $margin_x]
 foreach strip $strips {
   set box [$strip getBBox]
@@ -98,7 +100,7 @@ foreach strip $strips {
 }
 lappend gap_edges [expr {$margin_x + $core_width}]
 foreach {west east} $gap_edges {
-  create_blockage -region [list $west $strip_y $east [expr {$strip_y + $strip_height}]] -soft
+  create_blockage -region [list $west $strip_y $east [expr {$strip_y + $strip_height}]]
 }
 
 # Drop the rows that reach the north edge, whose upper rail and its vias would stand half outside the die

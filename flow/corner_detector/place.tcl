@@ -124,6 +124,15 @@ repair_design -slew_margin 20
 detailed_placement
 check_placement
 
+# Open the channels and side gaps to the buffers of later stages
+set strip_box [[lindex [instances_of corner_strip] 0] getBBox]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMin] == [$strip_box yMin] && [$box yMax] == [$strip_box yMax]} {
+    $blockage setSoft
+  }
+}
+
 save_stage 3_place
 
 # Report func at the slow corner, with ideal clocks
