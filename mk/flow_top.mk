@@ -129,7 +129,7 @@ $(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,signoff/co
 
 # Mend what sign-off's parasitics show, with a slew limit of 0.75 ns, and write the final netlist and parasitics
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco_signoff.done $(call stamps,$(TOP_FLOW)/eco.tcl)
-	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_final ECO_OUTPUT=7_eco ECO_SETUP_MARGIN=0.1 ECO_MAX_SLEW=0.75 \
+	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_final ECO_OUTPUT=7_eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 ECO_MAX_SLEW=0.75 \
 	  ECO_PARASITICS="$(TOP_ECO_SPEF)" $(call layout,$(TOP_BUILD)/logs/7_eco.log,$(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/7_eco.odb

@@ -72,18 +72,21 @@ proc delay_late_gates {margin} {
 
 # Count the corners that miss setup by the margin or hold, and the limits broken
 # Sign-off's extraction reads slower than the router's: 0.78 ns on the worst path of the first routed run.
+# A hold margin stands for port budgets, which this session, with both corners loaded, places up to 0.03 ns
+# later than sign-off does with one (top-15: +0.017 ns here, -0.015 ns at sign-off, on one input).
 set setup_margin [env_or ECO_SETUP_MARGIN 0.4]
+set hold_margin [env_or ECO_HOLD_MARGIN 0.0]
 set misses 0
 foreach scene [sta::scenes] {
   set name [$scene name]
-  if {[sta::worst_slack -max -scene $name] < $setup_margin || [sta::worst_slack -min -scene $name] < 0} {
+  if {[sta::worst_slack -max -scene $name] < $setup_margin || [sta::worst_slack -min -scene $name] < $hold_margin} {
     incr misses
   }
 }
 incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 incr misses [sta::max_fanout_violation_count]
-puts "eco: $misses corners and limits to mend, setup margin $setup_margin ns"
+puts "eco: $misses corners and limits to mend, setup margin $setup_margin ns, hold margin $hold_margin ns"
 
 if {$misses} {
   # Note the cells before the repair
@@ -100,7 +103,7 @@ if {$misses} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   delay_late_gates $setup_margin
-  repair_timing -hold -hold_margin 0.02 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin [expr {max(0.02, $hold_margin)}] -setup_margin $setup_margin
   detailed_placement
 
   # Free the nets of new, resized and moved cells
