@@ -1,0 +1,284 @@
+Integration notes
+=================
+
+``corner_detector`` is a hard block of 4,615.20 x 2,075.22 um in IHP SG13G2 that scores the events of the
+sensor's readout macro and hands them, in arrival order, to the output and control block. It holds four
+partitions, four region SRAMs and the readout macro ``event_readout``, which sits flush with the block's
+north edge under the pixel array. The output and control block abuts the south edge, and the core supply
+enters at the west and east edges. The ports and registers are specified in ``interface.rst``, and the
+floorplan is derived in ``floorplan_top.rst``.
+
+The figures below are those of the last whole sign-off runs, top-13 for the top and strip-10 for the
+partition (``runs/``). Pin positions come from the top-13 layout through
+``flow/corner_detector/pin_report.py``, which you run again after a new layout::
+
+  python3 flow/corner_detector/pin_report.py --def build/corner_detector/final.def
+
+South edge and the output and control block
+-------------------------------------------
+
+The 210 signal pins other than the column lines are on the south edge, on Metal2, 0.20 x 0.72 um, from
+y = 0 to 0.72 um. They are 21.60 um apart, from ``rst_n`` at x = 50.40 um to ``clk`` at x = 4,564.80 um, in the
+order of the port table of ``interface.rst``, each bus from bit 0 in the west. Your pins must face them at
+the same x. Signals inside the block route on Metal2 to TopMetal1, and TopMetal2 carries supply only. The
+abstract blocks every layer that the block uses over its whole outline, so plan no chip wires over it.
+
+=================== ===== ===== ================= ==========================================
+Port                Dir   Bits  x, first to last  Neighbour
+=================== ===== ===== ================= ==========================================
+``rst_n``           in    1     50.40             drives, asynchronous
+``axi_rst_n``       in    1     72.00             drives, asynchronous
+``test_mode``       in    1     93.60             drives, static in each mode
+``scan_en``         in    1     115.20            drives, static in each mode
+``scan_in``         in    20    136.80 to 547.20  drives
+``scan_out``        out   20    568.80 to 979.20  samples
+``axi_phase``       in    1     1,000.80          drives on ``clk``
+``s_axi_awaddr``    in    8     1,022.40 to       drives on the AXI clock
+                                1,173.60
+``s_axi_awvalid``   in    1     1,195.20          drives
+``s_axi_awready``   out   1     1,216.80          samples
+``s_axi_wdata``     in    32    1,238.40 to       drives
+                                1,908.00
+``s_axi_wstrb``     in    4     1,929.60 to       drives
+                                1,994.40
+``s_axi_wvalid``    in    1     2,016.00          drives
+``s_axi_wready``    out   1     2,037.60          samples
+``s_axi_bresp``     out   2     2,059.20 to       samples
+                                2,080.80
+``s_axi_bvalid``    out   1     2,102.40          samples
+``s_axi_bready``    in    1     2,124.00          drives
+``s_axi_araddr``    in    8     2,145.60 to       drives
+                                2,296.80
+``s_axi_arvalid``   in    1     2,318.40          drives
+``s_axi_arready``   out   1     2,340.00          samples
+``s_axi_rdata``     out   32    2,361.60 to       samples
+                                3,031.20
+``s_axi_rresp``     out   2     3,052.80 to       samples
+                                3,074.40
+``s_axi_rvalid``    out   1     3,096.00          samples
+``s_axi_rready``    in    1     3,117.60          drives
+``score_data``      out   64    3,139.20 to       samples on ``clk``
+                                4,500.00
+``score_valid``     out   1     4,521.60          samples on ``clk``
+``score_ready``     in    1     4,543.20          drives on ``clk``
+``clk``             in    1     4,564.80          the chip's clock tree
+=================== ===== ===== ================= ==========================================
+
+Every output comes from a register, at most through a buffer. Every input but ``clk``, ``scan_en`` and
+``test_mode`` meets a buffer of its own first. The constraints model your drivers as ``sg13g2_buf_4`` and
+your inputs as 10 fF.
+
+The block makes its AXI clock ``axi_clk`` by a clock gate on ``clk`` that passes every second core edge. Its
+enable register takes the inverse of ``axi_phase`` at each core edge. Drive ``axi_phase`` high in each core
+cycle that ends with a rising edge of your AXI clock, so that ``axi_clk`` rises on the same core edges as
+yours. Your AXI clock must therefore come from the same ``clk`` and be balanced with it. ``axi_phase`` must
+keep alternating in every cycle, through both resets, because the enable register has no reset. In
+``shift`` the gate is open and ``axi_clk`` equals ``clk``.
+
+Readout macro and north edge
+----------------------------
+
+The macro ``u_readout`` (1,500 x 160 um, R0) has its lower-left corner at (1,557.60, 1,915.22) um, centred
+on the die, with its upper edge on the block's north edge. The block keeps cells 30 um away from its west,
+south and east sides and blocks every routing layer over it but Metal4, its pin layer. Its own abstract
+blocks Metal4 from 1.5 to 158.5 um of its height. The block drives the macro's clock and ``event_ready``
+and samples ``event_data`` and ``event_valid`` inside, so none of these reach the chip.
+
+The 640 column lines of the pixel array land on the macro's column pins through the ports
+``pixel_column[639:0]``. Each port is a Metal4 shape of 0.30 x 1.00 um at the top of the die, over the
+macro's own pin of 0.20 x 1.00 um, from ``pixel_column[0]`` at x = 1,572.96 um to ``pixel_column[639]`` at
+3,042.24 um. They are 1.92 or 2.40 um apart on the 0.48 um track grid (2.30 um on average), so take each
+position from the abstract. The column lines are analog and are not timed.
+
+The macro has a rail of its own, ``VDD_RO`` and ``VSS_RO`` at 1.2 V, which draws a steady 6 mA (7.2 mW in
+its Liberty). Each net has one TopMetal2 pin of 4 x 4 um on each side of the macro, at the north edge from
+y = 2,071.22 to 2,075.22 um, and a 4 um TopMetal2 strap inside the keep-out down to the macro's side pin:
+
+=========== ================================ ===========================================
+Net         Pin centres, x (um)              Strap
+=========== ================================ ===========================================
+``VSS_RO``  1,551.60 and 3,063.60            4 um from the macro, to its pins 128 to 140 um
+                                             above its lower edge
+``VDD_RO``  1,543.60 and 3,071.60            8 um further out, to its pins 20 to 32 um up
+=========== ================================ ===========================================
+
+Connect both sides of each net. Sign-off's drop analysis feeds both. With all 6 mA through one side, the
+``VDD_RO`` strap drops 3.7 mV (``floorplan_top.rst``).
+
+Core supply
+-----------
+
+``VDD`` and ``VSS`` enter only at the ends of the 37 TopMetal2 strap pairs that cross the die from west to
+east. Each end is a pin of 10 x 10 um on TopMetal2 at the die edge, at x = 0 to 10 um in the west and 4,605.20
+to 4,615.20 um in the east. ``VSS`` pins are centred from y = 21.34 to 1,821.34 um and ``VDD`` pins from
+46.34 to 1,846.34 um, each net every 50 um. Feed all 74 ends of each net from your TopMetal2. Each strap is
+fed at both ends and nowhere else, and sign-off took every end as an ideal supply. No core strap reaches
+above 1,856.34 um, clear of the readout rail.
+
+The plan gives each rail a drop of 2% of 1.2 V inside the block, 1.0% to the partition and 1.0% to the
+top, counted from the pins. The drop in your own grid up to the pins is not in these figures.
+
+=============== =============== ================ ================ =========
+Net             Level           Share            Static drop      Run
+=============== =============== ================ ================ =========
+``VDD``         partition       1.0%             0.026%, 0.31 mV  strip-10
+``VSS``         partition       1.0%             0.028%, 0.34 mV  strip-10
+``VDD``         top             1.0%             0.216%, 2.59 mV  top-13
+``VSS``         top             1.0%             0.187%, 2.25 mV  top-13
+``VDD_RO``      top             1.0%             0.123%, 1.47 mV  top-13
+``VSS_RO``      top             1.0%             0.020%, 0.24 mV  top-13
+=============== =============== ================ ================ =========
+
+The readout rail has no partition level, and its share is sign-off's limit for every net.
+
+The block draws 48.7 mW at the typical corner on sign-off's workload (top-13), of which 7.2 mW is the
+readout macro on its own rail. The readout rail carries at most 0.048 of the TopMetal2 current density
+limit (top-13, ``make checks``).
+
+Clock
+-----
+
+``clk`` enters at the eastmost south pin and runs west along the south band to the tree's root below the
+middle channel. The port budgets count from the mean clock arrival at the block's registers, so treat the
+``clk`` pin as a sink with the mean insertion below when you balance the chip's tree.
+
+================ ========== ================= ================ ===========================
+Clock            Corner     Mean insertion    Port registers   Farthest port register
+                                                               from the mean
+================ ========== ================= ================ ===========================
+``clk``          slow       3.102 ns          70               0.069 ns
+``clk``          typical    2.009 ns          70               0.084 ns
+``clk``          fast       1.396 ns          70               0.072 ns
+``axi_clk``      slow       3.166 ns          55               0.043 ns
+``axi_clk``      typical    2.005 ns          55               0.018 ns
+``axi_clk``      fast       1.348 ns          55               0.006 ns
+================ ========== ================= ================ ===========================
+
+These are sign-off's figures of run top-13 on its own extraction, within its limit of 0.5 ns. The worst
+clock slew at a register is 61.6 ps at the typical corner.
+
+Port budgets
+------------
+
+``interface.rst`` budgets the time outside the block. The table gives the worst slack that each group
+keeps inside its budget in sign-off's timing of top-13, in ``func``, which times the partitions by their
+own timing views. Your side may use each group's budget plus its setup slack before the block misses.
+Hold assumes that your outputs change no earlier than the clock edge at
+the block's registers, and the hold slack is the margin left.
+
+=============================== ========= ================ ============ ==========================
+Ports                           Clock     Budget outside   Setup slack, Hold slack, fast
+                                          (max, min)       slow
+=============================== ========= ================ ============ ==========================
+``score_data``, ``score_valid`` ``clk``   3.5, 0 ns        2.537 ns     0.312 ns
+``score_ready``, ``axi_phase``  ``clk``   3.5, 0 ns        2.567 ns     0.067 ns (``axi_phase``)
+AXI outputs                     AXI       7.8, 0 ns        7.594 ns     0.307 ns
+AXI inputs                      AXI       7.8, 0 ns        6.786 ns     0.158 ns
+``scan_out``                    ``clk``   25% of the       2.311 ns     0.408 ns
+                                          period, 0
+``scan_in``                     ``clk``   25% of the       2.056 ns     0.070 ns
+                                          period, 0
+``rst_n``, ``axi_rst_n``        none      4.0 ns to the    1.071 ns     not checked
+                                          synchronizer
+=============================== ========= ================ ============ ==========================
+
+``score_ready`` reaches the enable of the egress clock gate. ``axi_phase`` and ``scan_in`` have the least
+hold margin, so the registers that drive them must not be clocked earlier than the block's mean insertion.
+In ``shift`` every port has 10 ns (25% of 40 ns) on each side, and the setup slacks exceed 25 ns.
+
+Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing``, top-13 with
+strip-10). It gives setup +0.179 ns at slow and hold +0.043 ns at fast over the whole block, and +1.90 ns
+and +0.18 ns on the paths through the partitions' pins, whose own budgets are 3.0 ns in and out
+(``runs/top_11_flat_timing.txt``, which top-13 repeated). ``make flat-timing`` also writes each port's
+slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes through a two-stage synchronizer on
+its own clock, so the block changes state only at clock edges. A reset is seen when its pin is low at the
+synchronizer's sampling edge, and glitches on the pins must be avoided.
+
+=============== ========================= ==========================================================
+Reset           Minimum low time          Effect of this reset alone
+=============== ========================= ==========================================================
+``rst_n``       4 core cycles             Every event in flight is dropped. The surface, region
+                                          lists, order and sequence count are cleared, and
+                                          ``score_valid`` and ``event_ready`` go low. K, THRESHOLD
+                                          and the AXI port are unaffected.
+``axi_rst_n``   4 AXI cycles (8 core)     K and THRESHOLD return to their reset values, and AXI
+                                          transfers in progress are dropped. The core goes on
+                                          scoring.
+=============== ========================= ==========================================================
+
+After ``rst_n`` rises, each partition clears its surface, and the block takes no event for 514 to 520 core
+cycles (515 in the reset run of top-13). STATUS bit 0 reads 1 until then. In ``shift``, ``test_mode``
+bypasses the synchronizers, so hold both resets high while you shift.
+
+Scan
+----
+
+Every register is on a scan chain. The chains shift on ``clk`` at 40 ns (25 MHz) with ``test_mode`` and
+``scan_en`` at 1. ``axi_clk`` then equals ``clk``, and every clock gate is open. In ``func`` both are 0.
+
+============ ======================== ================= ==============
+Bits         Chain                    Length (cells)    Run
+============ ======================== ================= ==============
+0 to 15      partition k on 4k to     747 each          strip-10
+             4k+3
+16 to 19     top                      780 each          top-13
+============ ======================== ================= ==============
+
+Every chain gave a random pattern back after exactly its length in the scan flush of ``make checks``
+(top-13). ``scan_en`` and ``test_mode`` are held constant in both modes, so their own paths are not timed,
+and no constraint set covers capture cycles. Change them while ``clk`` is stopped.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the files below into ``build/handoff``, reads each one back, and lists every file
+with its size, SHA-256, origin and checks in ``build/handoff/MANIFEST.rst``. It takes each level's final
+database as it stands and sign-off's files only from a run that judged that very DEF. The LEF and Liberty
+views of both levels are also committed under ``views/``, and each whole sign-off run's ``rebuilt`` check
+confirms that they equal the ones built from its layout.
+
+=================== ====================================================================================
+Views               Files and contents
+=================== ====================================================================================
+Layout              ``corner_detector.gds``, with the partition's layout merged in, and
+                    ``corner_strip.gds``
+Abstract            ``corner_detector.lef``, with the supply pins at the strap ends and the readout rail,
+                    every used layer blocked, and ``corner_strip.lef``
+Timing              ``corner_detector_slow.lib``, ``_typ.lib`` and ``_fast.lib``, and the same three of
+                    ``corner_strip``. The top's are made with the ``func`` constraints and the test inputs free.
+Netlist             ``corner_detector.v`` and ``corner_strip.v``, and ``.pg.v`` of each with supply pins
+Parasitics          ``corner_detector_slow.spef`` and ``_fast.spef``, and the same two of ``corner_strip``,
+                    from sign-off's extraction
+Constraints         ``corner_detector_func.sdc`` and ``_shift.sdc``, and those of ``corner_strip``, each
+                    mode with its sourced files inlined
+Readout macro       ``event_readout.lef``, the black-box stub ``event_readout.sv`` and
+                    ``event_readout_*.lib`` at the three corners
+Manifest            ``MANIFEST.rst``, every file with its size, SHA-256, origin and checks, the commit
+                    and the sign-off runs
+=================== ====================================================================================
+
+For the flat netlist of the chip, read ``corner_detector.v`` with ``corner_strip.v``, and the partition's
+SPEF at each of the four instances ``u_strip0`` to ``u_strip3``.
+
+Not checked
+-----------
+
+The block is not signed off. The items below are open or rest on models, and ``README.rst`` (Known
+weaknesses) and ``signoff/pending`` carry them with their figures.
+
+* The top's DRC runs the kit's main deck alone. The kit's extra rules did not end on this die, and a run
+  outside sign-off flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``). The
+  partition's runs keep the extra rules.
+* DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
+  drawn. The scan flush takes both as empty boxes.
+* The top's drop and power count each partition by the power of its own run, the SRAMs by their typical
+  Liberty and the readout macro by its Liberty leakage, so they are estimates.
+* Three surviving mutants (top 14, 95 and 105) are judged by reasoning alone, and one (top 25) is proved
+  equivalent by ``make formal``.
+* OpenROAD's ``check_placement`` gave no verdict on the top-13 layout. The layout tool's check stands in.
+* The reset pins' hold, ``scan_en`` and ``test_mode`` are not timed, and no capture mode is constrained.
