@@ -180,8 +180,12 @@ def copy(args):
         judged = run["inputs"].get(args.source)
         if judged and judged != sha256(args.source):
             fail(f"{args.source} is not the file that {args.report} judged")
-        made += f", judged by the sign-off run of {args.report}" if judged else \
-            f", written by the sign-off run of {args.report}"
+        if judged:
+            made += f", judged by the sign-off run of {args.report}"
+        elif os.path.dirname(args.report) in os.path.dirname(args.source):
+            made += f", written by the sign-off run of {args.report}"
+        else:
+            made += f", of the layout that the sign-off run of {args.report} judged"
     os.makedirs(os.path.dirname(args.target) or ".", exist_ok=True)
     subprocess.run(["cp", args.source, args.target], check=True)
     note(args, made)
