@@ -63,3 +63,12 @@ output_pct = [0.0, 25.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Hand-off views: the committed copies must equal the ones make handoff builds from this layout
+[[rebuilt]]
+committed = "views/corner_strip.lef"
+built = "build/handoff/corner_strip.lef"
+
+[[rebuilt]]
+committed = "views/corner_strip_*.lib"
+built = "build/handoff/corner_strip_*.lib"
