@@ -229,9 +229,10 @@ handoff-update: handoff
 	  { cp $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view updated"; }; done
 
 # Show that the read-back fails on damaged views: the top's abstract without VDD_RO, the slow Liberty cut in
-# half, the slow Liberty handed off as the fast one, and func constraints that name a port the top lacks
+# half, the slow Liberty handed off as the fast one, func constraints that name a port the top lacks, and the
+# fast timing model judged against the slow flat timing of the last make handoff
 handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
-    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib .v .pg.v _func.sdc)
+    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib _fast.lib .v .pg.v _func.sdc)
 	@rm -rf $(HANDOFF_NEGATIVE)
 	@mkdir -p $(HANDOFF_NEGATIVE)
 	@awk '/^  PIN VDD_RO$$/ { skip = 1 } !skip { print } /^  END VDD_RO$$/ { skip = 0 }' $(HANDOFF)/corner_detector.lef \
@@ -252,6 +253,12 @@ handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
 	  if $(call handoff_sdc,$(HANDOFF_NEGATIVE)/sdc,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector_func.sdc) \
 	    > $(HANDOFF_NEGATIVE)/sdc.log; then echo "handoff-negative: FAIL: constraints on a missing port passed"; failed=1; \
 	  else echo "handoff-negative: constraints on a missing port fail: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/sdc.log)"; fi; \
+	  if $(HANDOFF_READBACK) --results $(HANDOFF_NEGATIVE)/model model --corner slow \
+	      --model-lib $(HANDOFF)/corner_detector_fast.lib --netlist $(HANDOFF)/corner_detector.v \
+	      --kit-lib $(call handoff_kit_lib,slow) --sdc $(HANDOFF)/corner_detector_func.sdc \
+	      --flat-ports $(HANDOFF_CHECKS)/flat/func_slow.ports.txt --flat-log $(HANDOFF_CHECKS)/flat/func_slow.log \
+	    > $(HANDOFF_NEGATIVE)/model.log; then echo "handoff-negative: FAIL: the fast model passed against slow flat timing"; failed=1; \
+	  else echo "handoff-negative: the fast model against slow flat timing fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/model.log)"; fi; \
 	  exit $$failed
 
 HANDOFF_TARGETS := handoff handoff-views handoff-strip-views handoff-top-views handoff-update handoff-negative
