@@ -207,3 +207,17 @@ search with ABC's bmc3 to 1,060 steps, on the claim alone, fails ``merged_slot_e
 about 7 cycles after the surface clear. Bank 0 goes from 3 to 4 entries at an edge with a pop and two writes, the
 next edge reads it, and the write in slot 3 lies in the window. It took 107 s. The target passes only on that
 failure.
+
+Hand-off read-back
+------------------
+
+``make handoff`` writes both levels' hand-off files into ``build/handoff`` and reads each back once: every
+abstract with its two netlists in OpenROAD, every Liberty and constraint file in OpenSTA, and the top's timing
+model against flat timing at each port, without derates, since a model carries none. The model may read up to
+0.5 ns less slack than flat timing and at most 0.03 ns more; the two resets are shown but not judged, because
+their bound is a ``set_max_delay`` that a check arc cannot carry. ``build/handoff/MANIFEST.rst`` lists each
+file with its origin, hash and checks, and the model's figures. At commit d5305c2, on the partition's layout of
+its passing sign-off run and the top's of 10:30, all 16 checks passed in 55 s, with the model between 0.34 ns
+pessimistic and 0.002 ns optimistic at the slow corner. ``make handoff-negative`` fails each check on a damaged
+copy: an abstract without ``VDD_RO``, a Liberty cut in half, the slow Liberty handed off as the fast one,
+constraints on a missing port, and the fast model against slow flat timing.
