@@ -23,9 +23,15 @@ outline into ``build/corner_detector/`` with the pins and TopMetal1 straps that 
 - Core width: 4 x 1,111.20 + 3 x 30 + 2 x 30, rounded up to sites: 4,595.04 um (9,573 sites). The row is
   centred in it, 29.76 um from each core edge.
 
-The channels carry the clock, the resets, the scan chains and the order information only. The flow cuts
-every row within 30 um of a macro's side, so no rows are left in the channels or beside the outer
-partitions, and buffers that these nets need stand in the bands.
+The channels carry the clock, the resets, the scan chains and the order information. The flow cuts the rows
+4.8 um from each macro's side and 10 um from its north and south edges, so each channel keeps 20.64 um of
+rows (43 sites) over the partitions' full height, and each gap beside an outer partition 24.96 um. A
+placement blockage over every gap keeps the placer's logic out. It is hard until placement ends and soft
+from the clock tree on, so that the rows take the repair buffers of the nets that cross the partition row,
+and filler. The 10.56 um left between two region SRAMs is too narrow to keep
+(rows under 15 um are dropped), and the readout macro's keep-out keeps no rows. In run top-14 the three
+channels hold 160 buffers, 66 inverters and 16 flip-flops that legalization moved there, and the side gaps
+filler only.
 
 Bands
 -----
@@ -137,9 +143,12 @@ Power grid
 The core supply ``VDD`` and ``VSS`` has these parts:
 
 - Metal1 rails, 0.44 um, along every row.
-- TopMetal1 straps, 4.0 um wide, VDD and VSS at a pitch of 50.4 um, in both bands and over the SRAMs. They
-  are kept off the partitions, whose own TopMetal1 straps are their supply pins, and out of the readout
-  macro's keep-out. They reach the rails by via stacks.
+- TopMetal1 straps, 4.0 um wide, in VDD and VSS pairs 12 um apart at a pitch of 95.12 um, a twelfth of the
+  partition step, in both bands, over the SRAMs and down every channel and side gap. The pitch puts one
+  pair over the rows of each gap, 4.88 um or more from the partitions' edges. The straps are kept off the
+  partitions, whose own TopMetal1 straps are their supply pins, and out of the readout macro's keep-out.
+  They reach the rails by via stacks. At half that pitch the via stacks took 8% of Metal2, and global route
+  overflowed in the north band.
 - Metal5 straps over each SRAM, 2.0 um wide at a pitch of 15.12 um, across its upright Metal4 pins
   ``VDD!``, ``VDDARRAY!`` and ``VSS!``, joined to them and to the TopMetal1 straps above.
 - TopMetal2 straps, 10 um wide, VDD and VSS at a pitch of 50 um, from y = 21.34 um up to 1,856.34 um, 37
@@ -209,8 +218,8 @@ Clock tree
 apart, runs west along the south band to the root at x = 2,307.6 um, below the middle channel. The root
 drives seven heads, within the fanout limit of 8:
 
-- the north band, by one wire up the middle channel, 1,680 um long: the channels have no rows, so the
-  climb has a driver at the root and a receiver at the foot of the north band and nothing between;
+- the north band, by one wire up the middle channel, 1,680 um long on Metal4 to TopMetal1, with a driver
+  at the root and a receiver at the foot of the north band and nothing between;
 - the south band;
 - the AXI clock gate in ``control_regs``, whose output is ``axi_clk``;
 - one branch to each partition's clock pin, along the south band, no two buffers more than 500 um apart.

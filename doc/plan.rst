@@ -115,11 +115,30 @@ the rules above, the models fixed these choices, which the RTL follows:
 Sizing
 ------
 
-``SOBEL_POSITIONS`` is 7. P = 8 gives the same 7-cycle job as 7. P = 9 or 10 would start a job every 6 or 5
-cycles, but the worst bank pattern (a job's own clear and set and both neighbours' halo copies in one bank)
-needs one read and six writes, which is 7 bank cycles. P above 8 therefore misses the bank schedule, whatever
-its cell count, and P stays at 7. The first synthesis gave about 18,000 partition cells against the planned
-15,000 (run strip-01 in ``runs/``). The design is neither padded nor cut to meet the estimate.
+``SOBEL_POSITIONS`` (P) is 7. A partition starts a job every ceil(49/P) cycles, so P below 7 misses the
+rate: P = 6 gives a job every 9 cycles, and four strips then sustain 4 x 115 / 9 = 51.1 Mevent/s, and P = 5
+gives 46.0 Mevent/s, both below 65. P = 8 gives the same 7-cycle job as 7. P = 9 or 10 would start a job
+every 6 or 5 cycles, but the worst bank pattern (a job's own clear and set and both neighbours' halo copies
+in one bank) needs one read and six writes, which is 7 bank cycles. P above 8 therefore misses the bank
+schedule, whatever its cell count.
+
+The design is neither padded nor cut to meet the cell estimates. The planned size of each level, corrected
+to the final runs, is:
+
+============================= ============ ================== ================ ========================
+Level                         Estimate     Synthesized cells  Placed cells     Run
+============================= ============ ================== ================ ========================
+Partition, each of four       15,000       18,080             21,817           strip-11
+Top, partitions apart         14,000       9,130              16,970           top-14
+Whole block, as placed        about 74,000 -                  104,238          strip-11, top-14
+============================= ============ ================== ================ ========================
+
+Synthesis counts logic cells and flip-flops before scan and repair. Placement adds the scan twins' muxes,
+repair and port buffers, the clock tree, hold buffers and antenna diodes. At the top, 3,120 of the 9,130
+cells are flip-flops of the pointer table, dispatch and ingress, and the long nets of the north band take
+most of the repair buffers. The partition lies 1.2 times over its estimate after synthesis. The sign-off
+limits set each level's cell ceiling at twice its estimate (30,000 and 28,000), since synthesis settings
+alone move the count by half, and both levels pass that size check.
 
 Latency
 -------
