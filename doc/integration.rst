@@ -8,8 +8,9 @@ north edge under the pixel array. The output and control block abuts the south e
 enters at the west and east edges. The ports and registers are specified in ``interface.rst``, and the
 floorplan is derived in ``floorplan_top.rst``.
 
-The figures below are those of the last whole sign-off runs, top-13 for the top and strip-10 for the
-partition (``runs/``). Pin positions come from the top-13 layout through
+Each figure below names the run that made it (``runs/``). strip-12 is the partition's record sign-off run
+and top-17 the top's. top-17 judges the same layout as top-16, and the drop, power, clock and flat timing
+figures are those of top-16. Pin positions come from that layout through
 ``flow/corner_detector/pin_report.py``, which you run again after a new layout::
 
   python3 flow/corner_detector/pin_report.py --def build/corner_detector/final.def
@@ -121,19 +122,19 @@ top, counted from the pins. The drop in your own grid up to the pins is not in t
 =============== =============== ================ ================ =========
 Net             Level           Share            Static drop      Run
 =============== =============== ================ ================ =========
-``VDD``         partition       1.0%             0.026%, 0.31 mV  strip-10
-``VSS``         partition       1.0%             0.028%, 0.34 mV  strip-10
-``VDD``         top             1.0%             0.216%, 2.59 mV  top-13
-``VSS``         top             1.0%             0.187%, 2.25 mV  top-13
-``VDD_RO``      top             1.0%             0.123%, 1.47 mV  top-13
-``VSS_RO``      top             1.0%             0.020%, 0.24 mV  top-13
+``VDD``         partition       1.0%             0.019%, 0.23 mV  strip-12
+``VSS``         partition       1.0%             0.024%, 0.29 mV  strip-12
+``VDD``         top             1.0%             0.214%, 2.57 mV  top-16
+``VSS``         top             1.0%             0.187%, 2.24 mV  top-16
+``VDD_RO``      top             1.0%             0.123%, 1.47 mV  top-16
+``VSS_RO``      top             1.0%             0.020%, 0.24 mV  top-16
 =============== =============== ================ ================ =========
 
 The readout rail has no partition level, and its share is sign-off's limit for every net.
 
-The block draws 48.7 mW at the typical corner on sign-off's workload (top-13), of which 7.2 mW is the
+The block draws 48.6 mW at the typical corner on sign-off's workload (top-16), of which 7.2 mW is the
 readout macro on its own rail. The readout rail carries at most 0.048 of the TopMetal2 current density
-limit (top-13, ``make checks``).
+limit (``make rail-em`` on the currents of top-17).
 
 Clock
 -----
@@ -146,22 +147,22 @@ middle channel. The port budgets count from the mean clock arrival at the block'
 Clock            Corner     Mean insertion    Port registers   Farthest port register
                                                                from the mean
 ================ ========== ================= ================ ===========================
-``clk``          slow       3.102 ns          70               0.069 ns
-``clk``          typical    2.009 ns          70               0.084 ns
-``clk``          fast       1.396 ns          70               0.072 ns
-``axi_clk``      slow       3.166 ns          55               0.043 ns
-``axi_clk``      typical    2.005 ns          55               0.018 ns
-``axi_clk``      fast       1.348 ns          55               0.006 ns
+``clk``          slow       2.881 ns          68               0.143 ns
+``clk``          typical    1.875 ns          68               0.021 ns
+``clk``          fast       1.304 ns          68               0.022 ns
+``axi_clk``      slow       2.972 ns          55               0.029 ns
+``axi_clk``      typical    1.889 ns          55               0.018 ns
+``axi_clk``      fast       1.279 ns          55               0.012 ns
 ================ ========== ================= ================ ===========================
 
-These are sign-off's figures of run top-13 on its own extraction, within its limit of 0.5 ns. The worst
-clock slew at a register is 61.6 ps at the typical corner.
+These are sign-off's figures of run top-16 on its own extraction, within its limits of 0.5 ns for ``clk``
+and 0.52 ns for ``axi_clk``. The worst clock slew at a register is 50.4 ps at the typical corner.
 
 Port budgets
 ------------
 
 ``interface.rst`` budgets the time outside the block. The table gives the worst slack that each group
-keeps inside its budget in sign-off's timing of top-13, in ``func``, which times the partitions by their
+keeps inside its budget in sign-off's timing of top-17, in ``func``, which times the partitions by their
 own timing views. Your side may use each group's budget plus its setup slack before the block misses.
 Hold assumes that your outputs change no earlier than the clock edge at
 the block's registers, and the hold slack is the margin left.
@@ -170,27 +171,27 @@ the block's registers, and the hold slack is the margin left.
 Ports                           Clock     Budget outside   Setup slack, Hold slack, fast
                                           (max, min)       slow
 =============================== ========= ================ ============ ==========================
-``score_data``, ``score_valid`` ``clk``   3.5, 0 ns        2.537 ns     0.312 ns
-``score_ready``, ``axi_phase``  ``clk``   3.5, 0 ns        2.567 ns     0.067 ns (``axi_phase``)
-AXI outputs                     AXI       7.8, 0 ns        7.594 ns     0.307 ns
-AXI inputs                      AXI       7.8, 0 ns        6.786 ns     0.158 ns
-``scan_out``                    ``clk``   25% of the       2.311 ns     0.408 ns
+``score_data``, ``score_valid`` ``clk``   3.5, 0 ns        2.916 ns     0.339 ns
+``score_ready``, ``axi_phase``  ``clk``   3.5, 0 ns        3.026 ns     0.225 ns (``score_ready``)
+AXI outputs                     AXI       7.8, 0 ns        8.073 ns     0.243 ns
+AXI inputs                      AXI       7.8, 0 ns        6.428 ns     0.143 ns
+``scan_out``                    ``clk``   25% of the       2.843 ns     0.424 ns
                                           period, 0
-``scan_in``                     ``clk``   25% of the       2.056 ns     0.070 ns
+``scan_in``                     ``clk``   25% of the       2.347 ns     0.123 ns
                                           period, 0
-``rst_n``, ``axi_rst_n``        none      4.0 ns to the    1.071 ns     not checked
+``rst_n``, ``axi_rst_n``        none      4.0 ns to the    1.325 ns     not checked
                                           synchronizer
 =============================== ========= ================ ============ ==========================
 
-``score_ready`` reaches the enable of the egress clock gate. ``axi_phase`` and ``scan_in`` have the least
+``score_ready`` reaches the enable of the egress clock gate. ``scan_in`` and the AXI inputs have the least
 hold margin, so the registers that drive them must not be clocked earlier than the block's mean insertion.
 In ``shift`` every port has 10 ns (25% of 40 ns) on each side, and the setup slacks exceed 25 ns.
 
-Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing``, top-13 with
-strip-10). It gives setup +0.179 ns at slow and hold +0.043 ns at fast over the whole block, and +1.90 ns
-and +0.18 ns on the paths through the partitions' pins, whose own budgets are 3.0 ns in and out
-(``runs/top_11_flat_timing.txt``, which top-13 repeated). ``make flat-timing`` also writes each port's
-slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
+Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing``, top-16
+with strip-11, the layouts of top-17 and strip-12). It gives setup +0.684 ns at slow and hold +0.058 ns at
+fast over the whole block in both modes, and +2.14 ns and +0.23 ns on the paths through the partitions'
+pins, whose own budgets are 3.0 ns in and out (``runs/top_16.rst``). ``make flat-timing`` also writes each
+port's slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
 
 Resets
 ------
@@ -212,8 +213,8 @@ Reset           Minimum low time          Effect of this reset alone
 =============== ========================= ==========================================================
 
 After ``rst_n`` rises, each partition clears its surface, and the block takes no event for 514 to 520 core
-cycles (515 in the reset run of top-13). STATUS bit 0 reads 1 until then. In ``shift``, ``test_mode``
-bypasses the synchronizers, so hold both resets high while you shift.
+cycles (515 in the four-state reset run of ``make checks``). STATUS bit 0 reads 1 until then. In
+``shift``, ``test_mode`` bypasses the synchronizers, so hold both resets high while you shift.
 
 Scan
 ----
@@ -224,23 +225,26 @@ Every register is on a scan chain. The chains shift on ``clk`` at 40 ns (25 MHz)
 ============ ======================== ================= ==============
 Bits         Chain                    Length (cells)    Run
 ============ ======================== ================= ==============
-0 to 15      partition k on 4k to     747 each          strip-10
+0 to 15      partition k on 4k to     747 each          strip-12
              4k+3
-16 to 19     top                      780 each          top-13
+16 to 19     top                      780 each          top-17
 ============ ======================== ================= ==============
 
-Every chain gave a random pattern back after exactly its length in the scan flush of ``make checks``
-(top-13). ``scan_en`` and ``test_mode`` are held constant in both modes, so their own paths are not timed,
-and no constraint set covers capture cycles. Change them while ``clk`` is stopped.
+Every chain gave a random pattern back after exactly its length in the scan flush of ``make checks`` on
+the layouts of strip-12 and top-17. ``scan_en`` and ``test_mode`` are held constant in both modes, so their
+own paths are not timed, and no constraint set covers capture cycles. Change them while ``clk`` is stopped.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the files below into ``build/handoff``, reads each one back, and lists every file
-with its size, SHA-256, origin and checks in ``build/handoff/MANIFEST.rst``. It takes each level's final
-database as it stands and sign-off's files only from a run that judged that very DEF. The LEF and Liberty
-views of both levels are also committed under ``views/``, and each whole sign-off run's ``rebuilt`` check
-confirms that they equal the ones built from its layout.
+``make handoff`` (``mk/handoff.mk``) gathers the files below into ``build/handoff``. It takes each level's
+final database as it stands, and sign-off's files only from a run that judged that very DEF. It then reads
+each file back: every abstract with both netlists in OpenROAD, every Liberty and constraint file in
+OpenSTA, and the top's timing model against flat timing of the hand-off's own netlists and parasitics.
+``build/handoff/MANIFEST.rst`` lists every file with its size, SHA-256, origin and checks, the commit, the
+sign-off runs and the model's figures. The LEF and Liberty views of both levels are committed under
+``views/`` (``make handoff-update`` copies them there), and each whole sign-off run's ``rebuilt`` check
+confirms that they equal the ones built from its layout, as it did in strip-12 and top-17.
 
 =================== ====================================================================================
 Views               Files and contents
@@ -250,12 +254,14 @@ Layout              ``corner_detector.gds``, with the partition's layout merged 
 Abstract            ``corner_detector.lef``, with the supply pins at the strap ends and the readout rail,
                     every used layer blocked, and ``corner_strip.lef``
 Timing              ``corner_detector_slow.lib``, ``_typ.lib`` and ``_fast.lib``, and the same three of
-                    ``corner_strip``. The top's are made with the ``func`` constraints and the test inputs free.
+                    ``corner_strip``. The top's are made with the ``func`` constraints and the test
+                    inputs free, on sign-off's extraction of the top.
 Netlist             ``corner_detector.v`` and ``corner_strip.v``, and ``.pg.v`` of each with supply pins
 Parasitics          ``corner_detector_slow.spef`` and ``_fast.spef``, and the same two of ``corner_strip``,
                     from sign-off's extraction
 Constraints         ``corner_detector_func.sdc`` and ``_shift.sdc``, and those of ``corner_strip``, each
-                    mode with its sourced files inlined
+                    mode with the project's sourced files inlined. They still source the sign-off
+                    command's SDC procedures (``at_mean_arrival``), which you need to read them.
 Readout macro       ``event_readout.lef``, the black-box stub ``event_readout.sv`` and
                     ``event_readout_*.lib`` at the three corners
 Manifest            ``MANIFEST.rst``, every file with its size, SHA-256, origin and checks, the commit
@@ -269,16 +275,24 @@ Not checked
 -----------
 
 The block is not signed off. The items below are open or rest on models, and ``README.rst`` (Known
-weaknesses) and ``signoff/pending`` carry them with their figures.
+weaknesses) carries them with their figures.
 
 * The top's DRC runs the kit's main deck alone. The kit's extra rules did not end on this die, and a run
-  outside sign-off flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``). The
-  partition's runs keep the extra rules.
+  outside sign-off on the top-13 layout flagged only off-grid pin shapes inside the kit's SRAM cells
+  (``runs/top_13.rst``). The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical
   Liberty and the readout macro by its Liberty leakage, so they are estimates.
 * Three surviving mutants (top 14, 95 and 105) are judged by reasoning alone, and one (top 25) is proved
   equivalent by ``make formal``.
-* OpenROAD's ``check_placement`` gave no verdict on the top-13 layout. The layout tool's check stands in.
 * The reset pins' hold, ``scan_en`` and ``test_mode`` are not timed, and no capture mode is constrained.
+* The top's Liberty model relates the AXI ports to ``clk``, not to ``axi_clk``, so a timing tool takes
+  one core cycle for them. Your chip-level SDC must give these paths the two core cycles of the AXI clock,
+  with a multicycle path of 2 for setup and 1 for hold, counted on ``clk`` (``-end`` from your AXI clock,
+  ``-start`` to it), as the model check in ``tests/handoff/model_timing.tcl`` does.
+* The model reads the inputs' slacks 0.14 to 0.34 ns below flat timing at the slow corner and 0.05 to
+  0.14 ns below at the fast corner, and the outputs' within 0.06 ns (``make handoff`` on strip-11 and
+  top-16, the layouts of strip-12 and top-17, ``build/handoff/MANIFEST.rst``). The read-back allows up to
+  0.5 ns of pessimism and 0.03 ns of optimism, and flat timing with the hand-off's netlists and parasitics
+  remains the reference.
