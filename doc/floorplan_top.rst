@@ -29,9 +29,10 @@ rows (43 sites) over the partitions' full height, and each gap beside an outer p
 placement blockage over every gap keeps the placer's logic out. It is hard until placement ends and soft
 from the clock tree on, so that the rows take the repair buffers of the nets that cross the partition row,
 and filler. The 10.56 um left between two region SRAMs is too narrow to keep
-(rows under 15 um are dropped), and the readout macro's keep-out keeps no rows. In run top-14 the three
-channels hold 160 buffers, 66 inverters and 16 flip-flops that legalization moved there, and the side gaps
-filler only.
+(rows under 15 um are dropped), and the readout macro's keep-out keeps no rows. In run top-17 the three
+channels hold 58 buffers, 54 inverters and 7 gates that repair moved there, and the side gaps filler only.
+With soft blockages from the start, legalization put pointer-table registers into the first channel, and
+global route overflowed there (``runs/top_15.rst``).
 
 Bands
 -----
@@ -208,7 +209,7 @@ between -2.44 and +0.93 ns (``runs/top_01.rst``).
 .. figure:: img/corner_detector_place.png
    :width: 100%
 
-   Placement of run top-05: the partition row, the four region SRAMs and the readout macro on the north
+   Placement of run top-17: the partition row, the four region SRAMs and the readout macro on the north
    edge, the cells of the pointer table and dispatch under them, and the south band.
 
 Clock tree
@@ -252,7 +253,7 @@ the top's wires (724 diodes).
 .. figure:: img/corner_detector_route.png
    :width: 100%
 
-   Routed layout of run top-09: the signal and clock routes of both bands and the channels, with the
+   Routed layout of run top-17: the signal and clock routes of both bands and the channels, with the
    clock's climb in the middle channel; supply straps and fillers are left out.
 
 ECO stages
@@ -260,6 +261,9 @@ ECO stages
 
 The routed top goes through two ECO stages. ``6_final`` repairs on the router's own extraction. Its DEF is
 then extracted by the sign-off command (its parasitics check, run with ``-D layout=6_final``), and
-``7_eco`` repairs on those parasitics under a 0.75 ns slew limit, with 0.1 ns of setup margin. The router's
-extraction gave 0.5 to 0.8 ns more setup slack than sign-off did (``runs/top_09.rst``), so
-the second stage is needed. ``7_eco.def`` is the final DEF, and ``make top-gds`` runs both stages.
+``7_eco`` repairs on those parasitics under a 0.75 ns slew limit, with 0.1 ns of setup margin and 0.04 ns
+of hold margin. The flow extracts with the kit's via resistance and sign-off's corner scaling, so its routed
+setup lies within 0.05 ns of sign-off's (``runs/strip_11.rst``). The second stage covers what remains: the
+flow times both corners in one session, where port budgets take their reference up to 0.03 ns later than
+sign-off does, and in run top-15 one input missed hold at sign-off by 0.015 ns. ``7_eco.def`` is the final
+DEF, and ``make top-gds`` runs both stages.
