@@ -2,31 +2,31 @@ name,figure,value
 corner_detector,bench_cycles,7213
 corner_detector,bench_latency_cycles,27
 corner_detector,bench_mevents_per_s,65.31
-corner_detector,cell_area_um2,341319
+corner_detector,cell_area_um2,342339
 corner_detector,core_area_um2,9.46624e+06
 corner_detector,die_area_um2,9.57756e+06
 corner_detector,excepted_endpoints,3508
 corner_detector,exceptions,6
-corner_detector,hold_slack_ns,0.05638
+corner_detector,hold_slack_ns,0.079952
 corner_detector,max_delays_ns,14
 corner_detector,period_ns,8.695
-corner_detector,power_mw,48.7276
-corner_detector,setup_slack_ns,0.179499
-corner_detector,synth_cells,9130
+corner_detector,power_mw,48.5878
+corner_detector,setup_slack_ns,0.686542
+corner_detector,synth_cells,9123
 corner_detector,timed_endpoints,17576
-corner_detector,wire_length_um,2.06225e+06
+corner_detector,wire_length_um,2.18605e+06
 corner_strip,bench_cycles,7213
 corner_strip,bench_latency_cycles,27
 corner_strip,bench_mevents_per_s,65.31
-corner_strip,cell_area_um2,363981
+corner_strip,cell_area_um2,363715
 corner_strip,core_area_um2,1.8092e+06
 corner_strip,die_area_um2,1.84815e+06
 corner_strip,excepted_endpoints,0
 corner_strip,exceptions,4
-corner_strip,hold_slack_ns,0.080502
+corner_strip,hold_slack_ns,0.093818
 corner_strip,period_ns,8.695
-corner_strip,power_mw,7.92823
-corner_strip,setup_slack_ns,1.28485
+corner_strip,power_mw,7.85301
+corner_strip,setup_slack_ns,1.15216
 corner_strip,synth_cells,18080
 corner_strip,timed_endpoints,13436
-corner_strip,wire_length_um,1.46095e+06
+corner_strip,wire_length_um,1.46092e+06
