@@ -16,7 +16,8 @@ Target                          What it does
 =============================== ================================================================================
 ``make checks``                 runs ``scan-flush``, ``reset-x`` and ``rail-em``, goes on after a failure, and
                                 prints each verdict and time
-``make checks-negative``        runs the three negative cases the same way
+``make checks-negative``        runs the negative cases of the three checks and of the flow's two checks below
+                                the same way
 ``make scan-flush``             flushes the partition's chains, then the top's (``scan-flush-strip``,
                                 ``scan-flush-top``)
 ``make reset-x``                runs the reset bench in four states
@@ -24,6 +25,9 @@ Target                          What it does
 ``make rail-em-rehearsal``      judges currents from OpenROAD's own grid analysis of both levels' layouts
 ``make formal``                 proves the frozen list's slot 3 empty at every merge (also run by CI)
 ``make formal-negative``        runs the proof's negative case, which must fail
+``make cut-check-negative``     shows the flow's cut-resistance check passing on the kit and stopping on two
+                                faults
+``make correlation-negative``   shows ``make correlation`` failing without a routed layout
 =============================== ================================================================================
 
 Every check uses 4 threads at most (``CHECK_THREADS``) and writes under ``build/scan``, ``build/xprop``,
@@ -221,3 +225,19 @@ its passing sign-off run and the top's of 10:30, all 16 checks passed in 55 s, w
 pessimistic and 0.002 ns optimistic at the slow corner. ``make handoff-negative`` fails each check on a damaged
 copy: an abstract without ``VDD_RO``, a Liberty cut in half, the slow Liberty handed off as the fast one,
 constraints on a missing port, and the fast model against slow flat timing.
+
+Flow wire values
+----------------
+
+The flow times its stages with the platform's wire values, scaled per corner as sign-off scales its extraction,
+and then sets each cut layer's resistance to the kit's value from the technology LEF (``load_wire_values`` in
+``flow/lib/setup.tcl``). It reads each value back from the database and stops if one differs, and it stops if
+the technology LEF gives no cut resistance. ``make cut-check-negative`` runs ``tests/wires/cut_check.tcl``
+three times: on the kit's technology LEF the check must pass; with the cell LEF as the technology file it must
+stop on "no cut resistance"; and with every via value written in ohms where the timer takes kilohms it must stop
+on the first cut layer that holds the wrong value. ``make correlation-negative`` runs ``make correlation`` with
+the top's build folder pointing to an empty place, which must fail on the missing routed layout.
+
+Last run, on the commit that added both targets (after 5fa3767): the kit's values passed, the cell LEF stopped with "no cut
+resistance", and the ohm values stopped with "Cont holds 22000.0 ohms after setting the kit's 22.0". Both
+targets passed, in 1 and 2 s.

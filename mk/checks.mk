@@ -159,9 +159,35 @@ rail-em-negative:
 	  || { echo "rail-em-negative: FAIL: the check failed, but not on the one segment over its limit"; exit 1; }
 	@echo "rail-em-negative: PASS, the check fails on the one segment over its limit"
 
+# The flow's cut-resistance check (load_wire_values): it must pass on the kit's technology LEF, and stop on one
+# without cut resistances and on via values written in ohms where the timer takes kilohms
+WIRE_CHECK := build/wire_check
+cut-check-negative:
+	@mkdir -p $(WIRE_CHECK)
+	@for case in good no_cuts units; do \
+	  $(STRIP_ENV) THREADS=1 CASE=$$case $(call layout,$(WIRE_CHECK)/$$case.log,tests/wires/cut_check.tcl) \
+	    > /dev/null 2>&1; grep -h '^cut-check:' $(WIRE_CHECK)/$$case.log || echo "cut-check: $$case: no verdict"; \
+	  done | tee $(WIRE_CHECK)/verdicts.txt
+	@grep -q '^cut-check: good: passed$$' $(WIRE_CHECK)/verdicts.txt \
+	  || { echo "cut-check-negative: FAIL: the check stopped on the kit's own values"; exit 1; }
+	@grep -q '^cut-check: no_cuts: stopped: setup: no cut resistance' $(WIRE_CHECK)/verdicts.txt \
+	  || { echo "cut-check-negative: FAIL: a file without cut resistances passed"; exit 1; }
+	@grep -q '^cut-check: units: stopped: setup: .* holds .* ohms after setting the kit' $(WIRE_CHECK)/verdicts.txt \
+	  || { echo "cut-check-negative: FAIL: via values in the wrong unit passed"; exit 1; }
+	@echo "cut-check-negative: PASS, the check passes the kit's values and stops on both faults"
+
+# The correlation target must fail when a routed layout is missing
+correlation-negative:
+	@mkdir -p $(WIRE_CHECK)
+	@! $(MAKE) --no-print-directory correlation TOP_BUILD=$(WIRE_CHECK)/missing > $(WIRE_CHECK)/correlation.log 2>&1 \
+	  || { echo "correlation-negative: FAIL: correlation ran without a routed top"; exit 1; }
+	@grep -q '^correlation: FAIL: no routed layout $(WIRE_CHECK)/missing/7_eco.odb' $(WIRE_CHECK)/correlation.log \
+	  || { echo "correlation-negative: FAIL: correlation failed, but not on the missing layout"; exit 1; }
+	@echo "correlation-negative: PASS, correlation fails without a routed layout"
+
 # Run each check, go on after a failure and sum up
 CHECKS := scan-flush reset-x rail-em
-CHECKS_NEGATIVE := scan-flush-negative reset-x-negative rail-em-negative
+CHECKS_NEGATIVE := scan-flush-negative reset-x-negative rail-em-negative cut-check-negative correlation-negative
 
 define run_checks
 	@failed=""; for check in $(1); do \
@@ -178,6 +204,6 @@ checks-negative:
 	$(call run_checks,$(CHECKS_NEGATIVE))
 
 CHECK_TARGETS := scan-flush scan-flush-strip scan-flush-top scan-flush-negative reset-x reset-x-negative rail-em \
-  rail-em-negative rail-em-rehearsal checks checks-negative
+  rail-em-negative rail-em-rehearsal cut-check-negative correlation-negative checks checks-negative
 TARGETS += $(CHECK_TARGETS)
 .PHONY: $(CHECK_TARGETS)
