@@ -238,6 +238,6 @@ stop on "no cut resistance"; and with every via value written in ohms where the 
 on the first cut layer that holds the wrong value. ``make correlation-negative`` runs ``make correlation`` with
 the top's build folder pointing to an empty place, which must fail on the missing routed layout.
 
-Last run, on the commit that added both targets (after 5fa3767): the kit's values passed, the cell LEF stopped with "no cut
-resistance", and the ohm values stopped with "Cont holds 22000.0 ohms after setting the kit's 22.0". Both
-targets passed, in 1 and 2 s.
+Last run, at commit 057e8d4, which added both targets: the kit's values passed, the cell LEF stopped with
+"no cut resistance", and the ohm values stopped with "Cont holds 22000.0 ohms after setting the kit's 22.0".
+Both targets passed, in 1 and 2 s.

@@ -9,8 +9,8 @@ enters at the west and east edges. The ports and registers are specified in ``in
 floorplan is derived in ``floorplan_top.rst``.
 
 Each figure below names the run that made it (``runs/``). strip-12 is the partition's record sign-off run
-and top-17 the top's. top-17 judges the same layout as top-16, and the drop, power, clock and flat timing
-figures are those of top-16. Pin positions come from that layout through
+and top-17 the top's. top-17 judged the same layout as top-16 and gave the same figures, so every top
+figure below is cited from top-17. Pin positions come from that layout through
 ``flow/corner_detector/pin_report.py``, which you run again after a new layout::
 
   python3 flow/corner_detector/pin_report.py --def build/corner_detector/final.def
@@ -124,15 +124,15 @@ Net             Level           Share            Static drop      Run
 =============== =============== ================ ================ =========
 ``VDD``         partition       1.0%             0.019%, 0.23 mV  strip-12
 ``VSS``         partition       1.0%             0.024%, 0.29 mV  strip-12
-``VDD``         top             1.0%             0.214%, 2.57 mV  top-16
-``VSS``         top             1.0%             0.187%, 2.24 mV  top-16
-``VDD_RO``      top             1.0%             0.123%, 1.47 mV  top-16
-``VSS_RO``      top             1.0%             0.020%, 0.24 mV  top-16
+``VDD``         top             1.0%             0.214%, 2.57 mV  top-17
+``VSS``         top             1.0%             0.187%, 2.24 mV  top-17
+``VDD_RO``      top             1.0%             0.123%, 1.47 mV  top-17
+``VSS_RO``      top             1.0%             0.020%, 0.24 mV  top-17
 =============== =============== ================ ================ =========
 
 The readout rail has no partition level, and its share is sign-off's limit for every net.
 
-The block draws 48.6 mW at the typical corner on sign-off's workload (top-16), of which 7.2 mW is the
+The block draws 48.6 mW at the typical corner on sign-off's workload (top-17), of which 7.2 mW is the
 readout macro on its own rail. The readout rail carries at most 0.048 of the TopMetal2 current density
 limit (``make rail-em`` on the currents of top-17).
 
@@ -155,7 +155,7 @@ Clock            Corner     Mean insertion    Port registers   Farthest port reg
 ``axi_clk``      fast       1.279 ns          55               0.012 ns
 ================ ========== ================= ================ ===========================
 
-These are sign-off's figures of run top-16 on its own extraction, within its limits of 0.5 ns for ``clk``
+These are sign-off's figures of run top-17 on its own extraction, within its limits of 0.5 ns for ``clk``
 and 0.52 ns for ``axi_clk``. The worst clock slew at a register is 50.4 ps at the typical corner.
 
 Port budgets
@@ -187,10 +187,10 @@ AXI inputs                      AXI       7.8, 0 ns        6.428 ns     0.143 ns
 hold margin, so the registers that drive them must not be clocked earlier than the block's mean insertion.
 In ``shift`` every port has 10 ns (25% of 40 ns) on each side, and the setup slacks exceed 25 ns.
 
-Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing``, top-16
-with strip-11, the layouts of top-17 and strip-12). It gives setup +0.684 ns at slow and hold +0.058 ns at
+Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing`` on
+top-17 and the partition's sign-off run of the strip-12 layout). It gives setup +0.684 ns at slow and hold +0.058 ns at
 fast over the whole block in both modes, and +2.14 ns and +0.23 ns on the paths through the partitions'
-pins, whose own budgets are 3.0 ns in and out (``runs/top_16.rst``). ``make flat-timing`` also writes each
+pins, whose own budgets are 3.0 ns in and out (``runs/top_17_flat_timing.txt``). ``make flat-timing`` also writes each
 port's slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
 
 Resets
@@ -274,8 +274,8 @@ SPEF at each of the four instances ``u_strip0`` to ``u_strip3``.
 Not checked
 -----------
 
-The block is not signed off. The items below are open or rest on models, and ``README.rst`` (Known
-weaknesses) carries them with their figures.
+Both levels end in ``SIGNOFF PASS`` (strip-12, top-17). The items below were not checked or rest on
+models, and ``README.rst`` (Known weaknesses) carries them with their figures.
 
 * The top's DRC runs the kit's main deck alone. The kit's extra rules did not end on this die, and a run
   outside sign-off on the top-13 layout flagged only off-grid pin shapes inside the kit's SRAM cells
