@@ -58,18 +58,18 @@ Defaults: ``SCAN_STRIP_DEF`` = ``build/corner_strip/final.def`` with ``build/cor
 ``SCAN_TOP_DEF`` = the first of ``final.def``, ``6_final.def`` and ``5_2_route.def`` in
 ``build/corner_detector``, with ``build/corner_detector/reports/scan_chains.txt``.
 
-Last run, at commit bfaebf0, on the partition of run strip-08 and on the top of run top-11:
+Last run, in the release run release-2 (commit 64e5de1, the layouts of strip-12 and top-17):
 
 =========== ======================== ============== =====================================================
 Level       Chains                   Build, shift   Result
 =========== ======================== ============== =====================================================
-partition   0 to 3: 747 cells each   40 s, <0.1 s   pass: each pattern back after exactly 747 cycles
-top         0 to 15: 747 (partition  149 s, 0.1 s   pass: 747 cycles on bits 0 to 15, 780 on bits 16 to 19
+partition   0 to 3: 747 cells each   31 s, <0.1 s   pass: each pattern back after exactly 747 cycles
+top         0 to 15: 747 (partition  130 s, 0.1 s   pass: 747 cycles on bits 0 to 15, 780 on bits 16 to 19
             k on 4k to 4k+3);
             16 to 19: 780 each
 =========== ======================== ============== =====================================================
 
-The whole target took 201 s. The top's netlist holds 3,120 scan cells and each partition's 2,988, as the
+The whole target took 174 s. The top's netlist holds 3,120 scan cells and each partition's 2,988, as the
 reports list them, and the traces follow the reports' order.
 
 Negative case, ``make scan-flush-negative``: a copy of the partition's netlist in ``build/scan/strip_broken``
@@ -95,7 +95,7 @@ states from X. ``score_ready`` and every AXI input stay low, and ``axi_phase`` a
 The bench turns the design's own assertions off until edge 3. Before the synchronized reset reaches the
 partitions, every register is X, and the partitions' invariants then fail on X alone; from edge 3 they run.
 
-Last run, at commit bfaebf0: pass, in 1 s. ``event_ready`` rose 515 core cycles after R, within the
+Last run, in release-2 (commit 64e5de1): pass, in 2 s. ``event_ready`` rose 515 core cycles after R, within the
 interface's 514 to 520, and no output bit was X or Z afterwards.
 
 Negative case, ``make reset-x-negative``: a copy of ``rtl/top/event_egress.sv`` in ``build/xprop/negative``
@@ -128,8 +128,8 @@ The check prints the worst ratio of each layer and fails above 1.0, on a layer w
 file or net, and on any line it cannot read. Limits given as tables are interpolated in width. The kit gives
 the cut limits per cut, and they are read so.
 
-Last run, at commit bfaebf0, on the currents of the top's whole sign-off (run top-11,
-``build/signoff/corner_detector``): pass. The worst ``VDD_RO`` item of 30 carries 3.01 mA on the 4 um
+Last run, in release-2 (commit 64e5de1), on the currents of the top's whole sign-off
+(``build/signoff/corner_detector``): pass. The worst ``VDD_RO`` item of 30 carries 3.01 mA on the 4 um
 TopMetal2 strap, a ratio of 0.047, and the worst ``VSS_RO`` item of 7 carries 3.07 mA, 0.048. No via lies on
 either rail.
 
@@ -220,9 +220,9 @@ abstract with its two netlists in OpenROAD, every Liberty and constraint file in
 model against flat timing at each port, without derates, since a model carries none. The model may read up to
 0.5 ns less slack than flat timing and at most 0.03 ns more; the two resets are shown but not judged, because
 their bound is a ``set_max_delay`` that a check arc cannot carry. ``build/handoff/MANIFEST.rst`` lists each
-file with its origin, hash and checks, and the model's figures. At commit d5305c2, on the partition's layout of
-its passing sign-off run and the top's of 10:30, all 16 checks passed in 55 s, with the model between 0.34 ns
-pessimistic and 0.002 ns optimistic at the slow corner. ``make handoff-negative`` fails each check on a damaged
+file with its origin, hash and checks, and the model's figures. In release-2 (commit 64e5de1), on the layouts and
+sign-off runs of that clean clone, all 16 checks passed, with the model between 0.341 ns pessimistic and 0.002 ns
+optimistic at the slow corner. ``make handoff-negative`` fails each check on a damaged
 copy: an abstract without ``VDD_RO``, a Liberty cut in half, the slow Liberty handed off as the fast one,
 constraints on a missing port, and the fast model against slow flat timing.
 

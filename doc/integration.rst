@@ -291,8 +291,8 @@ models, and ``README.rst`` (Known weaknesses) carries them with their figures.
   one core cycle for them. Your chip-level SDC must give these paths the two core cycles of the AXI clock,
   with a multicycle path of 2 for setup and 1 for hold, counted on ``clk`` (``-end`` from your AXI clock,
   ``-start`` to it), as the model check in ``tests/handoff/model_timing.tcl`` does.
-* The model reads the inputs' slacks 0.14 to 0.34 ns below flat timing at the slow corner and 0.05 to
-  0.14 ns below at the fast corner, and the outputs' within 0.06 ns (``make handoff`` on strip-11 and
-  top-16, the layouts of strip-12 and top-17, ``build/handoff/MANIFEST.rst``). The read-back allows up to
+* The model reads slacks up to 0.34 ns below flat timing at the slow corner and up to 0.14 ns below at the
+  fast corner, and never more than 0.002 ns above it (``make handoff`` in the release run release-2, on the
+  layouts of strip-12 and top-17, ``build/handoff/MANIFEST.rst``). The read-back allows up to
   0.5 ns of pessimism and 0.03 ns of optimism, and flat timing with the hand-off's netlists and parasitics
   remains the reference.

@@ -25,6 +25,10 @@ top-13,378edf8,corner_detector,signoff,0.179,0.000,0.056,-,0,341319,56.6,16677
 strip-11,3f267de,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
 top-14,3f267de,corner_detector,signoff,0.558,0.000,0.025,-,0,349506,57.0,16970
 top-15,711b4e9,corner_detector,signoff,0.631,0.000,-0.015,-,0,340735,56.6,16660
-top-16,803a712,corner_detector,signoff,0.687,0.000,0.080,-,0,342340,56.7,16798
+top-16,803a712,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
 strip-12,a0d1ea1,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
-top-17,e486897,corner_detector,signoff,0.687,0.000,0.080,-,0,342340,56.7,16798
+top-17,e486897,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+release-1,5fa3767,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-1,5fa3767,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+release-2,64e5de1,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-2,64e5de1,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
