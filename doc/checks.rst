@@ -241,3 +241,133 @@ the top's build folder pointing to an empty place, which must fail on the missin
 Last run, at commit 057e8d4, which added both targets: the kit's values passed, the cell LEF stopped with
 "no cut resistance", and the ohm values stopped with "Cont holds 22000.0 ohms after setting the kit's 22.0".
 Both targets passed, in 1 and 2 s.
+
+Mutant proofs
+-------------
+
+The top's mutants check (run top-17, ``build/signoff/corner_detector/mutants/mutants.csv``) leaves three
+mutants that no bench run catches. Two of them are proved unobservable. For the third, the condition that
+hides it is proved and checked in the bench:
+
+====== ================================== ================================================== ================
+Mutant Line                               Change                                             Answer
+====== ================================== ================================================== ================
+105    ``rtl/top/event_dispatch.sv:121``  ``candidate.owner != 2'd3`` stuck at 1 in          proof
+                                          ``east_region``
+95     ``rtl/strip/surface_store.sv:192`` ``pushes != 2'd0`` stuck at 1 in ``place_first``   proof
+                                          of bank 1, slot 3
+14     ``rtl/lib/region_ram.sv:18``       clock ``B_CLK`` of ``u_region_store.u_ram3``       proof of the
+                                          inverted                                           condition, bench
+                                                                                             check
+====== ================================== ================================================== ================
+
+================================ ===============================================================================
+Target                           What it does
+================================ ===============================================================================
+``make mutant-proofs``           proves mutants 105 and 95 (``mutant-proof-dispatch``, ``mutant-proof-store``),
+                                 proves the region memory clash absent (``mutant-proof-clash``) and runs the
+                                 bench with its check (``mutant-clash-bench``)
+``make mutant-proofs-negative``  runs the negative case of each (``mutant-refute-dispatch``,
+                                 ``mutant-refute-store``, ``mutant-refute-clash``,
+                                 ``mutant-clash-bench-negative``), which must fail
+================================ ===============================================================================
+
+Both targets write under ``build/mutant_proofs`` and use 4 threads at most. The proofs run on one.
+
+Proofs of mutants 105 and 95
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each proof writes a copy of the frozen RTL file into its folder under ``build/mutant_proofs`` with the one line
+changed, and stops if that line is not found exactly once. ``tests/mutants/miter.tcl`` elaborates the module
+from the committed RTL and again from the copy, each flat in Yosys, and joins them in a miter whose output
+rises when any output of the two differs. ABC's ``dprove`` then shows that the output never rises: it pairs the
+registers that stay equal (signal correspondence) and closes the rest by induction. The target passes only on
+"Networks are equivalent". Any other end, an error, or the time limit (``MUTANT_TIMEOUT``, 1800 s) fails it.
+
+=============================== ===============================================================================
+Part                            In the proof
+=============================== ===============================================================================
+module and mutant               the RTL as committed, and the copy with one line changed
+inputs, ``rst_n`` among them    free in every cycle and the same for both sides, so resets in mid-stream are
+                                included
+power-up                        every register and clock gate latch at 0 on both sides
+``test_mode``                   0 (the bench and the mutants check hold it there)
+clock                           one rising edge every two solver steps, the clock gates read as in
+                                ``tests/scan/clock_gate.v``
+surface bank (95 only)          an empty box whose read data is one free input that both sides read; its
+                                address, enables, data and mask are compared as outputs
+=============================== ===============================================================================
+
+The RTL's own assertions are left out, because they judge the free inputs.
+
+Mutant 105 is proved on ``event_dispatch`` alone, output by output. With owner 3 no strip is east of the owner,
+so no message register's clock gate opens for the east update, and the changed flag reaches only the data input
+of strip 0's register behind a closed gate. In test mode every gate is open, and that register then takes the
+east update while its valid flag stays low. The claim is therefore made with ``test_mode`` at 0.
+
+Mutant 95 loads slot 3 of bank 1 without a push. That happens only when the queue's base after the pop is 3, so
+the count after that edge is 3 and the slot lies beyond it. The window reads a slot only below the frozen count,
+and a push that brings the count to 4 writes slot 3 first. ``surface_store`` alone shows every slot at its
+``pending`` output, where the two sides do differ, so the proof pairs it with ``patch_window``, the only reader
+of ``pending``, as ``corner_strip`` does (``tests/mutants/store_window.sv``). Every other output of the two
+modules and every bank pin is compared. The copy changes the line only for bank 1, slot 3
+(``(bank == 1 && slot == 3) || pushes != 2'd0``), as the mutant did.
+
+The project's equivalence checker was tried first (``tools/README.rst``). It takes a reference of the RTL only
+as the golden side, so the mutant had to be synthesized before it could be compared. It then compares paired
+registers at their data pins: on mutant 105 it reported a difference at strip 0's message register with
+``test_mode`` free, and with ``test_mode`` held at 0 a difference in strip 2's event word, which the mutant
+can't reach, beside 60 registers that synthesis had merged. It has no way to learn that a state can't be
+reached, which mutant 95 needs. Yosys and ABC compare the two RTL texts directly, with no synthesis between,
+and prove both.
+
+Region memory clash
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 14 writes a region SRAM on the falling edge, half a cycle early. The port B inputs are outputs of
+registers of the rising edge before, so the early write carries the address, data and mask of the next rising
+edge, and only a read of the same word at that next edge could see the difference. A proof of the inverted
+clock itself would need a model of the dual-port SRAM's contents, which is out of reach here, so the second
+half of the argument is proved and checked instead.
+
+``tests/mutants/region_clash_check.sv`` is bound into every ``region_ram`` and fails at any rising edge where
+both ports are enabled with one address. ``make mutant-proof-clash`` proves on ``region_store``
+(``tests/mutants/region_clash.sby``, SymbiYosys, k-induction with Yices at 12 steps) that it never fails from
+reset on, with the macro an empty box, ``test_mode`` at 0, the reset low through the first edge and free after,
+and every event on the sensor (x below 640, y below 480), as ``doc/interface.rst`` promises of the readout macro.
+``make mutant-clash-bench`` builds the bench with the same check in ``build/mutant_proofs/clash_sim`` and runs
+the twelve entries of ``make sim``. Each must end in ``BENCH PASS`` with no report from the check. That the
+port B inputs hold from one rising edge to the next is read from ``rtl/top/region_store.sv`` and is not checked.
+
+Last runs
+~~~~~~~~~
+
+At commit 334d852, which added the targets, ``make mutant-proofs`` passed in 138 s:
+
+=============================== =========== ==================================================================
+Target                          Time        Result
+=============================== =========== ==================================================================
+``mutant-proof-dispatch``       1 s         equivalent: the miter's 1,938 flip-flops all paired by signal
+                                            correspondence at one induction step
+``mutant-proof-store``          86 s        equivalent: 4,268 flip-flops, all paired at the second step
+``mutant-proof-clash``          8 s         proved by k-induction, base case and induction step at 12 steps
+``mutant-clash-bench``          12 s        12 of 12 runs pass, no clash
+=============================== =========== ==================================================================
+
+The bench was up to date. Building it with the check takes about 130 s (131 s in the run before).
+
+Negative cases, ``make mutant-proofs-negative`` at the same commit, which passed in 766 s:
+
+* ``mutant-refute-dispatch`` keeps the owner test but against owner 0 (``candidate.owner != 2'd0``). A bounded
+  search with ABC's bmc3 fails at step 1, the first rising edge: an entry of owner 0 in column 4 loads strip 1's
+  halo message in the RTL and not in the mutant. It took under a second.
+* ``mutant-refute-store`` places every push of bank 1 in slot 3 as well (``base == WRITE_COUNT_BITS'(slot)`` stuck
+  at 1 for that slot). The search fails at step 1,033, cycle 517, a few cycles after the surface clear. Its
+  heads give bank 1 a clear and a set at once, the case in which this mutant puts the clear into slot 3 where
+  the set belongs. It took 713 s.
+* ``mutant-refute-clash`` lets events off the sensor. A bounded search fails the check at step 5, with an
+  event in row 15 of the regions (y of 480 or more), which has no pointers, so two events there can take one
+  slot and read the word just written. It took 7 s.
+* ``mutant-clash-bench-negative`` runs ``tests/mutants/region_clash_tb.sv``, which reads word 5 while writing
+  word 6, then reads and writes word 7 at one edge. The check passes the first edge and stops the run at the
+  second.
