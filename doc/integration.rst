@@ -284,8 +284,9 @@ models, and ``README.rst`` (Known weaknesses) carries them with their figures.
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical
   Liberty and the readout macro by its Liberty leakage, so they are estimates.
-* Three surviving mutants (top 14, 95 and 105) are judged by reasoning alone, and one (top 25) is proved
-  equivalent by ``make formal``.
+* Of the mutants that the bench leaves alive, top 95 and 105 are proved unobservable by ``make
+  mutant-proofs`` and top 25 by ``make formal``. For top 14 only the condition that hides it is proved: no
+  region SRAM reads the word that its write port writes at the same edge.
 * The reset pins' hold, ``scan_en`` and ``test_mode`` are not timed, and no capture mode is constrained.
 * The top's Liberty model relates the AXI ports to ``clk``, not to ``axi_clk``, so a timing tool takes
   one core cycle for them. Your chip-level SDC must give these paths the two core cycles of the AXI clock,
