@@ -162,8 +162,9 @@ holds four entries at a read edge. Room is counted before the edge's pop, so a q
 at an edge without a pop, which is a read edge, and the next read is at least five edges later. This is why the
 three mutants of the set and clear masks that act on slot 3 alone survive every bench run.
 
-The bench ``tests/formal/frozen_slot_formal.sv`` connects ``surface_store`` and ``patch_window`` as
-``corner_strip`` does, and binds a checker into ``patch_window``. The RTL is read unchanged:
+The bench ``tests/formal/frozen_slot_formal.sv`` takes ``surface_store`` and ``patch_window`` connected as
+``corner_strip`` connects them (``tests/formal/store_window.sv``, which the proof of mutant 95 also reads), and
+binds a checker into ``patch_window``. The RTL is read unchanged:
 
 ===================================== =========================================================================
 Part                                  In the proof
@@ -202,15 +203,16 @@ Assertion (each bank)          Holds in every state
 proof. A failed step, an unknown result, an error or the time limit (``FORMAL_TIMEOUT``, 1200 s) fails it. The
 runs use two processes (``FORMAL_JOBS``) and write under ``build/formal``.
 
-Last run, at commit d7b457d: proved by k-induction in 4 s (5 s for the whole target), base case and induction step
-both at 24 steps.
+Last run, on the commit that moved the pair into ``tests/formal/store_window.sv``: proved by k-induction in 4 s,
+base case and induction step both at 24 steps, with the same 24 assertions (six for each bank) as before.
 
 Negative case, ``make formal-negative``: a copy of ``rtl/strip/surface_store.sv`` in
 ``build/formal/surface_store_mutant.sv`` counts room after the pop (``count - (count != 0) + needed``). A bounded
-search with ABC's bmc3 to 1,060 steps, on the claim alone, fails ``merged_slot_empty`` of bank 0 at step 1,039,
-about 7 cycles after the surface clear. Bank 0 goes from 3 to 4 entries at an edge with a pop and two writes, the
-next edge reads it, and the write in slot 3 lies in the window. It took 107 s. The target passes only on that
-failure.
+search with ABC's bmc3 to 1,060 steps, on the claim alone, fails ``merged_slot_empty`` at step 1,039, about 7
+cycles after the surface clear, in 136 s. The last run failed it on bank 2. The first run, before the pair moved
+into its own file, failed it on bank 0, and its trace showed the bank going from 3 to 4 entries at an edge with a
+pop and two writes, the next edge reading it, and the write in slot 3 lying in the window. The target passes
+only on that failure.
 
 Hand-off read-back
 ------------------
@@ -309,7 +311,7 @@ Mutant 95 loads slot 3 of bank 1 without a push. That happens only when the queu
 the count after that edge is 3 and the slot lies beyond it. The window reads a slot only below the frozen count,
 and a push that brings the count to 4 writes slot 3 first. ``surface_store`` alone shows every slot at its
 ``pending`` output, where the two sides do differ, so the proof pairs it with ``patch_window``, the only reader
-of ``pending``, as ``corner_strip`` does (``tests/mutants/store_window.sv``). Every other output of the two
+of ``pending``, as ``corner_strip`` does (``tests/formal/store_window.sv``). Every other output of the two
 modules and every bank pin is compared. The copy changes the line only for bank 1, slot 3
 (``(bank == 1 && slot == 3) || pushes != 2'd0``), as the mutant did.
 

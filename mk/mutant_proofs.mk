@@ -26,7 +26,7 @@ MUTANT_STORE_TOP      := store_window
 MUTANT_STORE_BENCH    := tests/mutants/store_bench.v
 MUTANT_STORE_FILES    := rtl/strip/corner_strip_pkg.sv rtl/lib/clock_gate.sv rtl/lib/surface_ram.sv $(MUTANT_STORE_FILE) \
                          rtl/strip/patch_window.sv tests/scan/clock_gate.v tests/formal/formal_cells.sv \
-                         tests/mutants/store_window.sv
+                         tests/formal/store_window.sv
 MUTANT_STORE_BOXES    := RM_IHPSG13_1P_512x64_c2_bm_bist
 MUTANT_STORE_DEPTH    := 1100
 MUTANT_STORE_SHOW     := rst_n head_valid head_clear_banks head_set_banks win_ready

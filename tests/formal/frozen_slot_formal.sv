@@ -12,63 +12,27 @@ module frozen_slot_formal
   input  logic                  win_ready
 );
 
-  logic                                     head_take;
-  logic                                     window_free;
-  logic                                     read_start;
-  logic [BANKS-1:0][ADDRESS_BITS-1:0]       read_word;
-  logic [BANKS-1:0][WORD_BITS-1:0]          tile;
-  bank_write_t [BANKS-1:0][WRITE_DEPTH-1:0] pending;
-  logic [BANKS-1:0][WRITE_COUNT_BITS-1:0]   pending_count;
-  logic                                     clear_done;
-  logic                                     win_valid;
-  logic [WINDOW_PIXELS-1:0]                 win_pixels;
-  logic [EVENT_BITS-1:0]                    win_event;
+  logic [BANKS-1:0][WRITE_COUNT_BITS-1:0] pending_count;
+  logic                                   clear_done;
 
-  // Connect the banks and the window as the partition does
-  surface_store u_surface (
+  store_window u_pair (
     .clk              (clk),
     .rst_n            (rst_n),
-    .test_mode        (1'b0),
     .head_valid       (head_valid),
-    .head_job         (head.job),
-    .head_clear_valid (head.clear_valid),
-    .head_clear_x     (head.clear_x),
-    .head_clear_y     (head.clear_y),
-    .head_set_valid   (head.set_valid),
-    .head_set_x       (head.set_x),
-    .head_set_y       (head.set_y),
+    .head             (head),
     .head_clear_banks (head_clear_banks),
     .head_set_banks   (head_set_banks),
-    .head_take        (head_take),
-    .window_free      (window_free),
-    .read_start       (read_start),
-    .read_word        (read_word),
-    .tile             (tile),
-    .pending          (pending),
+    .win_ready        (win_ready),
+    .head_take        (),
+    .read_start       (),
+    .read_word        (),
+    .tile             (),
     .pending_count    (pending_count),
-    .clear_done       (clear_done)
-  );
-
-  patch_window u_window (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (1'b0),
-    .read_start      (read_start),
-    .centre_x        (head.set_x),
-    .centre_y        (head.set_y),
-    .job_event       (head.event_data),
-    .job_clear_valid (head.clear_valid),
-    .job_clear_x     (head.clear_x),
-    .job_clear_y     (head.clear_y),
-    .read_word       (read_word),
-    .pending         (pending),
-    .pending_count   (pending_count),
-    .tile            (tile),
-    .window_free     (window_free),
-    .win_valid       (win_valid),
-    .win_ready       (win_ready),
-    .win_pixels      (win_pixels),
-    .win_event       (win_event)
+    .clear_done       (clear_done),
+    .window_free      (),
+    .win_valid        (),
+    .win_pixels       (),
+    .win_event        ()
   );
 
   // Keep the queues empty during the surface clear
