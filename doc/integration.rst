@@ -277,9 +277,10 @@ Not checked
 Both levels end in ``SIGNOFF PASS`` (strip-12, top-17). The items below were not checked or rest on
 models, and ``README.rst`` (Known weaknesses) carries them with their figures.
 
-* The top's DRC runs the kit's main deck alone. The kit's extra rules did not end on this die, and a run
-  outside sign-off on the top-13 layout flagged only off-grid pin shapes inside the kit's SRAM cells
-  (``runs/top_13.rst``). The partition's runs keep the extra rules.
+* The top's sign-off DRC runs the kit's main deck alone. Outside sign-off, the main deck on the top-13
+  layout flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``), and the kit's
+  extra rules found no error on the whole GDS of top-17 in a run of 2.5 hours
+  (``runs/top_17_drc_extra.rst``). The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical
