@@ -200,10 +200,16 @@ Address  Name          Access Reset    Bits
 0x00     K             RW     0x0A3D   [15:0] k in units of 1/65536 (0x0A3D is 0.04); [31:16] read 0
 0x04     THRESHOLD     RW     0x0064   [15:0] signed score threshold; [31:16] read 0
 0x08     STATUS        RO     0x1      [0] clear running; [31:1] read 0
+0x0C     EVENTS        RO     0        [31:0] scored words delivered at the south pins, wrapping; a
+                                       write clears both counts
+0x10     CORNERS       RO     0        [31:0] delivered words with the corner flag set, as counted
+                                       when EVENTS was last read
 ======== ============= ====== ======== ==============================================================
 
-Write strobes select bytes 0 and 1 of K and THRESHOLD. Bytes 2 and 3 are ignored. A write to STATUS is ignored
-and answers OKAY.
+Write strobes select bytes 0 and 1 of K and THRESHOLD. Bytes 2 and 3 are ignored. A write to STATUS or CORNERS
+is ignored and answers OKAY. A write to EVENTS, with any data and strobes, clears both counts and answers OKAY.
+Release 1.0 has no EVENTS or CORNERS. There, 0x0C and 0x10 are unmapped, and ``s_axi_rdata[31:16]`` always reads
+0.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -220,6 +226,40 @@ returns the value from before the write. A read whose handshake completes at a l
 
 STATUS bit 0 is 1 from the core reset until every partition has cleared its surface. It reads 1 whenever
 ``rst_n`` (synchronized) is low.
+
+Event and corner counts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps two counts on ``clk``. The event count goes up by one at every core edge at which a word is
+delivered (``score_valid`` and ``score_ready`` both high). The corner count goes up by one at such an edge when
+bit 40 of the delivered word is 1. Both wrap from 0xFFFFFFFF to 0. Firmware reads EVENTS and then CORNERS to
+get one consistent pair, and subtracts two pairs to get the rates.
+
+In what follows, E is the ``axi_clk`` edge at which the handshake completes, and E+1, E+2 are the core edges
+after it. A delivery is counted at the core edge at which it happens.
+
+=============================================== ================================================================
+Event                                           Effect on the counts
+=============================================== ================================================================
+EVENTS read, address handshake at E             returns the event count of every delivery before E; at E,
+                                                CORNERS takes the corner count of the same deliveries
+CORNERS read, address handshake at E            returns CORNERS as it stood before E
+EVENTS write, handshake at E                    both counts then hold exactly the deliveries at E+1 and later;
+                                                a delivery at E or before is removed
+EVENTS read and write whose handshakes meet     the read returns the counts from before the clear, and
+at E                                            CORNERS takes them; the clear acts as above
+core reset (``rst_n``), A as under Resets       both counts are 0 after edge A+2 and stay 0 until the reset
+                                                ends; deliveries up to and including A+2 are not counted;
+                                                CORNERS keeps its value
+register reset (``axi_rst_n``)                  CORNERS returns to 0 with K and THRESHOLD; the counts are not
+                                                changed and go on counting; a clear whose handshake has
+                                                completed still acts
+=============================================== ================================================================
+
+A clear acts at one core edge only, E+1. For example, with a clear at E and one word delivered at each of E+1 and
+E+2, an EVENTS read whose handshake is at E+2 returns 1, and a read at E+4 or later returns 2. An EVENTS read at
+the edge of a corner word's delivery leaves that word out of both EVENTS and CORNERS, so the pair never shows a
+corner that EVENTS does not count. Reads of EVENTS during a core reset return 0 and set CORNERS to 0.
 
 Resets
 ------
@@ -277,7 +317,10 @@ halo write and window read on one bank word               the window sees every 
                                                           and none of later events, whichever reaches the
                                                           bank first
 several events in flight in one neighbourhood             as above: each window is the in-order surface
-AXI write and read while ``rst_n`` is low                 served normally; STATUS reads 1
+AXI write and read while ``rst_n`` is low                 served normally; STATUS reads 1, EVENTS reads 0
+EVENTS read and clear at the same edge                    the read returns the counts from before the clear
+EVENTS read at the edge of a delivery                     the delivery is counted in the next read
+clear at the edge of a delivery                           the delivery is removed with the rest
 ========================================================= =====================================================
 
 Partition ``corner_strip``
