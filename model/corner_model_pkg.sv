@@ -202,4 +202,90 @@ package corner_model_pkg;
 
   endclass
 
+  // Event and corner counts behind EVENTS and CORNERS
+  // Edges are core edges. A zero edge removes every delivery up to and including it from the reads at later
+  // edges. It is the handshake edge E of a clear, or A + 2 for a core reset first sampled low at A.
+  class count_model;
+
+    longint      delivery_edge [$];
+    int unsigned corners_through [$];
+    longint      zero_edge [$];
+    logic [31:0] corners;
+
+    function new();
+      corners = '0;
+    endfunction
+
+    function void deliver(longint edge_number, logic corner);
+      int unsigned total;
+      total = corners_through.size() > 0 ? corners_through[$] : 0;
+      delivery_edge.push_back(edge_number);
+      corners_through.push_back(total + int'(corner === 1'b1));
+    endfunction
+
+    function void clear(longint handshake_edge);
+      zero_edge.push_back(handshake_edge);
+    endfunction
+
+    function void core_reset(longint first_low_edge);
+      zero_edge.push_back(first_low_edge + 2);
+    endfunction
+
+    function void register_reset();
+      corners = '0;
+    endfunction
+
+    // Count the deliveries at or before an edge
+    function int deliveries_through(longint edge_number);
+      int low;
+      int high;
+      int middle;
+      low  = 0;
+      high = delivery_edge.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (delivery_edge[middle] <= edge_number)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return low;
+    endfunction
+
+    function int corners_in(int first, int last);
+      int unsigned earlier;
+      if (last <= first)
+        return 0;
+      earlier = first > 0 ? corners_through[first - 1] : 0;
+      return int'(corners_through[last - 1] - earlier);
+    endfunction
+
+    // Count the deliveries after the last zero edge and before this edge
+    function void counts_before(longint edge_number, output logic [31:0] events, output logic [31:0] corner_total);
+      longint start;
+      int     first;
+      int     last;
+      start = -1;
+      foreach (zero_edge[i])
+        if (zero_edge[i] < edge_number && zero_edge[i] > start)
+          start = zero_edge[i];
+      first        = deliveries_through(start);
+      last         = deliveries_through(edge_number - 1);
+      events       = 32'(last - first);
+      corner_total = 32'(corners_in(first, last));
+    endfunction
+
+    // Read EVENTS at a handshake edge, and take CORNERS there
+    function logic [31:0] read_events(longint handshake_edge);
+      logic [31:0] events;
+      counts_before(handshake_edge, events, corners);
+      return events;
+    endfunction
+
+    function logic [31:0] read_corners();
+      return corners;
+    endfunction
+
+  endclass
+
 endpackage
