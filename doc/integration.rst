@@ -260,8 +260,10 @@ Netlist             ``corner_detector.v`` and ``corner_strip.v``, and ``.pg.v`` 
 Parasitics          ``corner_detector_slow.spef`` and ``_fast.spef``, and the same two of ``corner_strip``,
                     from sign-off's extraction
 Constraints         ``corner_detector_func.sdc`` and ``_shift.sdc``, and those of ``corner_strip``, each
-                    mode with the project's sourced files inlined. They still source the sign-off
-                    command's SDC procedures (``at_mean_arrival``), which you need to read them.
+                    mode with the project's sourced files inlined. They source no file. Each port budget
+                    counts from the register clock pin that the file names by ``-reference_pin``, the
+                    one nearest the mean clock arrival at all three corners on the level's final layout
+                    with sign-off's parasitics, and ``MANIFEST.rst`` gives its distance from the mean.
 Readout macro       ``event_readout.lef``, the black-box stub ``event_readout.sv`` and
                     ``event_readout_*.lib`` at the three corners
 Manifest            ``MANIFEST.rst``, every file with its size, SHA-256, origin and checks, the commit

@@ -8,8 +8,8 @@ HANDOFF_NOTES := $(HANDOFF_WORK)/notes
 HANDOFF_TOOL := python3 flow/lib/handoff.py
 HANDOFF_STAMP := $(call stamps,flow/lib/handoff.py)
 
-HANDOFF_STRIP_SIGNOFF := build/signoff/corner_strip
-HANDOFF_TOP_SIGNOFF := build/signoff/corner_detector
+HANDOFF_STRIP_SIGNOFF ?= build/signoff/corner_strip
+HANDOFF_TOP_SIGNOFF ?= build/signoff/corner_detector
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 handoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
@@ -127,15 +127,71 @@ $(HANDOFF)/corner_detector_%.spef: $(HANDOFF_WORK)/corner_detector.inputs $(HAND
 	@$(HANDOFF_TOOL) copy $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef $@ \
 	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(TOP_BUILD)/final.def --notes $(HANDOFF_NOTES)
 
-# Concatenate the constraints of each mode that sign-off times
-$(HANDOFF)/corner_strip_%.sdc: $(call stamps,$(STRIP_SDC_FILES) signoff/corner_strip.toml) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --notes $(HANDOFF_NOTES) \
+# Concatenate the constraints of each mode that sign-off times, with each clock arrival call marked
+$(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) signoff/corner_strip.toml) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
-$(HANDOFF)/corner_detector_%.sdc: $(call stamps,$(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
+$(HANDOFF_WORK)/corner_detector_%_calls.sdc: $(call stamps,$(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
     signoff/corner_detector.toml) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --notes $(HANDOFF_NOTES) \
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
+
+# Resolve the calls on each level's final layout with sign-off's parasitics at every corner, so that the
+# hand-off constraints source nothing. A caller can name the top's layout and sign-off folders, such as those
+# of a later ECO, and the reference pins then come from that layout.
+HANDOFF_STRIP_LAYOUT ?= $(STRIP_BUILD)
+HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
+HANDOFF_PROCEDURES := $(TOP_SIGNOFF_DIR)/sdc.tcl
+HANDOFF_REFERENCE_SCRIPT := $(call stamps,flow/lib/reference_pins.tcl flow/lib/setup.tcl)
+HANDOFF_REFERENCE_LOGS := $(HANDOFF_WORK)/logs
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
+.PRECIOUS: $(foreach level,corner_strip corner_detector,$(HANDOFF_WORK)/$(level)_%_calls.sdc $(HANDOFF_WORK)/$(level)_%.references)
+
+# Time with the cell libraries that sign-off reads, the platform's, because the kit's copies of another
+# revision move the clock arrivals by fractions of a picosecond and with them the choice of register:
+# $(call handoff_reference_env,LAYOUT,SIGNOFF)
+handoff_reference_env = KIT_SLOW_LIB=$(call handoff_kit_lib,slow) KIT_TYP_LIB=$(call handoff_kit_lib,typ) \
+  KIT_FAST_LIB=$(call handoff_kit_lib,fast) CORNERS="$(HANDOFF_CORNERS)" REFERENCE_DEF=$(1)/final.def \
+  REFERENCE_SPEFS="$(call handoff_spefs,$(2))"
+
+$(HANDOFF_WORK)/corner_strip_references.inputs: FORCE
+	@$(HANDOFF_TOOL) inputs $@ --required $(HANDOFF_STRIP_LAYOUT)/final.def $(HANDOFF_STRIP_SIGNOFF)/report.json \
+	  $(call handoff_spefs,$(HANDOFF_STRIP_SIGNOFF))
+
+$(HANDOFF_WORK)/corner_detector_references.inputs: FORCE
+	@$(HANDOFF_TOOL) inputs $@ --required $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_SIGNOFF)/report.json \
+	  $(call handoff_spefs,$(HANDOFF_TOP_SIGNOFF)) $(STRIP_BUILD)/corner_strip.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(STRIP_BUILD)/corner_strip_$(corner).lib)
+
+$(HANDOFF_WORK)/corner_strip_%.references: $(HANDOFF_WORK)/corner_strip_%_calls.sdc \
+    $(HANDOFF_WORK)/corner_strip_references.inputs $(HANDOFF_REFERENCE_SCRIPT)
+	@mkdir -p $(HANDOFF_REFERENCE_LOGS)
+	@$(HANDOFF_TOOL) judged $(HANDOFF_STRIP_SIGNOFF)/report.json $(HANDOFF_STRIP_LAYOUT)/final.def
+	@echo "handoff: partition $* references, log in $(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log"
+	@$(STRIP_ENV) $(call handoff_reference_env,$(HANDOFF_STRIP_LAYOUT),$(HANDOFF_STRIP_SIGNOFF)) REFERENCE_SDC=$< \
+	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log,flow/lib/reference_pins.tcl) \
+	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log; exit 1; }
+
+$(HANDOFF_WORK)/corner_detector_%.references: $(HANDOFF_WORK)/corner_detector_%_calls.sdc \
+    $(HANDOFF_WORK)/corner_detector_references.inputs $(HANDOFF_REFERENCE_SCRIPT)
+	@mkdir -p $(HANDOFF_REFERENCE_LOGS)
+	@$(HANDOFF_TOOL) judged $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_LAYOUT)/final.def
+	@echo "handoff: top $* references, log in $(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log"
+	@$(HANDOFF_TOP_ENV) $(call handoff_reference_env,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_SIGNOFF)) REFERENCE_SDC=$< \
+	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log,flow/lib/reference_pins.tcl) \
+	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log; exit 1; }
+
+# Write each mode's constraints with the calls replaced by what they resolved to
+$(HANDOFF)/corner_strip_%.sdc: $(HANDOFF_WORK)/corner_strip_%.references $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --references $< \
+	  --procedures $(HANDOFF_PROCEDURES) --layout $(HANDOFF_STRIP_LAYOUT)/final.def --parasitics $(HANDOFF_STRIP_SIGNOFF) \
+	  --notes $(HANDOFF_NOTES) --generator "make handoff (flow/lib/handoff.py, flow/lib/reference_pins.tcl)"
+
+$(HANDOFF)/corner_detector_%.sdc: $(HANDOFF_WORK)/corner_detector_%.references $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --references $< \
+	  --procedures $(HANDOFF_PROCEDURES) --layout $(HANDOFF_TOP_LAYOUT)/final.def --parasitics $(HANDOFF_TOP_SIGNOFF) \
+	  --notes $(HANDOFF_NOTES) --generator "make handoff (flow/lib/handoff.py, flow/lib/reference_pins.tcl)"
 
 # Copy the readout macro's views as the project wrote them
 $(HANDOFF)/event_readout.lef: views/event_readout.lef $(HANDOFF_STAMP)

@@ -106,6 +106,93 @@ def modes(toml_path):
     return found
 
 
+# Calls of sign-off's clock arrival procedures in a mode's text, each with the span of its brackets
+ARRIVAL_CALL = re.compile(r"\[\s*(at_mean_arrival|mean_clock_arrival)\s")
+PROCEDURES_SOURCE = re.compile(r"^(\s*)source\s+(\S+)\s*$", re.M)
+
+
+def arrival_calls(text):
+    calls = []
+    for found in ARRIVAL_CALL.finditer(text):
+        line_start = text.rfind("\n", 0, found.start()) + 1
+        if text[line_start:found.start()].lstrip().startswith("#"):
+            continue
+        depth = 0
+        for end in range(found.start(), len(text)):
+            depth += {"[": 1, "]": -1}.get(text[end], 0)
+            if not depth:
+                break
+        else:
+            fail(f"no closing bracket after {text[found.start():found.start() + 60]}")
+        calls.append((found.start(), end + 1, found.group(1)))
+    return calls
+
+
+def replace_calls(text, replacement):
+    pieces, last = [], 0
+    for index, (start, end, command) in enumerate(arrival_calls(text), 1):
+        pieces += [text[last:start], replacement(index, command, text[start:end])]
+        last = end
+    return "".join(pieces + [text[last:]])
+
+
+# Read what the layout session resolved: one call line a marked call, one arrival line a call and corner
+def read_references(path):
+    if not os.path.isfile(path):
+        fail(f"no references {path}")
+    calls, arrivals = {}, {}
+    for line in open(path).read().splitlines():
+        words = line.split("\t")
+        if words[0] == "call" and len(words) == 5:
+            calls[int(words[1])] = words[2:]
+        elif words[0] == "arrival" and len(words) == 5:
+            arrivals.setdefault(int(words[1]), []).append((words[2], float(words[3]), float(words[4])))
+        else:
+            fail(f"unread line in {path}: {line}")
+    return calls, arrivals
+
+
+def resolve_arrivals(text, args):
+    calls, arrivals = read_references(args.references)
+    found = arrival_calls(text)
+    if len(found) != len(calls):
+        fail(f"{args.references} resolves {len(calls)} calls, the constraints make {len(found)}")
+
+    def literal(index, command, call):
+        if index not in calls:
+            fail(f"{args.references} lacks call {index}, {call}, which the layout session never ran")
+        resolved, clock, value = calls[index]
+        if resolved != command:
+            fail(f"call {index} is {call} in the constraints, {resolved} in {args.references}")
+        if command == "mean_clock_arrival":
+            return value
+        if value == "-":
+            return f"[list -clock {clock}]"
+        if re.search(r"[{}\\\s]", value):
+            fail(f"can't quote the reference pin {value}")
+        return f"[list -clock {clock} -reference_pin [get_pins {{{value}}}]]"
+
+    text = replace_calls(text, literal)
+
+    # Drop the procedures' own file, which nothing calls now
+    procedures = os.path.realpath(args.procedures)
+    text = PROCEDURES_SOURCE.sub(lambda found: f"{found.group(1)}# Dropped: {found.group(0).strip()}"
+                             if os.path.realpath(found.group(2)) == procedures else found.group(0), text)
+
+    # Describe each reference by its worst distance from the mean arrival over the corners
+    pins = {}
+    for index, (command, clock, value) in sorted(calls.items()):
+        if command == "at_mean_arrival" and value != "-":
+            worst = max((abs(arrival - mean) for corner, mean, arrival in arrivals.get(index, [])), default=None)
+            if worst is None:
+                fail(f"{args.references} gives no arrival of {clock} at {value}")
+            corners = [corner for corner, mean, arrival in arrivals[index]]
+            pins[(clock, value)] = (worst, corners)
+    described = [f"{clock} from {pin}, within {worst * 1000:.1f} ps of the mean arrival at {', '.join(corners)}"
+                 for (clock, pin), (worst, corners) in pins.items()]
+    return text, described
+
+
 def constraints(args):
     if args.source:
         files = [args.source]
@@ -117,10 +204,27 @@ def constraints(args):
     for path in files:
         text.append(f"# From {path}")
         text.extend(resolve(path, args.drop))
-    write_if_changed(args.target, "\n".join(text) + "\n")
-    outside = sorted(set(re.findall(r"^\s*source\s+(\S+)", "\n".join(text), re.M)))
-    note(args, f"{' '.join(files)} with their own sources inlined" +
-         (f"; still sources {', '.join(outside)}" if outside else ""))
+    text = "\n".join(text) + "\n"
+    made = f"{' '.join(files)} with their own sources inlined"
+
+    # Mark each clock arrival call for the layout session, or put in what that session resolved
+    if args.mark:
+        text = replace_calls(text, lambda index, command, call: f"[handoff_arrival {index} {call[1:]}")
+    elif args.references:
+        if not args.procedures or not args.layout or not args.parasitics:
+            fail("name the procedures' file, and the layout and parasitics that the references come from")
+        text, described = resolve_arrivals(text, args)
+        origin = f"# Budget references resolved on {args.layout} with the parasitics of {args.parasitics}"
+        text = text.replace("\n", f"\n{origin}\n", 1)
+        made += f", budgets resolved on {args.layout} with the parasitics of {args.parasitics}"
+        made += "".join(f"; {line}" for line in described)
+    outside = sorted(set(re.findall(r"^\s*source\s+(\S+)", text, re.M)))
+    if args.references and outside:
+        fail(f"{args.target} would still source {', '.join(outside)}")
+    if args.references and arrival_calls(text):
+        fail(f"{args.target} would still call the clock arrival procedures")
+    write_if_changed(args.target, text)
+    note(args, made + (f"; still sources {', '.join(outside)}" if outside else ""))
     print(f"handoff: {args.target} from {' '.join(files)}")
 
 
@@ -154,6 +258,13 @@ def signoff_run(report, def_path):
     if judged != sha256(def_path):
         return None, f"{report} judged another {def_path}"
     return run, ""
+
+
+# Stop unless the run judged this very DEF
+def judged(args):
+    run, reason = signoff_run(args.report, args.def_path)
+    if not run:
+        fail(reason)
 
 
 def parasitics(args):
@@ -283,7 +394,17 @@ def main():
     command.add_argument("--source")
     command.add_argument("--drop", nargs="*", default=[], help="commands to leave out")
     command.add_argument("--generator", required=True)
+    command.add_argument("--mark", action="store_true", help="mark each clock arrival call for the layout session")
+    command.add_argument("--references", help="the layout session's resolved calls")
+    command.add_argument("--procedures", help="the file of the clock arrival procedures")
+    command.add_argument("--layout", help="the DEF that the references were resolved on")
+    command.add_argument("--parasitics", help="the sign-off folder whose parasitics they were resolved with")
     command.set_defaults(run=constraints)
+
+    command = commands.add_parser("judged")
+    command.add_argument("report")
+    command.add_argument("def_path")
+    command.set_defaults(run=judged)
 
     command = commands.add_parser("modes")
     command.add_argument("toml")

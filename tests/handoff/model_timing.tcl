@@ -51,8 +51,8 @@ link_design model_check
 set in [open $sdc]
 set text [read $in]
 close $in
-if {![regsub -line {^\s*source\s+\S*sdc\.tcl\s*$} $text {proc at_mean_arrival {clock} {list -clock ${clock}_budget}} text]} {
-  fail "$sdc sources no file that defines at_mean_arrival"
+if {![regsub -all {\[list -clock ([^\s\]]+)(?: -reference_pin \[get_pins \{[^\}]*\}\])?\]} $text {[list -clock \1_budget]} text]} {
+  fail "$sdc counts no budget from a reference register"
 }
 set twins {
 foreach clock [all_clocks] {
