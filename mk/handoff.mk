@@ -285,10 +285,11 @@ handoff-update: handoff
 	  { cp $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view updated"; }; done
 
 # Show that the read-back fails on damaged views: the top's abstract without VDD_RO, the slow Liberty cut in
-# half, the slow Liberty handed off as the fast one, func constraints that name a port the top lacks, and the
-# fast timing model judged against the slow flat timing of the last make handoff
+# half, the slow Liberty handed off as the fast one, func constraints that name a port the top lacks, func
+# constraints that source a missing file, the timing views' func constraints, which source sign-off's
+# procedures, and the fast timing model judged against the slow flat timing of the last make handoff
 handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
-    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib _fast.lib .v .pg.v _func.sdc)
+    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib _fast.lib .v .pg.v _func.sdc) $(HANDOFF_VIEW_SDC)
 	@rm -rf $(HANDOFF_NEGATIVE)
 	@mkdir -p $(HANDOFF_NEGATIVE)
 	@awk '/^  PIN VDD_RO$$/ { skip = 1 } !skip { print } /^  END VDD_RO$$/ { skip = 0 }' $(HANDOFF)/corner_detector.lef \
@@ -296,6 +297,8 @@ handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
 	@head -c $$(( $$(stat -c %s $(HANDOFF)/corner_detector_slow.lib) / 2 )) $(HANDOFF)/corner_detector_slow.lib \
 	  > $(HANDOFF_NEGATIVE)/corner_detector_slow.lib
 	@sed 's/score_ready/score_ready_gone/' $(HANDOFF)/corner_detector_func.sdc > $(HANDOFF_NEGATIVE)/corner_detector_func.sdc
+	@sed '1a source $(HANDOFF_NEGATIVE)/missing.tcl' $(HANDOFF)/corner_detector_func.sdc \
+	  > $(HANDOFF_NEGATIVE)/corner_detector_func_sourced.sdc
 	@failed=0; \
 	  if $(call handoff_level,$(HANDOFF_NEGATIVE)/lef,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector.lef) \
 	    > $(HANDOFF_NEGATIVE)/lef.log; then echo "handoff-negative: FAIL: the abstract without VDD_RO passed"; failed=1; \
@@ -309,6 +312,12 @@ handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
 	  if $(call handoff_sdc,$(HANDOFF_NEGATIVE)/sdc,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector_func.sdc) \
 	    > $(HANDOFF_NEGATIVE)/sdc.log; then echo "handoff-negative: FAIL: constraints on a missing port passed"; failed=1; \
 	  else echo "handoff-negative: constraints on a missing port fail: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/sdc.log)"; fi; \
+	  if $(call handoff_sdc,$(HANDOFF_NEGATIVE)/sourced,corner_detector,$(HANDOFF_NEGATIVE)/corner_detector_func_sourced.sdc) \
+	    > $(HANDOFF_NEGATIVE)/sourced.log; then echo "handoff-negative: FAIL: constraints that source a missing file passed"; failed=1; \
+	  else echo "handoff-negative: constraints that source a missing file fail: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/sourced.log)"; fi; \
+	  if $(call handoff_sdc,$(HANDOFF_NEGATIVE)/procedures,corner_detector,$(HANDOFF_VIEW_SDC)) \
+	    > $(HANDOFF_NEGATIVE)/procedures.log; then echo "handoff-negative: FAIL: constraints that source sign-off's procedures passed"; failed=1; \
+	  else echo "handoff-negative: constraints that source sign-off's procedures fail: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/procedures.log)"; fi; \
 	  if $(HANDOFF_READBACK) --results $(HANDOFF_NEGATIVE)/model model --corner slow \
 	      --model-lib $(HANDOFF)/corner_detector_fast.lib --netlist $(HANDOFF)/corner_detector.v \
 	      --kit-lib $(call handoff_kit_lib,slow) --sdc $(HANDOFF)/corner_detector_func.sdc \

@@ -28,10 +28,27 @@ if {[catch {link_design [setting CONSTRAINTS_TOP]} message]} {
   exit 1
 }
 
+# Check that the session holds none of sign-off's procedures, before the constraints and after them
+proc signoff_commands {} {
+  set found [info commands at_mean_arrival]
+  lappend found {*}[info commands mean_clock_arrival]
+  if {[namespace exists ::clock_arrival]} {
+    lappend found ::clock_arrival
+  }
+  return $found
+}
+if {[llength [signoff_commands]]} {
+  puts "constraints: FAIL the session holds [signoff_commands] before the constraints"
+  exit 1
+}
+
 # Read the constraints as chip integration would, and count what they set
 if {[catch {read_sdc $sdc} message]} {
   puts "constraints: FAIL $sdc does not read: $message"
   exit 1
+}
+if {[llength [signoff_commands]]} {
+  puts "constraints: FAIL $sdc defines [signoff_commands], so it reads sign-off's procedures"
 }
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 set delays 0

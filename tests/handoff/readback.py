@@ -127,14 +127,33 @@ def liberty(args):
     return save(args, f"{os.path.basename(args.liberty)} in OpenSTA", "OpenSTA", [args.liberty], failures, detail)
 
 
+# Commands of a constraint file outside its comments that read another file or call sign-off's procedures
+OUTSIDE = re.compile(r"(?:^|[;\[{])\s*(source|at_mean_arrival|mean_clock_arrival)\b\s*([^\s\];]*)")
+
+
+def outside_reads(path):
+    found = []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.lstrip().startswith("#"):
+            found += [f"line {number}: {command} {word}".rstrip() for command, word in OUTSIDE.findall(line)]
+    return found
+
+
 def constraints(args):
     os.makedirs(args.results, exist_ok=True)
     name = f"{os.path.basename(args.sdc)} in OpenSTA"
+    if not os.path.isfile(args.sdc):
+        return save(args, name, "OpenSTA", [args.sdc], [f"missing {args.sdc}"], [])
+
+    # The hand-off must stand alone, so it may source no file and call none of sign-off's procedures
+    failures = [f"not stand-alone, {found}" for found in outside_reads(args.sdc)]
+
+    # Read it in a session without an init file, which has not sourced sign-off's procedures
     log = os.path.join(args.results, f"{os.path.basename(args.sdc)}.log")
     env = {"CONSTRAINTS_SDC": args.sdc, "CONSTRAINTS_NETLIST": args.netlist, "CONSTRAINTS_TOP": args.level,
            "CONSTRAINTS_LIBS": args.libs}
-    code, text = run_tool(["sta", "-no_splash", "-exit"], os.path.join(HERE, "constraints.tcl"), env, log)
-    failures = re.findall(r"^constraints: FAIL (.*)$", text, re.M)
+    code, text = run_tool(["sta", "-no_init", "-no_splash", "-exit"], os.path.join(HERE, "constraints.tcl"), env, log)
+    failures += re.findall(r"^constraints: FAIL (.*)$", text, re.M)
     failures += [line for line in text.splitlines() if re.match(r"^(Warning|Error)\b", line)][:5]
     counts = re.search(r"^constraints: clocks (.*) timed ports (\d+)$", text, re.M)
     if code or not counts:
@@ -143,8 +162,11 @@ def constraints(args):
     clocks, timed = counts.group(1).split(), int(counts.group(2))
     if not clocks or not timed:
         failures.append(f"clocks {clocks}, {timed} timed ports")
+    references = re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", open(args.sdc).read())
     return save(args, name, "OpenSTA", [args.sdc], failures,
-                [f"clocks {' '.join(clocks)}", f"{timed} timed ports on {os.path.basename(args.netlist)}"])
+                ["sources nothing", f"clocks {' '.join(clocks)}",
+                 f"{timed} timed ports on {os.path.basename(args.netlist)}",
+                 f"budgets from {', '.join(sorted(set(references))) or 'the clocks alone'}"])
 
 
 # Port groups of the top, and whether the model is judged on them
