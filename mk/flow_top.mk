@@ -140,15 +140,18 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/7_eco.odb
 TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(call stamps,$(TOP_STRIP_COPY)/final.gds flow/lib/gds_merge.py)
 	@echo "top: GDS, log in $(TOP_BUILD)/logs/gds.log"
-	@klayout -zz -rd def=$< -rd out=$@ -rd top=corner_detector \
+	@$(call top_gds_merge,$<,$@) > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/gds.log
+
+# Merge a top DEF into a GDS: $(call top_gds_merge,DEF,GDS)
+top_gds_merge = klayout -zz -rd def=$(1) -rd out=$(2) -rd top=corner_detector \
 	  -rd lyt=$(TOP_PLATFORM)/sg13g2.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
 	  -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_SRAM) \
 	    views/event_readout.lef $(TOP_STRIP_LEF)" \
 	  -rd gds="$(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $(TOP_KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(TOP_STRIP_COPY)/final.gds" \
 	  -rd allow_empty='event_readout|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  -r flow/lib/gds_merge.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
-	@tail -1 $(TOP_BUILD)/logs/gds.log
+	  -r flow/lib/gds_merge.py
 
 # Flat timing of both levels, a session for each corner and mode. Each level's netlist and parasitics come from
 # its last sign-off run where one has written them, else from its flow, whose one extraction serves both corners.

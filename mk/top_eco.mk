@@ -29,3 +29,65 @@ eco-sources: $(ECO_BUILD)/sources.done
 
 TARGETS += eco-sources
 .PHONY: eco-sources
+
+# Synthesize the patched design as the release top is synthesized
+ECO_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/sources.done $(call stamps,$(TOP_SDC_FILES) tools/synth.tcl $(TOP_STRIP_VIEWS))
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco: synthesis of the patched design, log in $(ECO_BUILD)/logs/synth.log"
+	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(ECO_BUILD) SYNTH_FILES="$(ECO_TOP_RTL)" \
+	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SIGNOFF_DIR) \
+	  $(call synthesis) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/logs/synth.log
+
+# List the change: the cones of every input whose fan-in differs from the release netlist's
+ECO_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib \
+  $(STRIP_BUILD)/corner_strip_slow.lib
+
+$(ECO_BUILD)/change.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(call stamps,flow/lib/eco_change.py)
+	python3 flow/lib/eco_change.py --old $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v --liberty $(ECO_LIBS) --out $@
+
+# Change the routed release database, then mend what sign-off's parasitics of that layout show
+ECO_ENV = $(TOP_ENV) BUILD=$(ECO_BUILD) CORNERS="slow fast" SHIFT_SDC=constraints/corner_detector_shift.sdc
+ECO_SCRIPTS := $(call stamps,$(TOP_FLOW)/functional_eco.tcl) $(TOP_SETUP) $(TOP_REPORTS)
+ECO_SIGNOFF := $(ECO_BUILD)/eco_signoff
+ECO_SPEF := slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO_BUILD)/8_1_counters.odb: $(TOP_BUILD)/7_eco.odb $(ECO_BUILD)/change.tcl $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) ECO_START=$(TOP_BUILD)/7_eco.odb ECO_CHANGE=$(ECO_BUILD)/change.tcl ECO_OUTPUT=8_1_counters \
+	  $(call layout,$(ECO_BUILD)/logs/8_1_counters.log,$(TOP_FLOW)/functional_eco.tcl)
+
+$(ECO_BUILD)/eco_signoff.done: $(ECO_BUILD)/8_1_counters.odb $(call stamps,signoff/corner_detector_eco.toml)
+	@echo "eco: sign-off extraction of 8_1_counters.def, log in $(ECO_BUILD)/logs/eco_signoff.log"
+	@signoff run -j $(SIGNOFF_CORES) --only parasitics -D layout=8_1_counters --out $(ECO_SIGNOFF) \
+	  signoff/corner_detector_eco.toml > $(ECO_BUILD)/logs/eco_signoff.log 2>&1 \
+	  && grep -q '^PASS  parasitics' $(ECO_BUILD)/logs/eco_signoff.log \
+	  || { tail -5 $(ECO_BUILD)/logs/eco_signoff.log; echo "eco: sign-off extraction of 8_1_counters.def failed"; exit 1; }
+	@for spef in $(filter %.spef,$(ECO_SPEF)); do \
+	  test -s $$spef || { echo "eco: no sign-off parasitics in $$spef"; exit 1; }; done
+	@touch $@
+
+$(ECO_BUILD)/8_2_eco.odb: $(ECO_BUILD)/eco_signoff.done $(ECO_SCRIPTS)
+	$(ECO_ENV) ECO_START=$(ECO_BUILD)/8_1_counters.odb ECO_HELD=$(ECO_BUILD)/reports/8_1_counters_held.txt \
+	  ECO_OUTPUT=8_2_eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 ECO_PARASITICS="$(ECO_SPEF)" \
+	  $(call layout,$(ECO_BUILD)/logs/8_2_eco.log,$(TOP_FLOW)/functional_eco.tcl)
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/8_2_eco.odb
+	cp $(ECO_BUILD)/8_2_eco.def $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(call stamps,$(TOP_STRIP_COPY)/final.gds flow/lib/gds_merge.py)
+	@echo "eco: GDS, log in $(ECO_BUILD)/logs/gds.log"
+	@$(call top_gds_merge,$<,$@) > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+eco-synth: $(ECO_BUILD)/synth.v
+eco-change: $(ECO_BUILD)/change.tcl
+eco-layout: $(ECO_BUILD)/8_1_counters.odb
+eco-final: $(ECO_BUILD)/8_2_eco.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+TARGETS += eco-synth eco-change eco-layout eco-final eco-gds
+.PHONY: eco-synth eco-change eco-layout eco-final eco-gds
