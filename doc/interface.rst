@@ -259,7 +259,9 @@ register reset (``axi_rst_n``)                  CORNERS returns to 0 with K and 
 A clear acts at one core edge only, E+1. For example, with a clear at E and one word delivered at each of E+1 and
 E+2, an EVENTS read whose handshake is at E+2 returns 1, and a read at E+4 or later returns 2. An EVENTS read at
 the edge of a corner word's delivery leaves that word out of both EVENTS and CORNERS, so the pair never shows a
-corner that EVENTS does not count. Reads of EVENTS during a core reset return 0 and set CORNERS to 0.
+corner that EVENTS does not count. An EVENTS read whose handshake is at A+3 or later, while the core reset lasts,
+returns 0 and sets CORNERS to 0. After the reset ends, the counts take every delivery, the first of which comes
+once the surface clear has finished.
 
 Resets
 ------
@@ -272,11 +274,13 @@ synchronously, through their D input, from the synchronized reset. Their reset i
 =============== ========================= =======================================================================
 Reset           Minimum length            Effect
 =============== ========================= =======================================================================
-``rst_n``       4 core cycles             every event in flight is dropped; the surface, region lists, order
-                                          and sequence count are cleared; ``score_valid`` and ``event_ready``
-                                          are low; K, THRESHOLD and the AXI port are unaffected
-``axi_rst_n``   4 AXI cycles (8 core)     K and THRESHOLD return to their reset values; any AXI transfer in
-                                          progress is dropped; the core goes on scoring
+``rst_n``       4 core cycles             every event in flight is dropped; the surface, region lists, order,
+                                          sequence count and both counts are cleared; ``score_valid`` and
+                                          ``event_ready`` are low; K, THRESHOLD, CORNERS and the AXI port are
+                                          unaffected
+``axi_rst_n``   4 AXI cycles (8 core)     K, THRESHOLD and CORNERS return to their reset values; any AXI
+                                          transfer in progress is dropped; the core goes on scoring and
+                                          counting
 both            the longer of the two     both effects
 =============== ========================= =======================================================================
 
