@@ -126,3 +126,34 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
      - low
      - None in the RTL. The equivalence check treats that unknown as free.
      - ``make strip-equiv``
+   * - E1
+     - Release 1.1. The clear of the counts is registered on ``axi_clk`` at the write handshake edge E, so it is
+       high from E to E+2 and the counts on ``clk`` see it at E+1 and E+2. A word delivered at E+1 makes EVENTS
+       1, the second clear at E+2 takes it away, and a read at E+2 returns 1 while every later read returns 0.
+       Firmware that subtracts two reads then gets 2\ :sup:`32` - 1.
+     - medium
+     - The counts take the clear only at the first core edge after the handshake, qualified by the AXI clock
+       gate's enable register, which is low in exactly that cycle. The specification states which deliveries
+       each count holds around a clear, a read and each reset, to the edge.
+     - bench ``test=axi`` (a clear with a word delivered at E+1 and at E+2, a read at E+2 and later, against
+       the model), ``test=resets`` (a clear in each cycle around a register reset), ``make count-proof``
+   * - E2
+     - Release 1.1. With CORNERS on ``clk``, its load at the EVENTS read is decoded from ``s_axi_arvalid`` and
+       ``s_axi_araddr``, which arrive 7.8 ns into the AXI cycle and leave 8.695 - 7.8 - 0.26 = 0.64 ns to the
+       next core edge. Loading one core edge later breaks the pair: after a clear, a corner word delivered at
+       E leaves EVENTS 0 and CORNERS 1.
+     - medium
+     - CORNERS is a register on ``axi_clk`` beside the read data register, loaded at the same edge as the read
+       data. Only the two counts stay on ``clk``.
+     - bench ``test=axi`` (an EVENTS read at the edge of a corner word's delivery, back-to-back pairs in a
+       stream), sign-off timing of the read path in ``func`` at the slow corner (``corner_detector_eco``)
+   * - E3
+     - Release 1.1. A routed database has its empty sites filled, and the ECO also deletes the cells that it
+       replaces, so placing about 113 new scan flops and their logic either finds no free site or fails the
+       [frozen] placement check on the first filler it removes.
+     - medium
+     - The ECO removes the south band's filler, deletes the replaced gates, holds every other cell of the
+       release, places the new cells and refills the band with filler of its own name. The removed filler and
+       the replaced gates are the [frozen] exceptions, each with its reason, and the change's size has goals
+       of its own.
+     - whole sign-off run of ``signoff/corner_detector_eco.toml`` ([frozen] and goals)

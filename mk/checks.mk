@@ -73,6 +73,7 @@ scan-flush-negative:
 
 # Four-state reset run of the RTL with the readout macro's bench model
 XPROP_BUILD := build/xprop
+XPROP_DESIGN ?= design.json
 XPROP_TIMEOUT ?= 900
 
 # Run the reset bench on a file list, true only on a clean pass: $(call reset_run,FILE_LIST,LOG)
@@ -83,7 +84,7 @@ reset_run = echo "reset-x: running the simulator, log in $(2)"; start=$$(date +%
 
 reset-x:
 	@mkdir -p $(XPROP_BUILD)
-	@python3 tests/xprop/file_list.py $(XPROP_BUILD)/reset.f
+	@python3 tests/xprop/file_list.py $(XPROP_BUILD)/reset.f --design $(XPROP_DESIGN)
 	@$(call reset_run,$(XPROP_BUILD)/reset.f,$(XPROP_BUILD)/reset.log) \
 	  || { grep -m 20 'ERROR' $(XPROP_BUILD)/reset.log; echo "reset-x: FAIL"; exit 1; }
 

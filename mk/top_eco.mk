@@ -58,6 +58,7 @@ ECO_SPEF := slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(ECO_SIGNO
 $(ECO_BUILD)/8_1_counters.odb: $(TOP_BUILD)/7_eco.odb $(ECO_BUILD)/change.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) ECO_START=$(TOP_BUILD)/7_eco.odb ECO_CHANGE=$(ECO_BUILD)/change.tcl ECO_OUTPUT=8_1_counters \
+	  ECO_ANCHOR_CELLS='u_counter.*' ECO_ANCHOR_NEAR='u_egress.score_data*' \
 	  $(call layout,$(ECO_BUILD)/logs/8_1_counters.log,$(TOP_FLOW)/functional_eco.tcl)
 
 $(ECO_BUILD)/eco_signoff.done: $(ECO_BUILD)/8_1_counters.odb $(call stamps,signoff/corner_detector_eco.toml)
@@ -91,3 +92,56 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 TARGETS += eco-synth eco-change eco-layout eco-final eco-gds
 .PHONY: eco-synth eco-change eco-layout eco-final eco-gds
+
+# Proof of the event and corner counts on the patched RTL, for the bits that no bench run reaches
+COUNT_JOB := tests/formal/event_counter.sby
+COUNT_BUILD := build/formal/counts
+
+# Run one task of the count job: $(call count_task,TASK)
+count_task = mkdir -p $(COUNT_BUILD); \
+  { sby -f -d $(COUNT_BUILD)/$(1) $(COUNT_JOB) $(1) 2>&1; echo "count-proof: exit $$?"; } > $(COUNT_BUILD)/$(1).log; \
+  grep -E 'DONE|summary:|Assert failed|successful proof|^count-proof: exit' $(COUNT_BUILD)/$(1).log | sed 's/^SBY *[0-9:]* */count-proof: $(1): /'
+
+# Copy a source with one line changed, or fail where the line is gone: $(call count_mutant,SOURCE,OLD,NEW,COPY)
+count_mutant = awk -v old="$(2)" -v new="$(3)" '{ at = index($$0, old); if (at) { $$0 = substr($$0, 1, at - 1) new \
+  substr($$0, at + length(old)); changed++ } print } END { exit changed != 1 }' $(1) > $(4) \
+  || { echo "count-proof: the line to change is not in $(1)"; exit 1; }
+
+count-proof: $(ECO_BUILD)/sources.done
+	@echo "count-proof: k-induction and covers on $(ECO_SRC)/rtl/top/event_counter.sv and control_regs.sv"
+	@$(call count_task,proof)
+	@grep -q 'DONE (PASS, rc=0)' $(COUNT_BUILD)/proof.log || { echo "count-proof: FAIL, not proved"; exit 1; }
+	@$(call count_task,cover)
+	@grep -q 'DONE (PASS, rc=0)' $(COUNT_BUILD)/cover.log || { echo "count-proof: FAIL, a cover was not reached"; exit 1; }
+	@echo "count-proof: PASS, both counts and the pair read follow the specification in every bit"
+
+# Each proof must fail on a count that loses its top bit and on a read that loses bit 20 of EVENTS
+count-proof-negative: $(ECO_BUILD)/sources.done
+	@mkdir -p build/formal
+	@$(call count_mutant,$(ECO_SRC)/rtl/top/event_counter.sv,event_count <= event_count + 32'd1;,event_count <= {1'b0$(comma) event_count[30:0] + 31'd1};,build/formal/event_counter_mutant.sv)
+	@$(call count_mutant,$(ECO_SRC)/rtl/top/control_regs.sv,EVENTS_INDEX: read_value = event_count;,EVENTS_INDEX: read_value = {event_count[31:21]$(comma) 1'b0$(comma) event_count[19:0]};,build/formal/control_regs_mutant.sv)
+	@$(call count_task,negative_count)
+	@grep -q 'DONE (FAIL, rc=2)' $(COUNT_BUILD)/negative_count.log || { echo "count-proof-negative: FAIL, the broken count passed"; exit 1; }
+	@$(call count_task,negative_read)
+	@grep -q 'DONE (FAIL, rc=2)' $(COUNT_BUILD)/negative_read.log || { echo "count-proof-negative: FAIL, the broken read passed"; exit 1; }
+	@echo "count-proof-negative: PASS, both broken copies fail the proof"
+
+comma := ,
+TARGETS += count-proof count-proof-negative
+.PHONY: count-proof count-proof-negative
+
+# Stitching report of the changed top: the release's chains with the new registers where they now stand
+$(ECO_BUILD)/reports/scan_chains.txt: $(ECO_BUILD)/8_2_eco.odb $(call stamps,$(TOP_FLOW)/scan_report.tcl)
+	$(TOP_ENV) SCAN_STAGE=$(ECO_BUILD)/8_2_eco.odb SCAN_START_REPORT=$(TOP_BUILD)/reports/scan_chains.txt SCAN_REPORT=$@ \
+	  $(call layout,$(ECO_BUILD)/logs/scan_report.log,$(TOP_FLOW)/scan_report.tcl)
+
+# The project's own checks on release 1.1: scan flush of the changed chains, the four-state reset run of the
+# patched RTL, and the readout rail on the ECO's sign-off run
+ECO_SIGNOFF_RUN ?= build/signoff/corner_detector_eco
+eco-checks: $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/scan_chains.txt $(ECO_BUILD)/sources.done
+	@$(MAKE) --no-print-directory checks SCAN_TOP_DEF=$(ECO_BUILD)/final.def \
+	  SCAN_TOP_REPORT=$(ECO_BUILD)/reports/scan_chains.txt SCAN_BUILD=build/scan_eco \
+	  XPROP_DESIGN=$(ECO_BUILD)/design.json XPROP_BUILD=build/xprop_eco RAIL_RUN=$(ECO_SIGNOFF_RUN)
+
+TARGETS += eco-checks
+.PHONY: eco-checks

@@ -36,6 +36,12 @@ step lock signoff lock
 step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip-front"
 step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,coverage,mutants --out "$out/top-front"
 
+# Release 1.1: the patched sources, bench and mutants, and the proof of the counts
+step eco-sources make eco-sources
+step eco-front signoff run -j 8 signoff/corner_detector_eco.toml --only lock,design,bench,coverage,mutants --out "$out/eco-front"
+step count-proof make count-proof
+step count-proof-negative make count-proof-negative
+
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
 
@@ -46,6 +52,8 @@ step strip-place make ci-place
 step strip-early signoff run -j 8 signoff/corner_strip.toml --early build/corner_strip/placed.def --out "$out/strip-early"
 step top-synth make top-synth
 step top-early signoff run -j 8 signoff/corner_detector.toml --early build/corner_detector/synth.v --out "$out/top-early"
+step eco-synth make eco-synth
+step eco-early signoff run -j 8 signoff/corner_detector_eco.toml --early build/eco/synth.v --out "$out/eco-early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -156,6 +156,11 @@ proc count_misses {} {
   incr misses [sta::max_slew_violation_count]
   incr misses [sta::max_capacitance_violation_count]
   incr misses [sta::max_fanout_violation_count]
+  dict for {scene slack} [shift_hold_slacks] {
+    if {$slack < $::hold_margin} {
+      incr misses
+    }
+  }
   return $misses
 }
 
@@ -463,13 +468,19 @@ proc hold_start {hold} {
 }
 
 # Start each new cell at the mean of the pins it reaches, the new cells' own as they settle
-proc spread_new_cells {cells rounds} {
+proc spread_new_cells {cells rounds anchors} {
   set block [ord::get_db_block]
   foreach inst $cells {
     set at([$inst getName]) ""
   }
+  dict for {name point} $anchors {
+    set at($name) $point
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $cells {
+      if {[dict exists $anchors [$inst getName]]} {
+        continue
+      }
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -530,7 +541,33 @@ proc place_new_cells {} {
   hold_start 0
 }
 
-spread_new_cells [dict values $new_cells] 40
+# The counts start beside the egress register, whose port handshake they count; the rest follows them
+set anchor_cells [env_or ECO_ANCHOR_CELLS]
+set anchor_near [env_or ECO_ANCHOR_NEAR]
+set anchors {}
+if {$anchor_cells ne ""} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match $anchor_near [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+      lassign [inst_center $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "eco: no cell of the start matches $anchor_near"
+  }
+  set point [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+  dict for {name inst} $new_cells {
+    if {[string match $anchor_cells $name]} {
+      dict set anchors $name $point
+    }
+  }
+  puts [format "eco: %d cells start at %.1f %.1f um, the middle of %s" [dict size $anchors] \
+    [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $anchor_near]
+}
+spread_new_cells [dict values $new_cells] 40 $anchors
 place_new_cells
 
 # Move each load of a leaf to the copy of its signal nearest to it, within the fanout limit
@@ -964,7 +1001,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed_cells] cells of the start resized or moved: [lrange $changed_cells 0 5]"
 unroute_changed_nets $before
 global_route -end_incremental
-filler_placement $fillers
+filler_placement -prefix ECO_FILLER_ $fillers
 global_connect
 detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 if {[check_antennas]} {
@@ -972,7 +1009,7 @@ if {[check_antennas]} {
   hold_start 1
   detailed_placement
   hold_start 0
-  filler_placement $fillers
+  filler_placement -prefix ECO_FILLER_ $fillers
   global_connect
   detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 }

@@ -25,13 +25,14 @@ def main():
 
     replacements = dict(item.split("=", 1) for item in args.replace)
     files = json.load(open(args.design))["files"]
-    if BLACK_BOX not in files:
+    black_boxes = [name for name in files if name == BLACK_BOX or name.endswith("/" + BLACK_BOX)]
+    if len(black_boxes) != 1:
         raise SystemExit(f"file-list: {args.design} no longer names {BLACK_BOX}")
     if unknown := sorted(set(replacements) - set(files)):
         raise SystemExit(f"file-list: {args.design} does not name {', '.join(unknown)}")
 
     # Swap the readout macro's black box for the bench model
-    rtl = [replacements.get(name, name) for name in files if name != BLACK_BOX]
+    rtl = [replacements.get(name, name) for name in files if name != black_boxes[0]]
     lines = ["+define+FUNCTIONAL"] + MODELS + rtl + READOUT_MODEL + ["tests/xprop/reset_tb.sv"]
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
