@@ -1,15 +1,44 @@
 # Hand-off views of both levels
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
-HANDOFF_CHECKS := build/handoff_checks
-HANDOFF_NEGATIVE := build/handoff_negative
+# Releases of the top. Release 1.1 is the counters' ECO on the layout of release 1.0 and keeps its partition,
+# pins and outline. Its hand-off is the main one, and release 1.0's is built beside it on request
+# (HANDOFF_RELEASE=1.0).
+HANDOFF_RELEASE ?= 1.1
+
+HANDOFF_LAYOUT_1.0 := build/corner_detector
+HANDOFF_STAGE_1.0 := 7_eco
+HANDOFF_CONFIG_1.0 := signoff/corner_detector.toml
+HANDOFF_FOLDER_1.0 := build/handoff/1.0
+HANDOFF_COMMITTED_1.0 := views/1.0
+
+HANDOFF_LAYOUT_1.1 := build/eco
+HANDOFF_STAGE_1.1 := 8_2_eco
+HANDOFF_CONFIG_1.1 := signoff/corner_detector_eco.toml
+HANDOFF_FOLDER_1.1 := build/handoff
+HANDOFF_COMMITTED_1.1 := views
+HANDOFF_PREVIOUS_1.1 := 1.0
+
+ifeq ($(HANDOFF_FOLDER_$(HANDOFF_RELEASE)),)
+$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0 and 1.1)
+endif
+
+# The top's layout folder, final stage, sign-off configuration and run can each be named by a caller, such as
+# the folders of a later ECO or of a sign-off extraction run
+HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUT_$(HANDOFF_RELEASE))
+HANDOFF_TOP_STAGE ?= $(HANDOFF_STAGE_$(HANDOFF_RELEASE))
+HANDOFF_TOP_CONFIG ?= $(HANDOFF_CONFIG_$(HANDOFF_RELEASE))
+HANDOFF_TOP_SIGNOFF ?= build/signoff/$(basename $(notdir $(HANDOFF_TOP_CONFIG)))
+HANDOFF_STRIP_SIGNOFF ?= build/signoff/corner_strip
+
+HANDOFF := $(HANDOFF_FOLDER_$(HANDOFF_RELEASE))
+HANDOFF_COMMITTED := $(HANDOFF_COMMITTED_$(HANDOFF_RELEASE))
+HANDOFF_WORK := build/handoff_work/$(HANDOFF_RELEASE)
+HANDOFF_CHECKS := build/handoff_checks/$(HANDOFF_RELEASE)
+HANDOFF_NEGATIVE := build/handoff_negative/$(HANDOFF_RELEASE)
 HANDOFF_NOTES := $(HANDOFF_WORK)/notes
 HANDOFF_TOOL := python3 flow/lib/handoff.py
 HANDOFF_STAMP := $(call stamps,flow/lib/handoff.py)
 
-HANDOFF_STRIP_SIGNOFF ?= build/signoff/corner_strip
-HANDOFF_TOP_SIGNOFF ?= build/signoff/corner_detector
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 handoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
@@ -21,7 +50,7 @@ HANDOFF_STRIP_VIEWS := $(HANDOFF)/corner_strip.lef $(foreach corner,$(HANDOFF_CO
 HANDOFF_TOP_VIEWS := $(HANDOFF)/corner_detector.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/corner_detector_$(corner).lib)
 HANDOFF_MODES_strip := $(shell $(HANDOFF_TOOL) modes signoff/corner_strip.toml)
-HANDOFF_MODES_top := $(shell $(HANDOFF_TOOL) modes signoff/corner_detector.toml)
+HANDOFF_MODES_top := $(shell $(HANDOFF_TOOL) modes $(HANDOFF_TOP_CONFIG))
 HANDOFF_READOUT := $(HANDOFF)/event_readout.lef $(HANDOFF)/event_readout.sv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/event_readout_$(call handoff_corner,$(corner)).lib)
 HANDOFF_FILES := $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_READOUT) \
@@ -33,9 +62,10 @@ HANDOFF_FILES := $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_READOUT) 
 # it never starts a layout stage and takes each level's final database as it stands.
 HANDOFF_STRIP_INPUTS := $(addprefix $(STRIP_BUILD)/,final.odb final.def final.gds corner_strip.lef \
   corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib) $(STRIP_SDC_FILES)
-HANDOFF_TOP_INPUTS := $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_SDC_FILES) \
-  constraints/corner_detector_shift.sdc $(addprefix $(STRIP_BUILD)/,corner_strip.lef corner_strip_slow.lib \
-  corner_strip_typ.lib corner_strip_fast.lib)
+HANDOFF_TOP_FINAL := $(HANDOFF_TOP_LAYOUT)/$(HANDOFF_TOP_STAGE)
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/final.gds \
+  $(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
+  $(addprefix $(STRIP_BUILD)/,corner_strip.lef corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib)
 handoff_signoff_files = $(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
 
 $(HANDOFF_WORK)/corner_strip.inputs: FORCE
@@ -45,7 +75,7 @@ $(HANDOFF_WORK)/corner_strip.inputs: FORCE
 $(HANDOFF_WORK)/corner_detector.inputs: FORCE
 	@$(HANDOFF_TOOL) inputs $@ --required $(HANDOFF_TOP_INPUTS) \
 	  --optional $(call handoff_signoff_files,$(HANDOFF_TOP_SIGNOFF)) \
-	  $(foreach name,7_eco 7_eco_slow 7_eco_typ 7_eco_fast,$(TOP_BUILD)/$(name).spef)
+	  $(foreach corner,_slow _typ _fast,$(HANDOFF_TOP_FINAL)$(corner).spef) $(HANDOFF_TOP_FINAL).spef
 
 # Take the partition's views as its flow wrote them, each newer than the final database
 $(HANDOFF_STRIP_VIEWS): $(HANDOFF)/%: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP)
@@ -53,8 +83,11 @@ $(HANDOFF_STRIP_VIEWS): $(HANDOFF)/%: $(HANDOFF_WORK)/corner_strip.inputs $(HAND
 	  --generator "make handoff (flow/corner_strip/views.tcl)"
 
 # Write the top's abstract and one timing view a corner, each in a session of its own, with the partitions,
-# SRAMs and readout macro timed by their own views at that corner
-HANDOFF_TOP_ENV := $(TOP_ENV) STAGE=$(TOP_BUILD)/7_eco.odb \
+# SRAMs and readout macro timed by their own views at that corner. The sessions write into the release's work
+# folder, so that the hand-off leaves the layout folders as they are.
+HANDOFF_TOP_BUILD := $(HANDOFF_WORK)/top
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_TOP_ENV := $(TOP_ENV) BUILD=$(HANDOFF_TOP_BUILD) STAGE=$(HANDOFF_TOP_FINAL).odb \
   MACRO_LEFS="$(TOP_SRAM) views/event_readout.lef $(STRIP_BUILD)/corner_strip.lef" \
   MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib $(STRIP_BUILD)/corner_strip_slow.lib" \
   MACRO_TYP_LIBS="$(TOP_SRAM_VIEW)_typ_1p20V_25C.lib views/event_readout_typ_1p20V_25C.lib $(STRIP_BUILD)/corner_strip_typ.lib" \
@@ -62,25 +95,27 @@ HANDOFF_TOP_ENV := $(TOP_ENV) STAGE=$(TOP_BUILD)/7_eco.odb \
     $(STRIP_BUILD)/corner_strip_fast.lib"
 HANDOFF_TOP_SCRIPTS := $(call stamps,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl)
 
-$(TOP_BUILD)/corner_detector.lef: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_TOP_SCRIPTS)
-	@mkdir -p $(TOP_BUILD)/logs
-	@echo "handoff: top abstract, log in $(TOP_BUILD)/logs/views_lef.log"
-	@$(HANDOFF_TOP_ENV) VIEW=lef $(call layout,$(TOP_BUILD)/logs/views_lef.log,$(TOP_FLOW)/views.tcl) > /dev/null
+$(HANDOFF_TOP_BUILD)/corner_detector.lef: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_TOP_SCRIPTS)
+	@mkdir -p $(HANDOFF_TOP_BUILD) $(HANDOFF_LOGS)
+	@echo "handoff: top abstract of release $(HANDOFF_RELEASE), log in $(HANDOFF_LOGS)/views_lef.log"
+	@$(HANDOFF_TOP_ENV) VIEW=lef $(call layout,$(HANDOFF_LOGS)/views_lef.log,$(TOP_FLOW)/views.tcl) > /dev/null
 
 # The views take the wires of sign-off's extraction where its last run judged this layout, else the flow's
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/corner_detector_func_view.sdc
 
-$(TOP_BUILD)/corner_detector_%.lib: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_VIEW_SDC) $(HANDOFF_TOP_SCRIPTS)
-	@mkdir -p $(TOP_BUILD)/logs
-	@spef=$$($(HANDOFF_TOOL) parasitics --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(TOP_BUILD)/final.def \
-	    --signoff $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef \
-	    --flow $(TOP_BUILD)/7_eco_$*.spef $(TOP_BUILD)/7_eco.spef) || { echo "$$spef"; exit 1; }; \
-	  echo "handoff: top timing view at $*, wires from $$spef, log in $(TOP_BUILD)/logs/views_$*.log"; \
+$(HANDOFF_TOP_BUILD)/corner_detector_%.lib: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_VIEW_SDC) \
+    $(HANDOFF_TOP_SCRIPTS)
+	@mkdir -p $(HANDOFF_TOP_BUILD) $(HANDOFF_LOGS)
+	@spef=$$($(HANDOFF_TOOL) parasitics --report $(HANDOFF_TOP_SIGNOFF)/report.json \
+	    --def $(HANDOFF_TOP_LAYOUT)/final.def --signoff $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef \
+	    --flow $(HANDOFF_TOP_FINAL)_$*.spef $(HANDOFF_TOP_FINAL).spef) || { echo "$$spef"; exit 1; }; \
+	  echo "handoff: top timing view of release $(HANDOFF_RELEASE) at $*, wires from $$spef," \
+	    "log in $(HANDOFF_LOGS)/views_$*.log"; \
 	  $(HANDOFF_TOP_ENV) CORNERS=$* VIEW=$* FLOW_SDC=$(HANDOFF_VIEW_SDC) VIEW_SPEF=$$spef \
-	    $(call layout,$(TOP_BUILD)/logs/views_$*.log,$(TOP_FLOW)/views.tcl) > /dev/null \
+	    $(call layout,$(HANDOFF_LOGS)/views_$*.log,$(TOP_FLOW)/views.tcl) > /dev/null \
 	  && echo "timed on the wires of $$spef" > $@.wires
 
-$(HANDOFF_TOP_VIEWS): $(HANDOFF)/%: $(TOP_BUILD)/% $(HANDOFF_STAMP)
+$(HANDOFF_TOP_VIEWS): $(HANDOFF)/%: $(HANDOFF_TOP_BUILD)/% $(HANDOFF_STAMP)
 	@$(HANDOFF_TOOL) view $< $@ --notes $(HANDOFF_NOTES) --detail $<.wires \
 	  --generator "make handoff (flow/corner_detector/views.tcl)"
 
@@ -95,28 +130,28 @@ $(HANDOFF)/corner_strip.gds: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP
 	  --def $(STRIP_BUILD)/final.def --notes $(HANDOFF_NOTES)
 
 $(HANDOFF)/corner_detector.gds: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) copy $(TOP_BUILD)/final.gds $@ --report $(HANDOFF_TOP_SIGNOFF)/report.json \
-	  --def $(TOP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+	@$(HANDOFF_TOOL) copy $(HANDOFF_TOP_LAYOUT)/final.gds $@ --report $(HANDOFF_TOP_SIGNOFF)/report.json \
+	  --def $(HANDOFF_TOP_LAYOUT)/final.def --notes $(HANDOFF_NOTES)
 
 # Write each level's netlists, with and without supply pins
 HANDOFF_NETLIST_SCRIPT := $(call stamps,flow/lib/netlists.tcl)
 
 $(HANDOFF)/corner_strip.v $(HANDOFF)/corner_strip.pg.v &: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_NETLIST_SCRIPT)
-	@mkdir -p $(HANDOFF) $(STRIP_LOGS)
-	@echo "handoff: partition netlists, log in $(STRIP_LOGS)/handoff_netlists.log"
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@echo "handoff: partition netlists, log in $(HANDOFF_LOGS)/strip_netlists.log"
 	@$(STRIP_ENV) STAGE=$(STRIP_BUILD)/final.odb NETLIST=$(HANDOFF)/corner_strip.v PG_NETLIST=$(HANDOFF)/corner_strip.pg.v \
-	  $(call layout,$(STRIP_LOGS)/handoff_netlists.log,flow/lib/netlists.tcl) > /dev/null
+	  $(call layout,$(HANDOFF_LOGS)/strip_netlists.log,flow/lib/netlists.tcl) > /dev/null
 	@for file in corner_strip.v corner_strip.pg.v; do $(HANDOFF_TOOL) note $(HANDOFF)/$$file --notes $(HANDOFF_NOTES) \
 	  "$(STRIP_BUILD)/final.odb, written by flow/lib/netlists.tcl"; done
 
 $(HANDOFF)/corner_detector.v $(HANDOFF)/corner_detector.pg.v &: $(HANDOFF_WORK)/corner_detector.inputs \
     $(HANDOFF_NETLIST_SCRIPT)
-	@mkdir -p $(HANDOFF) $(TOP_BUILD)/logs
-	@echo "handoff: top netlists, log in $(TOP_BUILD)/logs/handoff_netlists.log"
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	@echo "handoff: top netlists of release $(HANDOFF_RELEASE), log in $(HANDOFF_LOGS)/top_netlists.log"
 	@$(HANDOFF_TOP_ENV) NETLIST=$(HANDOFF)/corner_detector.v PG_NETLIST=$(HANDOFF)/corner_detector.pg.v \
-	  $(call layout,$(TOP_BUILD)/logs/handoff_netlists.log,flow/lib/netlists.tcl) > /dev/null
+	  $(call layout,$(HANDOFF_LOGS)/top_netlists.log,flow/lib/netlists.tcl) > /dev/null
 	@for file in corner_detector.v corner_detector.pg.v; do $(HANDOFF_TOOL) note $(HANDOFF)/$$file --notes $(HANDOFF_NOTES) \
-	  "$(TOP_BUILD)/7_eco.odb, written by flow/lib/netlists.tcl"; done
+	  "$(HANDOFF_TOP_FINAL).odb, written by flow/lib/netlists.tcl"; done
 
 # Copy sign-off's parasitics of the slow and fast corners, from a run that judged this very layout
 $(HANDOFF)/corner_strip_%.spef: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_STAMP)
@@ -125,7 +160,7 @@ $(HANDOFF)/corner_strip_%.spef: $(HANDOFF_WORK)/corner_strip.inputs $(HANDOFF_ST
 
 $(HANDOFF)/corner_detector_%.spef: $(HANDOFF_WORK)/corner_detector.inputs $(HANDOFF_STAMP)
 	@$(HANDOFF_TOOL) copy $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef $@ \
-	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(TOP_BUILD)/final.def --notes $(HANDOFF_NOTES)
+	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(HANDOFF_TOP_LAYOUT)/final.def --notes $(HANDOFF_NOTES)
 
 # Concatenate the constraints of each mode that sign-off times, with each clock arrival call marked
 $(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) signoff/corner_strip.toml) $(HANDOFF_STAMP)
@@ -133,18 +168,15 @@ $(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) signo
 	  --generator "make handoff (flow/lib/handoff.py)"
 
 $(HANDOFF_WORK)/corner_detector_%_calls.sdc: $(call stamps,$(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
-    signoff/corner_detector.toml) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --mark \
+    $(HANDOFF_TOP_CONFIG)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_TOP_CONFIG) --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
 # Resolve the calls on each level's final layout with sign-off's parasitics at every corner, so that the
-# hand-off constraints source nothing. A caller can name the top's layout and sign-off folders, such as those
-# of a later ECO, and the reference pins then come from that layout.
+# hand-off constraints source nothing. The top's reference pins come from the layout of its release.
 HANDOFF_STRIP_LAYOUT ?= $(STRIP_BUILD)
-HANDOFF_TOP_LAYOUT ?= $(TOP_BUILD)
 HANDOFF_PROCEDURES := $(TOP_SIGNOFF_DIR)/sdc.tcl
 HANDOFF_REFERENCE_SCRIPT := $(call stamps,flow/lib/reference_pins.tcl flow/lib/setup.tcl)
-HANDOFF_REFERENCE_LOGS := $(HANDOFF_WORK)/logs
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
 .PRECIOUS: $(foreach level,corner_strip corner_detector,$(HANDOFF_WORK)/$(level)_%_calls.sdc $(HANDOFF_WORK)/$(level)_%.references)
 
@@ -166,21 +198,21 @@ $(HANDOFF_WORK)/corner_detector_references.inputs: FORCE
 
 $(HANDOFF_WORK)/corner_strip_%.references: $(HANDOFF_WORK)/corner_strip_%_calls.sdc \
     $(HANDOFF_WORK)/corner_strip_references.inputs $(HANDOFF_REFERENCE_SCRIPT)
-	@mkdir -p $(HANDOFF_REFERENCE_LOGS)
+	@mkdir -p $(HANDOFF_LOGS)
 	@$(HANDOFF_TOOL) judged $(HANDOFF_STRIP_SIGNOFF)/report.json $(HANDOFF_STRIP_LAYOUT)/final.def
-	@echo "handoff: partition $* references, log in $(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log"
+	@echo "handoff: partition $* references, log in $(HANDOFF_LOGS)/corner_strip_$*.log"
 	@$(STRIP_ENV) $(call handoff_reference_env,$(HANDOFF_STRIP_LAYOUT),$(HANDOFF_STRIP_SIGNOFF)) REFERENCE_SDC=$< \
-	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log,flow/lib/reference_pins.tcl) \
-	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_REFERENCE_LOGS)/corner_strip_$*.log; exit 1; }
+	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_LOGS)/corner_strip_$*.log,flow/lib/reference_pins.tcl) \
+	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_LOGS)/corner_strip_$*.log; exit 1; }
 
 $(HANDOFF_WORK)/corner_detector_%.references: $(HANDOFF_WORK)/corner_detector_%_calls.sdc \
     $(HANDOFF_WORK)/corner_detector_references.inputs $(HANDOFF_REFERENCE_SCRIPT)
-	@mkdir -p $(HANDOFF_REFERENCE_LOGS)
+	@mkdir -p $(HANDOFF_LOGS)
 	@$(HANDOFF_TOOL) judged $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_LAYOUT)/final.def
-	@echo "handoff: top $* references, log in $(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log"
+	@echo "handoff: top $* references of release $(HANDOFF_RELEASE), log in $(HANDOFF_LOGS)/corner_detector_$*.log"
 	@$(HANDOFF_TOP_ENV) $(call handoff_reference_env,$(HANDOFF_TOP_LAYOUT),$(HANDOFF_TOP_SIGNOFF)) REFERENCE_SDC=$< \
-	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log,flow/lib/reference_pins.tcl) \
-	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_REFERENCE_LOGS)/corner_detector_$*.log; exit 1; }
+	  REFERENCE_CALLS=$@ $(call layout,$(HANDOFF_LOGS)/corner_detector_$*.log,flow/lib/reference_pins.tcl) \
+	  > /dev/null || { grep -h 'references: FAIL' $(HANDOFF_LOGS)/corner_detector_$*.log; exit 1; }
 
 # Write each mode's constraints with the calls replaced by what they resolved to
 $(HANDOFF)/corner_strip_%.sdc: $(HANDOFF_WORK)/corner_strip_%.references $(HANDOFF_STAMP)
@@ -189,7 +221,7 @@ $(HANDOFF)/corner_strip_%.sdc: $(HANDOFF_WORK)/corner_strip_%.references $(HANDO
 	  --notes $(HANDOFF_NOTES) --generator "make handoff (flow/lib/handoff.py, flow/lib/reference_pins.tcl)"
 
 $(HANDOFF)/corner_detector_%.sdc: $(HANDOFF_WORK)/corner_detector_%.references $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_detector.toml --mode $* --references $< \
+	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_TOP_CONFIG) --mode $* --references $< \
 	  --procedures $(HANDOFF_PROCEDURES) --layout $(HANDOFF_TOP_LAYOUT)/final.def --parasitics $(HANDOFF_TOP_SIGNOFF) \
 	  --notes $(HANDOFF_NOTES) --generator "make handoff (flow/lib/handoff.py, flow/lib/reference_pins.tcl)"
 
@@ -242,18 +274,26 @@ handoff_flat = FLAT_CORNER=$(1) FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$(1))" FLA
   FLAT_REPORTS=$(HANDOFF_CHECKS)/flat $(call layout,$(HANDOFF_CHECKS)/flat/func_$(1).log,flow/flat_timing.tcl) > /dev/null
 
 HANDOFF_MANIFEST = $(HANDOFF_TOOL) manifest $(HANDOFF)/MANIFEST.rst --folder $(HANDOFF) --notes $(HANDOFF_NOTES) \
-  --results $(HANDOFF_CHECKS)/results/results.json \
-  --signoff corner_strip=$(HANDOFF_STRIP_SIGNOFF)/report.json,$(STRIP_BUILD)/final.def \
-  corner_detector=$(HANDOFF_TOP_SIGNOFF)/report.json,$(TOP_BUILD)/final.def
+  --results $(HANDOFF_CHECKS)/results/results.json --release $(HANDOFF_RELEASE) --top $(HANDOFF_TOP_FINAL).odb \
+  --config $(HANDOFF_TOP_CONFIG) --signoff corner_strip=$(HANDOFF_STRIP_SIGNOFF)/report.json,$(STRIP_BUILD)/final.def \
+  corner_detector=$(HANDOFF_TOP_SIGNOFF)/report.json,$(HANDOFF_TOP_LAYOUT)/final.def
 
-# One result a view and a constraint file, one more for each abstract's second netlist, one a model corner
+# Compare the top's views with the committed ones of the release before: the pins and outline must stay, and
+# the arcs that came, went or moved are listed
+HANDOFF_PREVIOUS := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
+HANDOFF_CHANGES := $(HANDOFF_CHECKS)/release_changes.txt
+handoff_release = $(HANDOFF_READBACK) --results $(1) release --level corner_detector --views $(2) --previous $(3) \
+  --previous-release $(4) --report $(5)
+
+# One result a view and a constraint file, one more for each abstract's second netlist, one a model corner and
+# one for the comparison with the release before
 HANDOFF_CHECK_COUNT := $(words $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) corner_strip corner_detector slow fast \
-  $(HANDOFF_MODES_strip) $(HANDOFF_MODES_top))
+  $(HANDOFF_MODES_strip) $(HANDOFF_MODES_top) $(HANDOFF_PREVIOUS))
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	@rm -rf $(HANDOFF_CHECKS)/results $(HANDOFF_CHECKS)/flat
 	@mkdir -p $(HANDOFF_CHECKS)/flat
-	@echo "handoff: checks in $(HANDOFF_CHECKS)"
+	@echo "handoff: release $(HANDOFF_RELEASE) of the top from $(HANDOFF_TOP_FINAL).odb, checks in $(HANDOFF_CHECKS)"
 	@$(foreach level,corner_strip corner_detector, \
 	    $(call handoff_level,$(HANDOFF_CHECKS)/results,$(level),$(HANDOFF)/$(level).lef); \
 	    $(foreach corner,$(HANDOFF_CORNERS), \
@@ -269,29 +309,42 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	      --flat-ports $(HANDOFF_CHECKS)/flat/func_$(corner).ports.txt \
 	      --flat-log $(HANDOFF_CHECKS)/flat/func_$(corner).log --flat-files $(addprefix $(HANDOFF)/,corner_detector.v \
 	        corner_strip.v corner_detector_$(corner).spef corner_strip_$(corner).spef);) \
+	  $(if $(HANDOFF_PREVIOUS),$(call handoff_release,$(HANDOFF_CHECKS)/results,$(HANDOFF), \
+	    $(HANDOFF_COMMITTED_$(HANDOFF_PREVIOUS)),$(HANDOFF_PREVIOUS),$(HANDOFF_CHANGES));) \
 	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect $(HANDOFF_CHECK_COUNT); status=$$?; \
 	  $(HANDOFF_MANIFEST) || status=1; \
 	  exit $$status
 
-# Build the views that sign-off compares with the committed ones, one level at a time
+# Build the views that sign-off compares with the committed ones, one level at a time. Release 1.0's top
+# views go to their own folder, for the sign-off run of that release.
 handoff-strip-views: $(HANDOFF_STRIP_VIEWS)
 handoff-top-views: $(HANDOFF_TOP_VIEWS)
 handoff-views: handoff-strip-views handoff-top-views
 
-# Copy the checked views over the committed ones
+handoff-top-views-1.0:
+	@$(MAKE) --no-print-directory handoff-top-views HANDOFF_RELEASE=1.0
+
+# Copy the checked views over the committed ones, the partition's to views/ and the top's to its release's folder
+HANDOFF_UPDATES := $(foreach view,$(notdir $(HANDOFF_STRIP_VIEWS)),views/$(view)) \
+  $(foreach view,$(notdir $(HANDOFF_TOP_VIEWS)),$(HANDOFF_COMMITTED)/$(view))
+
 handoff-update: handoff
-	@for view in $(notdir $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS)); do \
-	  cmp -s $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view unchanged" || \
-	  { cp $(HANDOFF)/$$view views/$$view && echo "handoff-update: views/$$view updated"; }; done
+	@for view in $(HANDOFF_UPDATES); do built=$(HANDOFF)/$$(basename $$view); \
+	  cmp -s $$built $$view && echo "handoff-update: $$view unchanged" || \
+	  { mkdir -p $$(dirname $$view) && cp $$built $$view && echo "handoff-update: $$view updated"; }; done
 
 # Show that the read-back fails on damaged views: the top's abstract without VDD_RO, the slow Liberty cut in
 # half, the slow Liberty handed off as the fast one, func constraints that name a port the top lacks, func
 # constraints that source a missing file, the timing views' func constraints, which source sign-off's
-# procedures, and the fast timing model judged against the slow flat timing of the last make handoff
-handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
-    $(addprefix $(HANDOFF)/corner_detector,.lef _slow.lib _fast.lib .v .pg.v _func.sdc) $(HANDOFF_VIEW_SDC)
+# procedures, the fast timing model judged against the slow flat timing of the last make handoff, and the
+# top's views with the clk pin moved by one track against the hand-off's own
+handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib $(HANDOFF_TOP_VIEWS) \
+    $(addprefix $(HANDOFF)/corner_detector,.v .pg.v _func.sdc) $(HANDOFF_VIEW_SDC)
 	@rm -rf $(HANDOFF_NEGATIVE)
-	@mkdir -p $(HANDOFF_NEGATIVE)
+	@mkdir -p $(HANDOFF_NEGATIVE)/moved
+	@cp $(filter %.lib,$(HANDOFF_TOP_VIEWS)) $(HANDOFF_NEGATIVE)/moved
+	@awk '/^  PIN clk$$/ { inside = 1 } inside && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } \
+	  { print }' $(HANDOFF)/corner_detector.lef > $(HANDOFF_NEGATIVE)/moved/corner_detector.lef
 	@awk '/^  PIN VDD_RO$$/ { skip = 1 } !skip { print } /^  END VDD_RO$$/ { skip = 0 }' $(HANDOFF)/corner_detector.lef \
 	  > $(HANDOFF_NEGATIVE)/corner_detector.lef
 	@head -c $$(( $$(stat -c %s $(HANDOFF)/corner_detector_slow.lib) / 2 )) $(HANDOFF)/corner_detector_slow.lib \
@@ -324,8 +377,14 @@ handoff-negative: $(HANDOFF)/corner_strip.lef $(HANDOFF)/corner_strip_slow.lib \
 	      --flat-ports $(HANDOFF_CHECKS)/flat/func_slow.ports.txt --flat-log $(HANDOFF_CHECKS)/flat/func_slow.log \
 	    > $(HANDOFF_NEGATIVE)/model.log; then echo "handoff-negative: FAIL: the fast model passed against slow flat timing"; failed=1; \
 	  else echo "handoff-negative: the fast model against slow flat timing fails: $$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/model.log)"; fi; \
+	  if $(call handoff_release,$(HANDOFF_NEGATIVE)/release,$(HANDOFF_NEGATIVE)/moved,$(HANDOFF),$(HANDOFF_RELEASE), \
+	      $(HANDOFF_NEGATIVE)/release_changes.txt) > $(HANDOFF_NEGATIVE)/release.log; \
+	    then echo "handoff-negative: FAIL: the views with clk moved passed"; failed=1; \
+	  else echo "handoff-negative: the views with clk moved fail:" \
+	    "$$(grep -m1 'FAIL' $(HANDOFF_NEGATIVE)/release.log)"; fi; \
 	  exit $$failed
 
-HANDOFF_TARGETS := handoff handoff-views handoff-strip-views handoff-top-views handoff-update handoff-negative
+HANDOFF_TARGETS := handoff handoff-views handoff-strip-views handoff-top-views handoff-top-views-1.0 handoff-update \
+  handoff-negative
 TARGETS += $(HANDOFF_TARGETS)
 .PHONY: $(HANDOFF_TARGETS)

@@ -92,11 +92,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "address bits 1 and 0 are ignored, and bytes 2 and 3 of K and THRESHOLD are ignored on writes"
 
-# Hand-off views: the committed copies must equal the ones make handoff builds from this layout
+# Hand-off views of release 1.0: the committed copies must equal the ones make handoff-top-views-1.0 builds from this layout
 [[rebuilt]]
-committed = "views/corner_detector.lef"
-built = "build/handoff/corner_detector.lef"
+committed = "views/1.0/corner_detector.lef"
+built = "build/handoff/1.0/corner_detector.lef"
 
 [[rebuilt]]
-committed = "views/corner_detector_*.lib"
-built = "build/handoff/corner_detector_*.lib"
+committed = "views/1.0/corner_detector_*.lib"
+built = "build/handoff/1.0/corner_detector_*.lib"

@@ -331,6 +331,8 @@ def manifest(args):
     text += [f"Written by ``make handoff`` (``flow/lib/handoff.py``) at commit {commit} (``git describe``: "
              f"{described}), from the databases and sign-off runs below. Check results are in "
              f"``{args.results}``.", ""]
+    if args.release:
+        text += [f"Release {args.release} of the top, from ``{args.top}``, judged by ``{args.config}``.", ""]
 
     # Name each level's sign-off run
     rows = []
@@ -441,6 +443,9 @@ def main():
     command.add_argument("--notes", required=True)
     command.add_argument("--signoff", nargs="*", default=[], help="LEVEL=REPORT,DEF")
     command.add_argument("--results", required=True)
+    command.add_argument("--release", help="the top's release")
+    command.add_argument("--top", help="the top's final database")
+    command.add_argument("--config", help="the sign-off configuration of that release")
     command.set_defaults(run=manifest)
 
     args = parser.parse_args()

@@ -256,6 +256,248 @@ def model(args):
     return save(args, name, label, files, failures, detail, {"groups": groups})
 
 
+# Abstract of a macro: its size and class, each pin's direction, use and shapes, its antenna figures and the
+# obstructions
+def read_abstract(path):
+    macro = {"pins": {}, "antenna": {}, "obstructions": []}
+    pin = layer = None
+    for line in open(path).read().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] in ("SIZE", "CLASS", "ORIGIN", "FOREIGN", "SYMMETRY", "SITE") and pin is None:
+            macro[words[0]] = " ".join(words[1:])
+        elif words[0] == "PIN":
+            pin = words[1]
+            macro["pins"][pin] = {"shapes": []}
+            macro["antenna"][pin] = []
+        elif words[0] == "END" and pin is not None and words[1:] == [pin]:
+            pin = None
+        elif words[0] == "OBS":
+            pin = "OBS"
+        elif pin is not None and words[0] in ("DIRECTION", "USE", "SHAPE"):
+            macro["pins"][pin][words[0]] = " ".join(words[1:])
+        elif pin is not None and words[0].startswith("ANTENNA"):
+            macro["antenna"][pin].append(" ".join(words))
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON"):
+            shape = (layer, words[0], tuple(round(float(value), 4) for value in words[1:]))
+            if pin == "OBS":
+                macro["obstructions"].append(shape)
+            elif pin is not None:
+                macro["pins"][pin]["shapes"].append(shape)
+    for entry in macro["pins"].values():
+        entry["shapes"].sort()
+    return macro
+
+
+def compare_abstracts(old, new):
+    changed = [f"{key} {old.get(key)} became {new.get(key)}" for key in ("SIZE", "CLASS", "ORIGIN", "FOREIGN")
+               if old.get(key) != new.get(key)]
+    gone = sorted(set(old["pins"]) - set(new["pins"]))
+    added = sorted(set(new["pins"]) - set(old["pins"]))
+    if gone:
+        changed.append(f"{len(gone)} pins gone, such as {gone[:3]}")
+    if added:
+        changed.append(f"{len(added)} pins added, such as {added[:3]}")
+    moved = [name for name in sorted(set(old["pins"]) & set(new["pins"])) if old["pins"][name] != new["pins"][name]]
+    for name in moved[:5]:
+        before, after = old["pins"][name], new["pins"][name]
+        difference = [f"{key} {before.get(key)} became {after.get(key)}" for key in ("DIRECTION", "USE", "SHAPE")
+                      if before.get(key) != after.get(key)]
+        if before["shapes"] != after["shapes"]:
+            difference.append(f"shapes {before['shapes'][:2]} became {after['shapes'][:2]}")
+        changed.append(f"pin {name}: {', '.join(difference)}")
+    if len(moved) > 5:
+        changed.append(f"and {len(moved) - 5} more pins changed")
+    antenna = sorted(name for name in set(old["antenna"]) & set(new["antenna"])
+                     if old["antenna"][name] != new["antenna"][name])
+    return changed, antenna, old["obstructions"] == new["obstructions"]
+
+
+# Liberty as nested groups: each a (kind, arguments, attributes, groups), where an attribute is a list of values
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s(){}:;,"]+|[(){}:;,]')
+
+
+def liberty_tokens(path):
+    text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S).replace("\\\n", " ")
+    return [token[1:-1] if token.startswith('"') else token for token in LIBERTY_TOKEN.findall(text)]
+
+
+def parse_group(tokens, at):
+    kind = tokens[at]
+    at += 2
+    arguments = []
+    while tokens[at] != ")":
+        if tokens[at] != ",":
+            arguments.append(tokens[at])
+        at += 1
+    at += 2
+    attributes, groups = {}, []
+    while tokens[at] != "}":
+        name = tokens[at]
+        if tokens[at + 1] == ":":
+            attributes.setdefault(name, []).append(tokens[at + 2])
+            at += 3
+        else:
+            close = at + 2
+            while tokens[close] != ")":
+                close += 1
+            if tokens[close + 1] == "{":
+                group, at = parse_group(tokens, at)
+                groups.append(group)
+                continue
+            attributes.setdefault(name, []).append([word for word in tokens[at + 2:close] if word != ","])
+            at = close + 1
+        if tokens[at] == ";":
+            at += 1
+    return (kind, arguments, attributes, groups), at + 1
+
+
+def numbers(values):
+    return [float(word) for entry in values for word in entry.split(",") if word.strip()]
+
+
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+PIN_FIGURES = ("capacitance", "rise_capacitance", "fall_capacitance", "max_transition", "max_capacitance")
+
+
+# Pins of a model's cell with their figures, and its arcs: (pin, related pin, timing type, early or late, table)
+# with the table's indices and values
+def read_model(path):
+    library, _ = parse_group(liberty_tokens(path), 0)
+    templates = {}
+    for kind, arguments, attributes, groups in library[3]:
+        if kind == "lu_table_template":
+            templates[arguments[0]] = [numbers(attributes[key][0]) for key in ("index_1", "index_2")
+                                       if key in attributes]
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if len(cells) != 1:
+        raise SystemExit(f"readback: FAIL {path} holds {len(cells)} cells")
+    pins, arcs = {}, {}
+    pending = list(cells[0][3])
+    while pending:
+        kind, arguments, attributes, groups = pending.pop(0)
+        if kind == "bus":
+            pending = list(groups) + pending
+            continue
+        if kind != "pin":
+            continue
+        name = arguments[0]
+        pins[name] = {"direction": attributes.get("direction", ["?"])[0]}
+        pins[name].update({key: float(attributes[key][0]) for key in PIN_FIGURES if key in attributes})
+        for timing in (group for group in groups if group[0] == "timing"):
+            found = timing[2]
+            base = (name, found.get("related_pin", ["-"])[0], found.get("timing_type", ["combinational"])[0],
+                    "early" if "sdf_cond" in found else "late")
+            while base + ("cell_rise",) in arcs or base + ("rise_constraint",) in arcs:
+                base = base[:3] + (base[3] + "+",)
+            for table in (group for group in timing[3] if group[0] in TABLES):
+                indices = [numbers(table[2][key][0]) for key in ("index_1", "index_2") if key in table[2]]
+                arcs[base + (table[0],)] = (indices or templates.get(table[1][0], []), numbers(table[2]["values"][0]))
+    return pins, arcs
+
+
+# Value of a table at a point, linear between its indices and beyond its ends
+def interpolate(indices, values, point):
+    def weights(index, value):
+        if len(index) == 1:
+            return [(0, 1.0)]
+        low = max(0, min(len(index) - 2, sum(1 for entry in index[1:-1] if entry <= value)))
+        fraction = (value - index[low]) / (index[low + 1] - index[low])
+        return [(low, 1 - fraction), (low + 1, fraction)]
+    if len(indices) == 1:
+        return sum(weight * values[row] for row, weight in weights(indices[0], point[0]))
+    columns = len(indices[1])
+    return sum(row_weight * column_weight * values[row * columns + column]
+               for row, row_weight in weights(indices[0], point[0])
+               for column, column_weight in weights(indices[1], point[1]))
+
+
+# Worst change of an arc's table from the old view to the new, on the old view's indices
+def table_change(old, new):
+    (old_indices, old_values), (new_indices, new_values) = old, new
+    if not old_indices:
+        points = [()] * len(old_values)
+    elif len(old_indices) == 1:
+        points = [(value,) for value in old_indices[0]]
+    else:
+        points = [(row, column) for row in old_indices[0] for column in old_indices[1]]
+    worst = (0.0, (), 0.0, 0.0)
+    for point, before in zip(points, old_values):
+        after = new_values[0] if not point else interpolate(new_indices, new_values, point)
+        change = abs(after - before) / max(abs(before), 1e-12)
+        if change > worst[0]:
+            worst = (change, point, before, after)
+    return worst
+
+
+def release(args):
+    os.makedirs(args.results, exist_ok=True)
+    name = f"{args.level} views against release {args.previous_release}"
+    abstract = os.path.join(args.views, f"{args.level}.lef")
+    previous_abstract = os.path.join(args.previous, f"{args.level}.lef")
+    libraries = [(corner, os.path.join(args.previous, f"{args.level}_{corner}.lib"),
+                  os.path.join(args.views, f"{args.level}_{corner}.lib")) for corner in args.corners]
+    files = [abstract] + [new for corner, old, new in libraries]
+    missing = [path for path in [abstract, previous_abstract] + [path for entry in libraries for path in entry[1:]]
+               if not os.path.isfile(path)]
+    if missing:
+        return save(args, name, f"release {args.previous_release}", files, [f"missing {path}" for path in missing], [])
+
+    # The abstract must keep every pin shape and the outline
+    failures = []
+    report = [f"Release {args.previous_release} ({args.previous}) against this hand-off ({args.views})", ""]
+    changed, antenna, same_obstructions = compare_abstracts(read_abstract(previous_abstract), read_abstract(abstract))
+    failures += [f"{os.path.basename(abstract)}: {line}" for line in changed]
+    report += [f"{os.path.basename(abstract)}: " + ("; ".join(changed) if changed else "same size, class, pins, "
+               "directions and pin shapes"),
+               f"antenna figures changed on {len(antenna)} pins" + (f": {' '.join(antenna)}" if antenna else ""),
+               "obstructions " + ("unchanged" if same_obstructions else "changed"), ""]
+
+    # The timing views must keep every pin; arcs may come, go or move
+    detail = [f"{os.path.basename(abstract)} keeps the size and every pin shape of release {args.previous_release}"]
+    for corner, old_path, new_path in libraries:
+        (old_pins, old_arcs), (new_pins, new_arcs) = read_model(old_path), read_model(new_path)
+        label = os.path.basename(new_path)
+        if set(old_pins) != set(new_pins):
+            failures.append(f"{label}: pins {sorted(set(old_pins) ^ set(new_pins))[:5]} are in one release only")
+        turned = [pin for pin in set(old_pins) & set(new_pins)
+                  if old_pins[pin]["direction"] != new_pins[pin]["direction"]]
+        if turned:
+            failures.append(f"{label}: pins {sorted(turned)[:5]} changed direction")
+        added = sorted(set(new_arcs) - set(old_arcs))
+        gone = sorted(set(old_arcs) - set(new_arcs))
+        moved = []
+        for key in sorted(set(old_arcs) & set(new_arcs)):
+            change, point, before, after = table_change(old_arcs[key], new_arcs[key])
+            if change > args.tolerance:
+                moved.append((key, change, point, before, after))
+        figures = []
+        for pin in sorted(set(old_pins) & set(new_pins)):
+            for figure in PIN_FIGURES:
+                before, after = old_pins[pin].get(figure), new_pins[pin].get(figure)
+                if before is not None and after is not None and \
+                        abs(after - before) > args.tolerance * max(abs(before), 1e-12):
+                    figures.append((pin, figure, before, after))
+        report += [f"{label} against {os.path.basename(old_path)} at {corner}",
+                   f"  arcs: {len(old_arcs)} before, {len(new_arcs)} now, {len(added)} added, {len(gone)} gone, "
+                   f"{len(moved)} changed by more than {args.tolerance:.0%}"]
+        report += [f"  added {' '.join(key[:4])} {key[4]}" for key in added]
+        report += [f"  gone {' '.join(key[:4])} {key[4]}" for key in gone]
+        report += [f"  changed {' '.join(key[:4])} {key[4]}: {before:.5f} to {after:.5f} ({after - before:+.5f}, "
+                   f"{change:.1%}) at {point}" for key, change, point, before, after in moved]
+        report += [f"  pin {pin} {figure}: {before:g} to {after:g}" for pin, figure, before, after in figures]
+        report.append("")
+        detail.append(f"{label}: {len(added)} arcs added, {len(gone)} gone, {len(moved)} changed by more than "
+                      f"{args.tolerance:.0%}, {len(figures)} pin figures changed")
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(report))
+    print(f"readback: changes since release {args.previous_release} in {args.report}")
+    return save(args, name, f"release {args.previous_release}", files, failures, detail)
+
+
 # Gather every result into one file and one verdict
 METHOD = ("Flat timing (flow/flat_timing.tcl) times both levels' hand-off netlists and parasitics under the "
           "top's func constraints without derates, since a model carries no on-chip variation. The model is timed "
@@ -314,6 +556,13 @@ def main():
         command.add_argument(f"--{option}", required=True)
     command.add_argument("--flat-files", nargs="*", default=[], help="the netlists and parasitics it read")
     command.set_defaults(run=model)
+
+    command = commands.add_parser("release")
+    for option in ("level", "views", "previous", "previous-release", "report"):
+        command.add_argument(f"--{option}", required=True)
+    command.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    command.add_argument("--tolerance", type=float, default=0.01)
+    command.set_defaults(run=release)
 
     command = commands.add_parser("summary")
     command.add_argument("--expect", type=int, required=True)
