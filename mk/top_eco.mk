@@ -30,14 +30,15 @@ eco-sources: $(ECO_BUILD)/sources.done
 TARGETS += eco-sources
 .PHONY: eco-sources
 
-# Synthesize the patched design as the release top is synthesized
+# Synthesize the patched design as the release top is synthesized, but for speed: only the changed cones are
+# taken from it, and at the balanced goal the 32-bit counts came out as ripple chains 2.5 ns short
 ECO_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/sources.done $(call stamps,$(TOP_SDC_FILES) tools/synth.tcl $(TOP_STRIP_VIEWS))
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco: synthesis of the patched design, log in $(ECO_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(ECO_BUILD) SYNTH_FILES="$(ECO_TOP_RTL)" \
-	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" \
+	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" SYNTH_GOAL=speed \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SIGNOFF_DIR) \
 	  $(call synthesis) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/logs/synth.log
@@ -73,7 +74,7 @@ $(ECO_BUILD)/eco_signoff.done: $(ECO_BUILD)/8_1_counters.odb $(call stamps,signo
 
 $(ECO_BUILD)/8_2_eco.odb: $(ECO_BUILD)/eco_signoff.done $(ECO_SCRIPTS)
 	$(ECO_ENV) ECO_START=$(ECO_BUILD)/8_1_counters.odb ECO_HELD=$(ECO_BUILD)/reports/8_1_counters_held.txt \
-	  ECO_OUTPUT=8_2_eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 ECO_PARASITICS="$(ECO_SPEF)" \
+	  ECO_OUTPUT=8_2_eco ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.04 ECO_PARASITICS="$(ECO_SPEF)" \
 	  $(call layout,$(ECO_BUILD)/logs/8_2_eco.log,$(TOP_FLOW)/functional_eco.tcl)
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/8_2_eco.odb
@@ -145,3 +146,12 @@ eco-checks: $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/scan_chains.txt $(ECO_BU
 
 TARGETS += eco-checks
 .PHONY: eco-checks
+
+# Flat timing of both levels on the ECO layout, from its sign-off run's netlist and parasitics
+eco-flat-timing:
+	@test -f $(ECO_SIGNOFF_RUN)/layout/final.v -a -f $(ECO_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  || { echo "eco-flat-timing: FAIL: no sign-off run of the ECO layout in $(ECO_SIGNOFF_RUN)"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN) FLAT_BUILD=$(ECO_BUILD)/flat
+
+TARGETS += eco-flat-timing
+.PHONY: eco-flat-timing
