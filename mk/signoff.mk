@@ -5,25 +5,39 @@ SIGNOFF_CORES ?= 8
 # Judge a release with SIGNOFF_FLAGS=--release, which fails any open item
 SIGNOFF_FLAGS ?=
 
-# Sign-off's extraction of the top, run alone ahead of its views
+# Sign-off's extraction of each top, run alone ahead of its views
 TOP_EXTRACTION := build/signoff_extraction/corner_detector
+ECO_EXTRACTION := build/signoff_extraction/corner_detector_eco
+
+# Run one step of the whole sign-off and note it when it fails: $(call signoff_step,NAME,COMMAND)
+signoff_step = { $(2); } || failed="$$failed $(1)";
 
 # Rebuild each level to GDS and its hand-off views, run the sign-off command on it, then the project's own
-# checks and the whole hand-off, which takes sign-off's parasitics. The top's timing views are written on
-# sign-off's extraction, so that step runs before them, or the views would differ from the committed ones.
+# checks. The partition comes first, then the release 1.0 top, then the release 1.1 top, which is the ECO on
+# the release 1.0 top's database, and last the hand-off of release 1.1, which takes sign-off's parasitics. Each
+# top's timing views are written on sign-off's extraction, so that step runs before them, or the views would
+# differ from the committed ones.
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory strip-signoff-files || failed="$$failed strip-layout"; \
-	$(MAKE) --no-print-directory handoff-strip-views || failed="$$failed strip-views"; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_strip.toml || failed="$$failed strip-signoff"; \
-	$(MAKE) --no-print-directory top-gds || failed="$$failed top-layout"; \
-	signoff run -j $(SIGNOFF_CORES) --only parasitics --out $(TOP_EXTRACTION) signoff/corner_detector.toml \
-	  || failed="$$failed top-extraction"; \
-	$(MAKE) --no-print-directory handoff-top-views HANDOFF_TOP_SIGNOFF=$(TOP_EXTRACTION) || failed="$$failed top-views"; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_detector.toml || failed="$$failed top-signoff"; \
-	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(call signoff_step,strip-layout,$(MAKE) --no-print-directory strip-signoff-files) \
+	$(call signoff_step,strip-views,$(MAKE) --no-print-directory handoff-strip-views) \
+	$(call signoff_step,strip-signoff,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_strip.toml) \
+	$(call signoff_step,top-layout,$(MAKE) --no-print-directory top-gds) \
+	$(call signoff_step,top-extraction,signoff run -j $(SIGNOFF_CORES) --only parasitics --out $(TOP_EXTRACTION) \
+	  signoff/corner_detector.toml) \
+	$(call signoff_step,top-views,$(MAKE) --no-print-directory handoff-top-views HANDOFF_RELEASE=1.0 \
+	  HANDOFF_TOP_SIGNOFF=$(TOP_EXTRACTION)) \
+	$(call signoff_step,top-signoff,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_detector.toml) \
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing) \
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
+	$(call signoff_step,eco-layout,$(MAKE) --no-print-directory eco-gds) \
+	$(call signoff_step,eco-extraction,signoff run -j $(SIGNOFF_CORES) --only parasitics --out $(ECO_EXTRACTION) \
+	  signoff/corner_detector_eco.toml) \
+	$(call signoff_step,eco-views,$(MAKE) --no-print-directory handoff-top-views HANDOFF_TOP_SIGNOFF=$(ECO_EXTRACTION)) \
+	$(call signoff_step,eco-signoff,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_detector_eco.toml) \
+	$(call signoff_step,eco-flat-timing,$(MAKE) --no-print-directory eco-flat-timing) \
+	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks) \
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran; see each verdict above"
 

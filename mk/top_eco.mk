@@ -155,3 +155,18 @@ eco-flat-timing:
 
 TARGETS += eco-flat-timing
 .PHONY: eco-flat-timing
+
+# Pictures of the south band before and after the ECO: removed cells in blue, added cells in red, filler left out
+ECO_BAND_PICTURE = python3 flow/lib/band_picture.py --lefs $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  --area 900 11 3500 95 --scale 0.6
+
+doc/img/south_band_1_0.png: $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def flow/lib/band_picture.py
+	$(ECO_BAND_PICTURE) --def $(TOP_BUILD)/final.def --other $(ECO_BUILD)/final.def --mark removed --out $@
+
+doc/img/south_band_1_1.png: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def flow/lib/band_picture.py
+	$(ECO_BAND_PICTURE) --def $(ECO_BUILD)/final.def --other $(TOP_BUILD)/final.def --mark added --out $@
+
+eco-picture: doc/img/south_band_1_0.png doc/img/south_band_1_1.png
+
+TARGETS += eco-picture
+.PHONY: eco-picture
