@@ -104,6 +104,13 @@ proc is_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
+# A cell that repeats a scan path: a buffer, a delay cell, or one of the inverter pairs that repair inserts
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
+    || [string match sg13g2_inv_* $master]}
+}
+
 # A cell that reads a port is its buffer, and stays
 proc reads_port {inst} {
   foreach iterm [$inst getITerms] {
@@ -859,7 +866,7 @@ proc chain_head {inst} {
       return [$bterm getName]
     }
     set driver [net_driver $net]
-    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
       set net [[[$driver getInst] findITerm A] getNet]
       foreach bterm [$net getBTerms] {
         return [$bterm getName]

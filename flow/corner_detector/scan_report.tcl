@@ -5,7 +5,7 @@ source [file dirname [info script]]/../lib/scan.tcl
 load_stage $::env(SCAN_STAGE)
 set block [ord::get_db_block]
 
-# Follow a scan input back through buffers to the scan cell that drives it
+# Follow a scan input back through buffers, delay cells and inverter pairs to the scan cell that drives it
 proc scan_source {inst} {
   set net [[$inst findITerm SCD] getNet]
   while {$net ne "NULL"} {
@@ -22,7 +22,9 @@ proc scan_source {inst} {
     if {[is_scan_cell $cell]} {
       return [$cell getName]
     }
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+    set master [[$cell getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]
+        && ![string match sg13g2_inv_* $master]} {
       return ""
     }
     set net [[$cell findITerm A] getNet]
@@ -48,15 +50,17 @@ foreach inst [scan_cells] {
 set file [open $::env(SCAN_START_REPORT)]
 set lines [split [string trim [read $file]] \n]
 close $file
+# Split by hand: the names hold backslashes, which list commands would read as escapes
 set known {}
 foreach line $lines {
-  dict set known [lindex $line 1] 1
+  regexp {^(\S+)\s+(\S+)$} $line -> chain cell
+  dict set known $cell 1
 }
 set written {}
 set inserted 0
 set out [open $::env(SCAN_REPORT) w]
 foreach line $lines {
-  lassign $line chain cell
+  regexp {^(\S+)\s+(\S+)$} $line -> chain cell
   if {![dict exists $cells $cell]} {
     error "scan-report: $cell of the start's report is not a scan cell of the layout"
   }

@@ -86,7 +86,8 @@ def main():
         for kind in ("kept", args.mark):
             out.write("\n".join(shapes[kind]) + "\n")
         out.write("</svg>\n")
-    subprocess.run(["convert", svg, "-colors", "8", "PNG8:" + args.out], check=True)
+    subprocess.run(["convert", svg, "-strip", "-define", "png:exclude-chunks=date,time", "-colors", "8",
+                    "PNG8:" + args.out], check=True)
     print(f"band-picture: {args.out}: {counts['kept']} cells kept, {counts[args.mark]} {args.mark}, "
           f"x {x0:g} to {x1:g} um, y {y0:g} to {y1:g} um")
 
