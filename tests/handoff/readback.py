@@ -424,13 +424,43 @@ def table_change(old, new):
         points = [(value,) for value in old_indices[0]]
     else:
         points = [(row, column) for row in old_indices[0] for column in old_indices[1]]
-    worst = (0.0, (), 0.0, 0.0)
+    worst, largest = (0.0, (), 0.0, 0.0), 0.0
     for point, before in zip(points, old_values):
         after = new_values[0] if not point else interpolate(new_indices, new_values, point)
         change = abs(after - before) / max(abs(before), 1e-12)
         if change > worst[0]:
             worst = (change, point, before, after)
-    return worst
+        if abs(after - before) > abs(largest):
+            largest = after - before
+    return worst + (largest,)
+
+
+# Kind of check or delay that an arc's table gives
+def arc_kind(timing_type, table):
+    if timing_type.startswith(("setup", "hold", "recovery", "removal")):
+        return timing_type.split("_")[0]
+    if table.endswith("transition"):
+        return "output slew"
+    if timing_type in ("rising_edge", "falling_edge"):
+        return "clock to output"
+    return timing_type.replace("_", " ")
+
+
+# Sum the changed arcs up by bus, related pin and kind, with the range of their largest changes
+def grouped(arcs, moved):
+    groups = {}
+    for key in arcs:
+        group = (re.sub(r"\[\d+\]$", "", key[0]), key[1], arc_kind(key[2], key[4]))
+        groups.setdefault(group, [0, []])[0] += 1
+    for key, change, point, before, after, largest in moved:
+        groups[(re.sub(r"\[\d+\]$", "", key[0]), key[1], arc_kind(key[2], key[4]))][1].append((largest, change))
+    lines = []
+    for (port, related, kind), (count, changes) in sorted(groups.items()):
+        if changes:
+            low, high = min(entry[0] for entry in changes), max(entry[0] for entry in changes)
+            lines.append(f"  {port:16} {related:6} {kind:16} {len(changes):4} of {count:4} arcs, {low:+.3f} to "
+                         f"{high:+.3f} ns, at most {max(entry[1] for entry in changes):.1%}")
+    return lines
 
 
 def release(args):
@@ -471,9 +501,9 @@ def release(args):
         gone = sorted(set(old_arcs) - set(new_arcs))
         moved = []
         for key in sorted(set(old_arcs) & set(new_arcs)):
-            change, point, before, after = table_change(old_arcs[key], new_arcs[key])
-            if change > args.tolerance:
-                moved.append((key, change, point, before, after))
+            change = table_change(old_arcs[key], new_arcs[key])
+            if change[0] > args.tolerance:
+                moved.append((key,) + change)
         figures = []
         for pin in sorted(set(old_pins) & set(new_pins)):
             for figure in PIN_FIGURES:
@@ -483,11 +513,14 @@ def release(args):
                     figures.append((pin, figure, before, after))
         report += [f"{label} against {os.path.basename(old_path)} at {corner}",
                    f"  arcs: {len(old_arcs)} before, {len(new_arcs)} now, {len(added)} added, {len(gone)} gone, "
-                   f"{len(moved)} changed by more than {args.tolerance:.0%}"]
+                   f"{len(moved)} changed by more than {args.tolerance:.0%}",
+                   "  changed arcs by port, related pin and kind, with the range of each arc's largest change:"]
+        report += grouped(set(old_arcs) & set(new_arcs), moved)
         report += [f"  added {' '.join(key[:4])} {key[4]}" for key in added]
         report += [f"  gone {' '.join(key[:4])} {key[4]}" for key in gone]
         report += [f"  changed {' '.join(key[:4])} {key[4]}: {before:.5f} to {after:.5f} ({after - before:+.5f}, "
-                   f"{change:.1%}) at {point}" for key, change, point, before, after in moved]
+                   f"{change:.1%}) at {point}, at most {largest:+.5f} ns"
+                   for key, change, point, before, after, largest in moved]
         report += [f"  pin {pin} {figure}: {before:g} to {after:g}" for pin, figure, before, after in figures]
         report.append("")
         detail.append(f"{label}: {len(added)} arcs added, {len(gone)} gone, {len(moved)} changed by more than "
