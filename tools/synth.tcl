@@ -60,7 +60,7 @@ foreach sdc [setting SYNTH_SDC] {
   read_sdc -read_dir [setting SDC_HELPER_DIR .] $sdc
 }
 
-synthesize -effort [setting SYNTH_EFFORT medium] -goal [setting SYNTH_GOAL balanced] -stages $out/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -goal [setting SYNTH_GOAL balanced] {*}[expr {[setting SYNTH_PERIOD] ne "" ? [list -period [setting SYNTH_PERIOD]] : {}}] -stages $out/stages
 
 # Write the netlist and its reports
 report_results > $out/synth_results.txt
