@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 21:42:21.017941892 +0000
-+++ b/design.json	2026-12-23 21:43:58.806542013 +0000
+--- a/design.json	2026-12-23 23:55:50.061251747 +0000
++++ b/design.json	2026-12-23 23:55:50.072445279 +0000
 @@ -19,6 +19,7 @@
      "rtl/top/event_dispatch.sv",
      "rtl/top/result_merge.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/top/corner_detector.sv"
    ],
 diff -ruN a/rtl/top/control_regs.sv b/rtl/top/control_regs.sv
---- a/rtl/top/control_regs.sv	2026-12-23 21:42:21.015545136 +0000
-+++ b/rtl/top/control_regs.sv	2026-12-23 22:03:38.494019143 +0000
+--- a/rtl/top/control_regs.sv	2026-12-23 23:55:50.062777473 +0000
++++ b/rtl/top/control_regs.sv	2026-12-23 23:55:50.072779144 +0000
 @@ -23,13 +23,18 @@
    output logic        s_axi_rvalid,
    input  logic        s_axi_rready,
@@ -129,8 +129,8 @@ diff -ruN a/rtl/top/control_regs.sv b/rtl/top/control_regs.sv
  
  endmodule
 diff -ruN a/rtl/top/corner_detector.sv b/rtl/top/corner_detector.sv
---- a/rtl/top/corner_detector.sv	2026-12-23 21:42:21.015607994 +0000
-+++ b/rtl/top/corner_detector.sv	2026-12-23 21:43:58.806175286 +0000
+--- a/rtl/top/corner_detector.sv	2026-12-23 23:55:50.062844649 +0000
++++ b/rtl/top/corner_detector.sv	2026-12-23 23:55:50.073047867 +0000
 @@ -73,6 +73,9 @@
    logic [63:0]      merge_data;
    logic [15:0]      cfg_k;
@@ -176,8 +176,8 @@ diff -ruN a/rtl/top/corner_detector.sv b/rtl/top/corner_detector.sv
    // Tie off the top chains, stitched in layout
 diff -ruN a/rtl/top/event_counter.sv b/rtl/top/event_counter.sv
 --- a/rtl/top/event_counter.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/top/event_counter.sv	2026-12-23 21:43:37.051793422 +0000
-@@ -0,0 +1,60 @@
++++ b/rtl/top/event_counter.sv	2026-12-23 23:55:50.222007738 +0000
+@@ -0,0 +1,77 @@
 +// Event and corner counts
 +
 +module event_counter (
@@ -197,6 +197,23 @@ diff -ruN a/rtl/top/event_counter.sv b/rtl/top/event_counter.sv
 +  logic event_clk;
 +  logic corner_clk;
 +
++  // Step a count by one, each byte's carry looked ahead from the lower bytes
++  // A plain 32-bit increment ripples through every bit and missed the core clock by 1.3 ns after layout.
++  function automatic logic [31:0] step(input logic [31:0] count);
++    logic [3:0] full;
++    logic [3:0] carry;
++    for (int index = 0; index < 4; index++) begin
++      full[index] = &count[8*index +: 8];
++    end
++    carry[0] = 1'b1;
++    for (int index = 1; index < 4; index++) begin
++      carry[index] = carry[index - 1] && full[index - 1];
++    end
++    for (int index = 0; index < 4; index++) begin
++      step[8*index +: 8] = count[8*index +: 8] + {7'b0, carry[index]};
++    end
++  endfunction
++
 +  // Find deliveries at the south pins
 +  assign event_delivered = score_valid && score_ready;
 +  assign corner_delivered = event_delivered && corner;
@@ -215,7 +232,7 @@ diff -ruN a/rtl/top/event_counter.sv b/rtl/top/event_counter.sv
 +    end else if (count_clear) begin
 +      event_count <= {31'b0, event_delivered};
 +    end else begin
-+      event_count <= event_count + 32'd1;
++      event_count <= step(event_count);
 +    end
 +  end
 +
@@ -233,7 +250,7 @@ diff -ruN a/rtl/top/event_counter.sv b/rtl/top/event_counter.sv
 +    end else if (count_clear) begin
 +      corner_count <= {31'b0, corner_delivered};
 +    end else begin
-+      corner_count <= corner_count + 32'd1;
++      corner_count <= step(corner_count);
 +    end
 +  end
 +

@@ -30,15 +30,16 @@ eco-sources: $(ECO_BUILD)/sources.done
 TARGETS += eco-sources
 .PHONY: eco-sources
 
-# Synthesize the patched design as the release top is synthesized, but for speed: only the changed cones are
-# taken from it, and at the balanced goal the 32-bit counts came out as ripple chains 2.5 ns short
+# Synthesize the patched design as the release top is synthesized, but for speed and at a 5 ns period: only the
+# changed cones are taken from it, and at the core period the 32-bit counts came out as chains of 18 and more
+# gates, whose wires in the south band left them 0.6 to 1.6 ns short after layout
 ECO_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/sources.done $(call stamps,$(TOP_SDC_FILES) tools/synth.tcl $(TOP_STRIP_VIEWS))
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/sources.done $(call stamps,$(TOP_SDC_FILES) tools/synth.tcl $(TOP_STRIP_VIEWS) mk/top_eco.mk)
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "eco: synthesis of the patched design, log in $(ECO_BUILD)/logs/synth.log"
 	@$(TOP_ENV) SYNTH_TOP=corner_detector SYNTH_OUT=$(ECO_BUILD) SYNTH_FILES="$(ECO_TOP_RTL)" \
-	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" SYNTH_GOAL=speed \
+	  SYNTH_BLACKBOXES="corner_strip event_readout" SYNTH_RESETS="rst_n axi_rst_n" SYNTH_GOAL=speed SYNTH_EFFORT=high SYNTH_PERIOD=5.0 \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SDC=$(TOP_SDC) SDC_HELPER_DIR=$(TOP_SIGNOFF_DIR) \
 	  $(call synthesis) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -30 $(ECO_BUILD)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/logs/synth.log
@@ -47,20 +48,20 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/sources.done $(call stamps,$(TOP_SDC_FILES) t
 ECO_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib \
   $(STRIP_BUILD)/corner_strip_slow.lib
 
-$(ECO_BUILD)/change.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(call stamps,flow/lib/eco_change.py)
+$(ECO_BUILD)/change.tcl: $(call stamps,$(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v flow/lib/eco_change.py)
 	python3 flow/lib/eco_change.py --old $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v --liberty $(ECO_LIBS) --out $@
 
-# Change the routed release database, then mend what sign-off's parasitics of that layout show
+# Change the routed release database, then mend what sign-off's parasitics of that layout show. A stage that
+# fails its checks leaves no database, so that nothing is built on it.
 ECO_ENV = $(TOP_ENV) BUILD=$(ECO_BUILD) CORNERS="slow fast" SHIFT_SDC=constraints/corner_detector_shift.sdc
 ECO_SCRIPTS := $(call stamps,$(TOP_FLOW)/functional_eco.tcl) $(TOP_SETUP) $(TOP_REPORTS)
 ECO_SIGNOFF := $(ECO_BUILD)/eco_signoff
 ECO_SPEF := slow $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-$(ECO_BUILD)/8_1_counters.odb: $(TOP_BUILD)/7_eco.odb $(ECO_BUILD)/change.tcl $(ECO_SCRIPTS)
+$(ECO_BUILD)/8_1_counters.odb: $(TOP_BUILD)/7_eco.odb $(call stamps,$(ECO_BUILD)/change.tcl) $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_BUILD)/logs
 	$(ECO_ENV) ECO_START=$(TOP_BUILD)/7_eco.odb ECO_CHANGE=$(ECO_BUILD)/change.tcl ECO_OUTPUT=8_1_counters \
-	  ECO_ANCHOR_CELLS='u_counter.*' ECO_ANCHOR_NEAR='u_egress.score_data*' \
-	  $(call layout,$(ECO_BUILD)/logs/8_1_counters.log,$(TOP_FLOW)/functional_eco.tcl)
+	  $(call layout,$(ECO_BUILD)/logs/8_1_counters.log,$(TOP_FLOW)/functional_eco.tcl) || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/eco_signoff.done: $(ECO_BUILD)/8_1_counters.odb $(call stamps,signoff/corner_detector_eco.toml)
 	@echo "eco: sign-off extraction of 8_1_counters.def, log in $(ECO_BUILD)/logs/eco_signoff.log"
@@ -75,7 +76,7 @@ $(ECO_BUILD)/eco_signoff.done: $(ECO_BUILD)/8_1_counters.odb $(call stamps,signo
 $(ECO_BUILD)/8_2_eco.odb: $(ECO_BUILD)/eco_signoff.done $(ECO_SCRIPTS)
 	$(ECO_ENV) ECO_START=$(ECO_BUILD)/8_1_counters.odb ECO_HELD=$(ECO_BUILD)/reports/8_1_counters_held.txt \
 	  ECO_OUTPUT=8_2_eco ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.04 ECO_PARASITICS="$(ECO_SPEF)" \
-	  $(call layout,$(ECO_BUILD)/logs/8_2_eco.log,$(TOP_FLOW)/functional_eco.tcl)
+	  $(call layout,$(ECO_BUILD)/logs/8_2_eco.log,$(TOP_FLOW)/functional_eco.tcl) || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/8_2_eco.odb
 	cp $(ECO_BUILD)/8_2_eco.def $@
@@ -119,7 +120,7 @@ count-proof: $(ECO_BUILD)/sources.done
 # Each proof must fail on a count that loses its top bit and on a read that loses bit 20 of EVENTS
 count-proof-negative: $(ECO_BUILD)/sources.done
 	@mkdir -p build/formal
-	@$(call count_mutant,$(ECO_SRC)/rtl/top/event_counter.sv,event_count <= event_count + 32'd1;,event_count <= {1'b0$(comma) event_count[30:0] + 31'd1};,build/formal/event_counter_mutant.sv)
+	@$(call count_mutant,$(ECO_SRC)/rtl/top/event_counter.sv,event_count <= step(event_count);,event_count <= step(event_count) & 32'h7FFFFFFF;,build/formal/event_counter_mutant.sv)
 	@$(call count_mutant,$(ECO_SRC)/rtl/top/control_regs.sv,EVENTS_INDEX: read_value = event_count;,EVENTS_INDEX: read_value = {event_count[31:21]$(comma) 1'b0$(comma) event_count[19:0]};,build/formal/control_regs_mutant.sv)
 	@$(call count_task,negative_count)
 	@grep -q 'DONE (FAIL, rc=2)' $(COUNT_BUILD)/negative_count.log || { echo "count-proof-negative: FAIL, the broken count passed"; exit 1; }

@@ -354,12 +354,17 @@ proc leaf_source {leaf} {
   lassign $leaf kind name pin
   switch $kind {
     port {
-      set net [[$block findBTerm $name] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set port_net [[$block findBTerm $name] getNet]
+      set net ""
+      foreach iterm [$port_net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
           set net [[[$iterm getInst] findITerm X] getNet]
           break
         }
+      }
+      if {$net eq ""} {
+        error "eco: port $name has no buffer for the new loads to share"
       }
     }
     pin {
@@ -402,7 +407,10 @@ foreach cell $eco_cells {
     if {[string match @* $net]} {
       set leaf [dict get $leaf_of $net]
       if {[string match clock_* [lindex $leaf 0]]} {
-        lappend clock_sinks [list $iterm $leaf]
+        # A clock gate's own output is its branch's source, which the tree below connects
+        if {![$iterm isOutputSignal]} {
+          lappend clock_sinks [list $iterm $leaf]
+        }
         continue
       }
       lappend leaf_loads [list $iterm $leaf]
@@ -475,19 +483,13 @@ proc hold_start {hold} {
 }
 
 # Start each new cell at the mean of the pins it reaches, the new cells' own as they settle
-proc spread_new_cells {cells rounds anchors} {
+proc spread_new_cells {cells rounds} {
   set block [ord::get_db_block]
   foreach inst $cells {
     set at([$inst getName]) ""
   }
-  dict for {name point} $anchors {
-    set at($name) $point
-  }
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $cells {
-      if {[dict exists $anchors [$inst getName]]} {
-        continue
-      }
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -548,33 +550,7 @@ proc place_new_cells {} {
   hold_start 0
 }
 
-# The counts start beside the egress register, whose port handshake they count; the rest follows them
-set anchor_cells [env_or ECO_ANCHOR_CELLS]
-set anchor_near [env_or ECO_ANCHOR_NEAR]
-set anchors {}
-if {$anchor_cells ne ""} {
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    if {[string match $anchor_near [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
-      lassign [inst_center $inst] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} {
-    error "eco: no cell of the start matches $anchor_near"
-  }
-  set point [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
-  dict for {name inst} $new_cells {
-    if {[string match $anchor_cells $name]} {
-      dict set anchors $name $point
-    }
-  }
-  puts [format "eco: %d cells start at %.1f %.1f um, the middle of %s" [dict size $anchors] \
-    [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $anchor_near]
-}
-spread_new_cells [dict values $new_cells] 40 $anchors
+spread_new_cells [dict values $new_cells] 40
 place_new_cells
 
 # Move each load of a leaf to the copy of its signal nearest to it, within the fanout limit
