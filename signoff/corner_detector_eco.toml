@@ -97,11 +97,10 @@ reason = "address bits 1 and 0 are ignored; bytes 2 and 3 of K and THRESHOLD are
 start = "build/corner_detector/final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal2"]
-# The filler of rows 0 to 21, the south band below the partitions, and the 73 gates that the ECO deletes because
-# they fed only the replaced inputs (build/eco/reports/8_1_counters_deleted.txt): the read data multiplexer and
+# The 73 gates that the ECO deletes because they fed only the replaced inputs (build/eco/reports/8_1_counters_deleted.txt): the read data multiplexer and
 # decode, the response decode, and the buffers that drove s_axi_rdata[31:16] from a tie
 except = [
-  "FILLER_?_*", "FILLER_1?_*", "FILLER_2[01]_*", "_06645_", "_06647_", "_06700_", "_08572_", "_08573_",
+  "_06645_", "_06647_", "_06700_", "_08572_", "_08573_",
   "_08574_", "_08575_", "_08576_", "_08577_", "_08578_", "_08580_", "_08581_", "_08582_",
   "_08583_", "_08584_", "_08585_", "_08586_", "_08587_", "_08589_", "_08590_", "_08591_",
   "_08592_", "_08593_", "_08594_", "_08595_", "_08596_", "_08597_", "_08598_", "_08599_",
@@ -112,7 +111,7 @@ except = [
   "_12426_", "_12427_", "_12428_", "_12429_", "hold11953", "hold12001", "load_slew9370", "rebuffer1862",
   "rebuffer2571", "rebuffer2610", "rebuffer2611", "rebuffer2926",
 ]
-reason = "the south band's filler is taken out so that the new cells can be placed, and the gates that fed only the read data, the response decode and the constant upper read data are replaced"
+reason = "the gates that fed only the read data, the response decode and the constant upper read data are replaced by the new logic; the check does not count filler, so the south band's filler, which the ECO takes out and puts back, needs no entry"
 
 # Size of the change, from its plan: the band's 20,744 filler cells and up to 150 replaced gates go; the
 # refill, about 500 gates and registers of the change list, a tie for each new register, 16 port buffers, about

@@ -378,6 +378,9 @@ proc leaf_source {leaf} {
         $iterm connect $net
       }
     }
+    tie {
+      set net [start_tie_net $name]
+    }
     default {
       error "eco: leaf $leaf is not a signal"
     }
@@ -443,35 +446,48 @@ foreach term $root_terms {
 puts "eco: [dict size $new_cells] cells added: [llength $inserted_registers] registers,\
   [llength $inserted_gates] clock gates, $port_buffers port buffers"
 
-# Give each load of a new tie cell a tie of its own, as the release's ties are
-set split_ties 0
+# Hang the loads of a new tie cell on the start's tree of that tie, as the release's registers hang on it, and
+# drop the new tie; the nearest branch with room is taken later, with the other leaf loads
+proc start_tie_net {master} {
+  set found ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [dict exists $::new_cells [$inst getName]]} {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {$net ne "NULL" && ($found eq "" || [llength [tree_nets $net]] > [llength [tree_nets $found]])} {
+      set found $net
+    }
+  }
+  return $found
+}
+
+set joined_ties 0
 foreach name [dict keys $new_cells] {
   set inst [dict get $new_cells $name]
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
     continue
   }
+  set source [start_tie_net $master]
+  if {$source eq ""} {
+    error "eco: the start has no $master to share"
+  }
   set out [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
   set net [$out getNet]
-  set index 0
   foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $source
+      lappend leaf_loads [list $load [list tie $master]]
+      incr joined_ties
     }
-    set tie [odb::dbInst_create $block [$inst getMaster] "${name}_$index"]
-    set tie_net [odb::dbNet_create $block "${name}_${index}_net"]
-    [$tie findITerm [[$out getMTerm] getName]] connect $tie_net
-    $load disconnect
-    $load connect $tie_net
-    dict set new_cells [$tie getName] $tie
-    incr index
-    incr split_ties
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   dict unset new_cells $name
 }
-puts "eco: $split_ties tie cells, one for each load"
+puts "eco: $joined_ties tie loads joined to the start's tie trees"
 
 # Hold the start's cells in place while the new ones are placed
 proc hold_start {hold} {
