@@ -463,6 +463,19 @@ def grouped(arcs, moved):
     return lines
 
 
+def grouped_figures(pins, figures):
+    groups = {}
+    for pin, figure, before, after in figures:
+        groups.setdefault((re.sub(r"\[\d+\]$", "", pin), figure), []).append(after - before)
+    lines = []
+    for (port, figure), changes in sorted(groups.items()):
+        count = sum(1 for pin in pins if re.sub(r"\[\d+\]$", "", pin) == port)
+        unit = "ns" if figure == "max_transition" else "pF"
+        lines.append(f"  {port:16} {figure:16} {len(changes):4} of {count:4} pins, {min(changes):+.6f} to "
+                     f"{max(changes):+.6f} {unit}")
+    return lines
+
+
 def release(args):
     os.makedirs(args.results, exist_ok=True)
     name = f"{args.level} views against release {args.previous_release}"
@@ -521,6 +534,8 @@ def release(args):
         report += [f"  changed {' '.join(key[:4])} {key[4]}: {before:.5f} to {after:.5f} ({after - before:+.5f}, "
                    f"{change:.1%}) at {point}, at most {largest:+.5f} ns"
                    for key, change, point, before, after, largest in moved]
+        report.append("  changed pin figures by port:")
+        report += grouped_figures(old_pins, figures)
         report += [f"  pin {pin} {figure}: {before:g} to {after:g}" for pin, figure, before, after in figures]
         report.append("")
         detail.append(f"{label}: {len(added)} arcs added, {len(gone)} gone, {len(moved)} changed by more than "
