@@ -756,6 +756,20 @@ foreach sink $clock_sinks {
   lassign $sink iterm leaf
   dict lappend by_source $leaf $iterm
 }
+# Move each new clock gate to the middle of its registers first, so that it takes its clock from a branch there
+# and its own branch stays short, as the release's gated branches are
+dict for {leaf sinks} $by_source {
+  lassign $leaf kind name
+  set gate [$block findInst [db_name $name]]
+  if {$kind ne "clock_gate" || ![dict exists $new_cells [db_name $name]]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex [pin_center $sink] 0}]
+  set ys [lmap sink $sinks {lindex [pin_center $sink] 1}]
+  $gate setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+}
+place_new_cells
+
 set tree_master [gate_tree_masters]
 set clock_cells 0
 dict for {leaf sinks} $by_source {
@@ -915,7 +929,20 @@ for {set i 0} {$i < [llength $sorted]} {incr i $size} {
   }
   lassign $best - load driver head
   lappend used_chains $head
-  set ordered [chain_order $members 20000]
+  # Keep the registers of one clock branch together in the chain, where their clocks arrive within a few
+  # picoseconds, so that the scan paths between them need no hold repair
+  set branches {}
+  foreach inst $members {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  dict for {branch cells} $branches {
+    lappend order [list [mean [lmap inst $cells {lindex [inst_center $inst] 0}]] $cells]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $order] {
+    lappend ordered {*}[chain_order [lindex $item 1] 20000]
+  }
   set net [[$load findITerm SCD] getNet]
   [$load findITerm SCD] disconnect
   foreach inst $ordered {
