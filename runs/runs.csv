@@ -32,3 +32,10 @@ release-1,5fa3767,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
 release-1,5fa3767,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
 release-2,64e5de1,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
 release-2,64e5de1,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+eco-01,-,corner_detector,eco,0.664,0.000,0.177,-,0,-,-,-
+eco-02,-,corner_detector,eco,-0.012,-0.012,0.219,-,0,355189,-,17488
+eco-03,-,corner_detector,eco,-1.291,-6.673,0.219,-,0,-,-,-
+eco-04,-,corner_detector,eco,-1.589,-4.519,0.219,-,0,-,-,-
+eco-05,-,corner_detector,eco,-0.862,-4.980,0.132,-,0,-,-,-
+eco-06,06d858b,corner_detector,signoff,0.687,0.000,0.046,-,0,356395,-,17510
+eco-07,a7b99f3,corner_detector,signoff,0.687,0.000,0.068,-,0,355405,-,17423

@@ -1,0 +1,85 @@
+Release 1.1 ECO, runs eco-01 to eco-07
+=======================================
+
+The ECO on the routed release 1.0 top (``doc/eco_1_1.rst``) took seven layouts. Each runs in about a
+minute from ``7_eco.odb`` of release 1.0, so each try was a whole ECO. eco-01 to eco-05 ran from working states of the scripts, which the commits
+that followed them replaced, so the run table gives them no commit. Figures of eco-02 to eco-05 are the
+flow's, on its own extraction after ``8_2_eco``. Those of eco-06 and eco-07 are sign-off's.
+
+============ ============================================================== ========== ======== ============
+Run          Change                                                         Setup, ns  Hold, ns Result
+============ ============================================================== ========== ======== ============
+eco-01       counts placed by their connections                             (0.664)    (0.177)  clock fault
+eco-02       counts held beside the egress register                         -0.012     0.219    missed
+eco-03       synthesis of the copy for speed, gated branch mended           -1.291     0.219    missed
+eco-04       byte look-ahead of the count carries in the RTL                -1.589     0.219    missed
+eco-05       count cones held with their registers, 5 ns synthesis          -0.862     0.132    missed
+eco-06       counts placed by their connections again                       +0.687     +0.046   port skew
+eco-07       each new gate at its registers, chains kept by clock branch    +0.687     +0.068   open goal
+============ ============================================================== ========== ======== ============
+
+eco-01. The change list listed a clock gate's own output as a clock sink, because its first load in the
+netlist was a register's clock pin. Each new gate then drove its first leaf's net beside the leaf inverter,
+and sign-off found three undriven root inverters, three nets with fighting drivers, and 78 registers with no
+clock (structure, crossings and constrained failed). The counts were untimed, so the setup figure in
+brackets says nothing of them. Fix: a gate's output pin is never a sink.
+
+eco-02 to eco-05. The plan puts the counts beside the egress register, 800 to 1,000 um east of the CORNERS
+register and the read multiplexer, which take all 64 count bits. Held there, the count logic spread between
+the two, and the count carry paths missed the core clock after routing::
+
+  Endpoint u_counter.corner_count[30]$_DFF_P_/D   required 11.551   arrival 12.837   slack -1.286 (eco-05)
+  u_counter.corner_count[2]$_DFF_P_/Q  0.079 pF ... rebuffer12052/Y  0.161 pF ... rebuffer12092/Y  0.150 pF
+
+At the balanced goal synthesis built each count as a chain of 18 and more gates, and two rounds of repair
+on sign-off's parasitics, a setup margin of 0.3 ns, and a slew limit of 0.75 ns in eco-02 left it short.
+Synthesis for speed, the byte look-ahead in the RTL and a 5 ns synthesis period shortened the logic, but the
+wires between the counts and the multiplexer stayed long. Holding the count logic at one point with its
+registers packed 317 cells near the egress register, and the sign-off ECO stage then left 302 shorts there;
+spread over 200 um of the band (eco-05) it routed and still missed by 0.63 to 0.86 ns.
+
+eco-06. With the counts placed by their connections, between x = 1,900 and 2,400 um, setup met (+0.687 ns,
+the release's own worst path) and every check but one passed::
+
+  fail port_skew/func/slow_1p08V_125C/axi_clk: 0.59264 ns (at most 0.5217),
+       u_control.g_byte[3].value[4]$_DFF_P_/CLK at 3.03, mean 3.622; 40 of 72 port registers over
+
+The CORNERS gate stood at x = 1,116 um, where its enable logic put it, and drove its branch 1 mm east to its
+registers, which then took the AXI clock late and moved the mean. Fix: each new gate moves to the middle of
+its registers before it takes its clock (eco-07: 0.33 ns).
+
+eco-07. The whole sign-off run ends open on one goal of the ECO's own. The rerouted nets were 1,173 in
+eco-01's layout; the resets on the release's tie tree instead of a tie cell each (1,112), each gate at its
+registers (1,023) and the registers of one clock branch kept together in the chains (1,012) brought them
+near the goal of 1,000 set from the plan, which counted one net for each new gate and each rewired input.
+
+Sign-off run of eco-07, ``signoff run --record signoff/corner_detector_eco.toml`` at commit a7b99f3::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        45 of 45 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  goals        nets_rerouted: 1012 (at most 1000) [open]
+  SIGNOFF OPEN corner_detector_eco (not signed off): 31 passed; open: goals
+
+Flat timing across both levels on the eco-07 layout (``make eco-flat-timing``), worst of each mode and
+corner, and the project's checks (``make eco-checks``)::
+
+  pass func slow setup 0.684 hold 0.219
+  pass shift fast setup 6.969 hold 0.040
+  scan-flush: top: PASS, all 20 chains give the pattern back after their length
+  reset-x: PASS, control outputs known from their reset and every output port known 64 cycles
+  rail-em: PASS: VDD_RO, VSS_RO within the limits
+
+====================== ============ ============
+Figure                 Release 1.0  eco-07
+====================== ============ ============
+Setup slack, slow      +0.687 ns    +0.687 ns
+Hold slack, worst      +0.080 ns    +0.068 ns
+Flat hold, worst       +0.058 ns    +0.040 ns
+Placed cells           16,798       17,423
+Cell area              342,339 um2  355,405 um2
+Scan chain length      780          806 to 809
+====================== ============ ============
