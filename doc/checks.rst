@@ -373,3 +373,33 @@ Negative cases, ``make mutant-proofs-negative`` at the same commit, which passed
 * ``mutant-clash-bench-negative`` runs ``tests/mutants/region_clash_tb.sv``, which reads word 5 while writing
   word 6, then reads and writes word 7 at one edge. The check passes the first edge and stops the run at the
   second.
+
+Release 1.1
+-----------
+
+The checks above run on release 1.1 through ``make eco-checks``, which takes the ECO's layout, its stitching
+report and the patched RTL (``build/eco``), and the readout rail from the ECO's sign-off run. The flush then
+traces the four chains that the new registers joined at their new lengths. ``make eco-flat-timing`` times
+both levels flat on the ECO's layout.
+
+``make count-proof`` proves the two counts and the EVENTS and CORNERS read on the patched ``event_counter``
+and ``control_regs`` (``tests/formal/event_counter.sby``), because no bench run takes a count past 0x10040.
+By k-induction, from any state, every bit of both counts follows the counting rule, a clear reaches the
+counts at the first core edge after its handshake and no other, and an EVENTS read returns the event count
+and loads CORNERS with the corner count in all 32 bits. A cover task reaches a wrap, a clear with a delivery
+and a read with bit 31 set. ``make count-proof-negative`` writes two broken copies at run time, a count that
+drops its top bit and a read that drops bit 20 of EVENTS, and each must fail.
+
+At commit a7b99f3, on the layout of run eco-07:
+
+=============================== ================================================================================
+Check                           Result
+=============================== ================================================================================
+``make eco-checks``             scan flush: all 20 chains give the pattern back after their length (chains 16 to
+                                19 at 806, 809, 809 and 809 cells); reset run and readout rail pass (worst
+                                current ratio 0.048)
+``make eco-flat-timing``        every mode and corner passes; worst setup +0.684 ns (func, slow), worst hold
+                                +0.040 ns (shift, fast)
+``make count-proof``            proved by k-induction, three covers reached, in under 5 s
+``make count-proof-negative``   both broken copies fail with a counterexample
+=============================== ================================================================================

@@ -266,4 +266,5 @@ of hold margin. The flow extracts with the kit's via resistance and sign-off's c
 setup lies within 0.05 ns of sign-off's (``runs/strip_11.rst``). The second stage covers what remains: the
 flow times both corners in one session, where port budgets take their reference up to 0.03 ns later than
 sign-off does, and in run top-15 one input missed hold at sign-off by 0.015 ns. ``7_eco.def`` is the final
-DEF, and ``make top-gds`` runs both stages.
+DEF, and ``make top-gds`` runs both stages. Release 1.1 is a functional ECO on that DEF's database, described in
+``doc/eco_1_1.rst``.
