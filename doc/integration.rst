@@ -237,14 +237,16 @@ own paths are not timed, and no constraint set covers capture cycles. Change the
 Hand-off views
 --------------
 
-``make handoff`` (``mk/handoff.mk``) gathers the files below into ``build/handoff``. It takes each level's
+``make handoff`` (``mk/handoff.mk``) gathers the files below into ``build/handoff``, for release 1.1, whose top
+is the ECO's layout in ``build/eco`` (release 1.0's with ``HANDOFF_RELEASE=1.0``, below). It takes each level's
 final database as it stands, and sign-off's files only from a run that judged that very DEF. It then reads
 each file back: every abstract with both netlists in OpenROAD, every Liberty and constraint file in
 OpenSTA, and the top's timing model against flat timing of the hand-off's own netlists and parasitics.
 ``build/handoff/MANIFEST.rst`` lists every file with its size, SHA-256, origin and checks, the commit, the
 sign-off runs and the model's figures. The LEF and Liberty views of both levels are committed under
-``views/`` (``make handoff-update`` copies them there), and each whole sign-off run's ``rebuilt`` check
-confirms that they equal the ones built from its layout, as it did in strip-12 and top-17.
+``views/``, with release 1.0's top views under ``views/1.0/`` (``make handoff-update`` copies them there), and
+each whole sign-off run's ``rebuilt`` check confirms that they equal the ones built from its layout, as it did
+in strip-12, top-17 and eco-07.
 
 =================== ====================================================================================
 Views               Files and contents
