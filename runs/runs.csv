@@ -39,3 +39,6 @@ eco-04,-,corner_detector,eco,-1.589,-4.519,0.219,-,0,-,-,-
 eco-05,-,corner_detector,eco,-0.862,-4.980,0.132,-,0,-,-,-
 eco-06,06d858b,corner_detector,signoff,0.687,0.000,0.046,-,0,356395,-,17510
 eco-07,a7b99f3,corner_detector,signoff,0.687,0.000,0.068,-,0,355405,-,17423
+release-3,388ae67,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-3,388ae67,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+release-3,388ae67,corner_detector_eco,signoff,0.687,0.000,0.068,-,0,355405,-,17423

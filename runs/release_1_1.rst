@@ -1,0 +1,33 @@
+Release 1.1, run release-3
+==========================
+
+A clean clone of commit 388ae67, with an empty HOME, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=6
+SIGNOFF_CORES=10`` in 35 minutes on 15 cores. It rebuilt the partition, the release 1.0 top and the release
+1.1 top from committed files, and each layout came out byte for byte the same as the working build's
+(SHA-256 of ``final.def``: partition d8c2285c, release 1.0 top 01a0385a, release 1.1 top d493760f; GDS of
+the release 1.1 top 8b6e0ab2). ``runs/release_3_signoff.txt`` keeps the summary lines.
+
+====================================== ==================================================================
+Step                                   Result
+====================================== ==================================================================
+Partition, ``corner_strip.toml``       ``SIGNOFF PASS``, 31 checks, release bars
+Release 1.0 top, ``corner_detector``   ``SIGNOFF PASS``, 32 checks, release bars
+Flat timing, release 1.0               every mode and corner passes; setup +0.684 ns, hold +0.058 ns
+``make checks``, release 1.0           scan flush, reset run and readout rail pass
+Release 1.1 top,                       ``SIGNOFF FAIL``: 32 checks pass, and the goals check fails on its
+``corner_detector_eco``                open item alone, which the release bars do not accept
+Flat timing, release 1.1               every mode and corner passes; setup +0.684 ns, hold +0.040 ns
+``make eco-checks``, release 1.1       scan flush of all 20 chains, reset run and readout rail pass
+``make handoff``, release 1.1          17 of 17 read-back checks pass, the stand-alone SDCs and the
+                                       comparison with release 1.0's views among them
+====================================== ==================================================================
+
+The release 1.1 goal that fails::
+
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail nets_rerouted: 1012 (at most 1000) [open: ...]
+  SIGNOFF FAIL corner_detector_eco (not signed off): 32 passed; failed: goals; not applicable: faults
+
+Every figure of the three runs equals that of the working runs strip-12, top-17 and eco-07 (the record check
+passed at each level). Release 1.1 is commit 388ae67 with the documents and run records that followed it;
+no file that the build reads changed after it.
