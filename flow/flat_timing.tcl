@@ -1,5 +1,7 @@
 # Flat timing across both levels
 
+source [file dirname [info script]]/lib/annotation.tcl
+
 # Take a setting from the environment, or fail
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -63,21 +65,7 @@ close $file
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   fail "no annotation count from the timer"
 }
-set bare {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend bare $name
-  }
-}
+set bare [bare_drivers $annotation]
 puts "flat: $listed drivers without wires, [llength $bare] of them with loads"
 if {[llength $bare]} {
   fail "the parasitics leave [llength $bare] drivers with loads bare, such as [lrange $bare 0 2]; see $base.annotation.txt"

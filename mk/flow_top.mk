@@ -189,7 +189,7 @@ flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLA
 FLAT_INPUTS = $(if $(FLAT_TOP_OUT),,$(TOP_BUILD)/7_eco.odb) $(if $(FLAT_STRIP_OUT),,$(FLAT_BUILD)/corner_strip.v \
   $(TOP_STRIP_COPY)/final.spef)
 
-flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl
+flat-timing: $(FLAT_INPUTS) flow/flat_timing.tcl flow/lib/annotation.tcl
 	@mkdir -p $(FLAT_BUILD)
 	@echo "flat: top from $(or $(FLAT_TOP_OUT),the flow), partition from $(or $(FLAT_STRIP_OUT),the flow)"
 	@failed=0; $(foreach corner,slow fast,$(foreach mode,func shift, \

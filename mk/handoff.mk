@@ -176,7 +176,7 @@ $(HANDOFF_WORK)/corner_detector_%_calls.sdc: $(call stamps,$(TOP_SDC_FILES) cons
 # hand-off constraints source nothing. The top's reference pins come from the layout of its release.
 HANDOFF_STRIP_LAYOUT ?= $(STRIP_BUILD)
 HANDOFF_PROCEDURES := $(TOP_SIGNOFF_DIR)/sdc.tcl
-HANDOFF_REFERENCE_SCRIPT := $(call stamps,flow/lib/reference_pins.tcl flow/lib/setup.tcl)
+HANDOFF_REFERENCE_SCRIPT := $(call stamps,flow/lib/reference_pins.tcl flow/lib/annotation.tcl flow/lib/setup.tcl)
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
 .PRECIOUS: $(foreach level,corner_strip corner_detector,$(HANDOFF_WORK)/$(level)_%_calls.sdc $(HANDOFF_WORK)/$(level)_%.references)
 

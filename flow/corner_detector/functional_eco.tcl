@@ -709,9 +709,8 @@ proc add_clock_cell {name master input sinks} {
   set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   $input setSigType CLOCK
-  set in_pin [expr {[$inst findITerm A] ne "NULL" ? "A" : "A"}]
   set out_pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
-  [$inst findITerm $in_pin] connect $input
+  [$inst findITerm A] connect $input
   [$inst findITerm $out_pin] connect $output
   set xs {}
   set ys {}
@@ -1060,6 +1059,7 @@ dict for {name place} $after {
     incr added
   }
 }
-puts "eco: $added cells added, $removed removed ($removed_fill of them filler), $moved moved"
+puts "eco: $added cells added, $removed removed, $moved moved, filler counted by name; $removed_fill filler cells\
+  taken out of the band and the band refilled"
 
 finish_stage

@@ -1,6 +1,7 @@
 # Reference pins of the port budgets
 
 source flow/lib/setup.tcl
+source [file dirname [info script]]/annotation.tcl
 
 proc fail {text} {
   puts "references: FAIL $text"
@@ -32,21 +33,7 @@ foreach corner $corners spef $spefs {
 # Count the drivers with loads that the parasitics leave bare
 # The count covers the first corner alone, so the clock tree's nets are checked at each corner below.
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend bare $name
-  }
-}
+set bare [bare_drivers $annotation]
 if {[llength $bare]} {
   fail "the parasitics leave [llength $bare] drivers with loads bare, such as [lrange $bare 0 2]"
 }
