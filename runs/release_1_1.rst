@@ -29,5 +29,7 @@ The release 1.1 goal that fails::
   SIGNOFF FAIL corner_detector_eco (not signed off): 32 passed; failed: goals; not applicable: faults
 
 Every figure of the three runs equals that of the working runs strip-12, top-17 and eco-07 (the record check
-passed at each level). Release 1.1 is commit 388ae67 with the documents and run records that followed it;
-no file that the build reads changed after it.
+passed at each level). Release 1.1 is commit 388ae67 with the documents and run records that followed it. Commit 3fdcd29 then shares
+one block between the flat timing and reference pin scripts and rewords a message of the ECO script; on the
+working build the release 1.1 layout (final.def d493760f, GDS 8b6e0ab2), views and SDCs rebuilt from it byte for
+byte, and flat timing and the 17 hand-off checks passed again. No clean-clone run was made of it.
