@@ -48,7 +48,8 @@ TOP_ENV := \
   KIT_FAST_LIB=$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   MACRO_FAST_LIBS="$(TOP_SRAM_VIEW)_fast_1p32V_m55C.lib views/event_readout_fast_1p32V_m40C.lib $(TOP_STRIP_FAST_LIB)" \
   FLOW_SDC=$(TOP_SDC) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)"
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  TOP_SETTINGS="$(TOP_SETTINGS)"
 
 # Synthesize with the partition and the readout macro as boxes
 $(TOP_BUILD)/synth.v: $(call stamps,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl design.json $(TOP_STRIP_VIEWS))
@@ -67,7 +68,10 @@ $(TOP_BUILD)/corner_strip.lef: $(call stamps,$(TOP_FLOW)/strip_outline.tcl)
 
 # Floorplan, pins and grid, one saved stage each. Stages depend on their scripts' and inputs' content, as the
 # partition's do, and on the stage before by date.
-TOP_SETUP := $(call stamps,$(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl)
+# A grade may name settings files in TOP_SETTINGS that each stage sources with its constraints
+TOP_SETTINGS ?=
+TOP_SETUP := $(call stamps,$(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/utilization.tcl \
+  $(TOP_SETTINGS))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(call stamps,$(TOP_BUILD)/synth.v $(TOP_STRIP_VIEWS) $(TOP_FLOW)/floorplan.tcl) $(TOP_SETUP)
 	@mkdir -p $(TOP_BUILD)/logs
@@ -84,9 +88,12 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_pdn.odb $(TOP_SETUP) $(call stamps,$(
 	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/3_place.log,$(TOP_FLOW)/place.tcl)
 
 # Clock trunk, branches and leaves, balanced at the slow corner; then repair at the slow and fast corners
+# A grade may name scripts in TOP_TREE_HOOKS that adjust the tree before it is saved
+TOP_TREE_HOOKS ?=
+
 $(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_SETUP) \
-    $(call stamps,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_STRIP_LIB))
-	$(TOP_ENV) $(call layout,$(TOP_BUILD)/logs/4_1_tree.log,$(TOP_FLOW)/cts.tcl)
+    $(call stamps,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_STRIP_LIB) $(TOP_TREE_HOOKS))
+	$(TOP_ENV) TREE_HOOKS="$(TOP_TREE_HOOKS)" $(call layout,$(TOP_BUILD)/logs/4_1_tree.log,$(TOP_FLOW)/cts.tcl)
 
 TOP_REPORTS := $(call stamps,$(TOP_FLOW)/checks.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl)
 
@@ -116,10 +123,12 @@ TOP_ECO_SIGNOFF := $(TOP_BUILD)/eco_signoff
 TOP_ECO_SPEF := slow $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 SIGNOFF_CORES ?= 8
 
-$(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,signoff/corner_detector.toml)
+TOP_SIGNOFF_CONFIG ?= signoff/corner_detector.toml
+
+$(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,$(TOP_SIGNOFF_CONFIG))
 	@echo "top: sign-off extraction of 6_final.def, log in $(TOP_BUILD)/logs/eco_signoff.log"
 	@signoff run -j $(SIGNOFF_CORES) --only parasitics -D layout=6_final --out $(TOP_ECO_SIGNOFF) \
-	  signoff/corner_detector.toml > $(TOP_BUILD)/logs/eco_signoff.log 2>&1 \
+	  $(TOP_SIGNOFF_CONFIG) > $(TOP_BUILD)/logs/eco_signoff.log 2>&1 \
 	  && grep -q '^PASS  parasitics' $(TOP_BUILD)/logs/eco_signoff.log \
 	  || { tail -5 $(TOP_BUILD)/logs/eco_signoff.log; echo "top: sign-off extraction of 6_final.def failed"; exit 1; }
 	@grep '^PASS  parasitics' $(TOP_BUILD)/logs/eco_signoff.log
@@ -182,7 +191,9 @@ flat_top_spef = $(if $(FLAT_TOP_OUT),$(FLAT_TOP_OUT)/parasitics/$(call flat_spef
 flat_strip_spef = $(if $(FLAT_STRIP_OUT),$(FLAT_STRIP_OUT)/parasitics/$(call flat_spef_name,$(1)).spef,$(TOP_STRIP_COPY)/final.spef)
 
 # Run one corner and mode: $(call flat_session,CORNER,MODE,STRIP_SPEF,REPORTS)
-flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=constraints/corner_detector_$(2).sdc \
+FLAT_SDC_func ?= constraints/corner_detector_func.sdc
+FLAT_SDC_shift ?= constraints/corner_detector_shift.sdc
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC_$(2)) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_STRIP_NETLIST=$(FLAT_STRIP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
   FLAT_STRIP_SPEF=$(3) FLAT_REPORTS=$(4) $(call layout,$(4)/$(2)_$(1).log,flow/flat_timing.tcl) > /dev/null
 

@@ -150,4 +150,9 @@ foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
 check_placement
+
+# Let a grade's settings adjust the built tree before it is saved; the release names none
+foreach hook [env_or TREE_HOOKS] {
+  source $hook
+}
 save_stage 4_1_tree

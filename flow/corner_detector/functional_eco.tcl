@@ -226,8 +226,10 @@ proc release_wires {held} {
 }
 
 # Route the new and changed nets in detail with the others held: first the clock nets, with the signal nets
-# set aside, then the signal nets, with the clock nets held too, so that no new signal wire runs on a track
-# beside a clock wire. Then count the violations of the whole layout.
+# set aside, then the signal nets, with the routed clock nets held too, so that no new signal wire runs on a
+# track beside the wire of a held clock net. The clock nets whose wires cover a pin still to be routed are left
+# free in the signal pass, so a new signal wire may run beside those, with no such margin. Then count the
+# violations of the whole layout.
 proc route_changed {} {
   set held [hold_wires]
   set aside {}

@@ -33,3 +33,15 @@ proc instances_of {master} {
   }
   lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}
 }
+
+# A grade's settings: each file that TOP_SETTINGS names is sourced each time the constraints are read, since
+# a stage's repair settings live in its session only. The release names none.
+if {[env_or TOP_SETTINGS] ne ""} {
+  rename load_constraints load_release_constraints
+  proc load_constraints {{files FLOW_SDC}} {
+    load_release_constraints $files
+    foreach settings [env_or TOP_SETTINGS] {
+      uplevel #0 [list source $settings]
+    }
+  }
+}
