@@ -1,8 +1,9 @@
 # Hand-off views of both levels
 
 # Releases of the top. Release 1.1 is the counters' ECO on the layout of release 1.0 and keeps its partition,
-# pins and outline. Its hand-off is the main one, and release 1.0's is built beside it on request
-# (HANDOFF_RELEASE=1.0).
+# pins and outline. Its hand-off is the main one, and those of release 1.0 and of release 1.2, the 125 MHz
+# grade, are built beside it on request (HANDOFF_RELEASE=1.0 or 1.2). The grade keeps the release partition's
+# layout, judged by its own configuration at 8.0 ns, and times both levels by its own constraints.
 HANDOFF_RELEASE ?= 1.1
 
 HANDOFF_LAYOUT_1.0 := build/corner_detector
@@ -18,9 +19,25 @@ HANDOFF_FOLDER_1.1 := build/handoff
 HANDOFF_COMMITTED_1.1 := views
 HANDOFF_PREVIOUS_1.1 := 1.0
 
+HANDOFF_LAYOUT_1.2 := build/corner_detector_125
+HANDOFF_STAGE_1.2 := 7_eco
+HANDOFF_CONFIG_1.2 := signoff/corner_detector_125.toml
+HANDOFF_FOLDER_1.2 := build/handoff/1.2
+HANDOFF_COMMITTED_1.2 := views/1.2
+HANDOFF_PREVIOUS_1.2 := 1.1
+HANDOFF_STRIP_CONFIG_1.2 := signoff/corner_strip_125.toml
+HANDOFF_TOP_SDC_1.2 := constraints/corner_detector_125_func.sdc
+HANDOFF_TOP_SDC_FILES_1.2 := $(HANDOFF_TOP_SDC_1.2) constraints/corner_detector_clocks.sdc \
+  constraints/corner_detector_ports.sdc
+
 ifeq ($(HANDOFF_FOLDER_$(HANDOFF_RELEASE)),)
-$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0 and 1.1)
+$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0, 1.1 and 1.2)
 endif
+
+# Each release's partition configuration and top constraints, the release 1.0 ones where it names none
+HANDOFF_STRIP_CONFIG := $(or $(HANDOFF_STRIP_CONFIG_$(HANDOFF_RELEASE)),signoff/corner_strip.toml)
+HANDOFF_TOP_SDC := $(or $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE)),$(TOP_SDC))
+HANDOFF_TOP_SDC_FILES := $(or $(HANDOFF_TOP_SDC_FILES_$(HANDOFF_RELEASE)),$(TOP_SDC_FILES))
 
 # The top's layout folder, final stage, sign-off configuration and run can each be named by a caller, such as
 # the folders of a later ECO or of a sign-off extraction run
@@ -28,7 +45,7 @@ HANDOFF_TOP_LAYOUT ?= $(HANDOFF_LAYOUT_$(HANDOFF_RELEASE))
 HANDOFF_TOP_STAGE ?= $(HANDOFF_STAGE_$(HANDOFF_RELEASE))
 HANDOFF_TOP_CONFIG ?= $(HANDOFF_CONFIG_$(HANDOFF_RELEASE))
 HANDOFF_TOP_SIGNOFF ?= build/signoff/$(basename $(notdir $(HANDOFF_TOP_CONFIG)))
-HANDOFF_STRIP_SIGNOFF ?= build/signoff/corner_strip
+HANDOFF_STRIP_SIGNOFF ?= build/signoff/$(basename $(notdir $(HANDOFF_STRIP_CONFIG)))
 
 HANDOFF := $(HANDOFF_FOLDER_$(HANDOFF_RELEASE))
 HANDOFF_COMMITTED := $(HANDOFF_COMMITTED_$(HANDOFF_RELEASE))
@@ -49,7 +66,7 @@ handoff_kit_lib = $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(call handoff_corner,$(1))
 HANDOFF_STRIP_VIEWS := $(HANDOFF)/corner_strip.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/corner_strip_$(corner).lib)
 HANDOFF_TOP_VIEWS := $(HANDOFF)/corner_detector.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/corner_detector_$(corner).lib)
-HANDOFF_MODES_strip := $(shell $(HANDOFF_TOOL) modes signoff/corner_strip.toml)
+HANDOFF_MODES_strip := $(shell $(HANDOFF_TOOL) modes $(HANDOFF_STRIP_CONFIG))
 HANDOFF_MODES_top := $(shell $(HANDOFF_TOOL) modes $(HANDOFF_TOP_CONFIG))
 HANDOFF_READOUT := $(HANDOFF)/event_readout.lef $(HANDOFF)/event_readout.sv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/event_readout_$(call handoff_corner,$(corner)).lib)
@@ -64,7 +81,7 @@ HANDOFF_STRIP_INPUTS := $(addprefix $(STRIP_BUILD)/,final.odb final.def final.gd
   corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib) $(STRIP_SDC_FILES)
 HANDOFF_TOP_FINAL := $(HANDOFF_TOP_LAYOUT)/$(HANDOFF_TOP_STAGE)
 HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/final.gds \
-  $(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
+  $(HANDOFF_TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
   $(addprefix $(STRIP_BUILD)/,corner_strip.lef corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib)
 handoff_signoff_files = $(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(call handoff_corner,$(corner)).spef)
 
@@ -87,7 +104,7 @@ $(HANDOFF_STRIP_VIEWS): $(HANDOFF)/%: $(HANDOFF_WORK)/corner_strip.inputs $(HAND
 # folder, so that the hand-off leaves the layout folders as they are.
 HANDOFF_TOP_BUILD := $(HANDOFF_WORK)/top
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
-HANDOFF_TOP_ENV := $(TOP_ENV) BUILD=$(HANDOFF_TOP_BUILD) STAGE=$(HANDOFF_TOP_FINAL).odb \
+HANDOFF_TOP_ENV := $(TOP_ENV) BUILD=$(HANDOFF_TOP_BUILD) STAGE=$(HANDOFF_TOP_FINAL).odb FLOW_SDC=$(HANDOFF_TOP_SDC) \
   MACRO_LEFS="$(TOP_SRAM) views/event_readout.lef $(STRIP_BUILD)/corner_strip.lef" \
   MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) views/event_readout_slow_1p08V_125C.lib $(STRIP_BUILD)/corner_strip_slow.lib" \
   MACRO_TYP_LIBS="$(TOP_SRAM_VIEW)_typ_1p20V_25C.lib views/event_readout_typ_1p20V_25C.lib $(STRIP_BUILD)/corner_strip_typ.lib" \
@@ -120,8 +137,8 @@ $(HANDOFF_TOP_VIEWS): $(HANDOFF)/%: $(HANDOFF_TOP_BUILD)/% $(HANDOFF_STAMP)
 	  --generator "make handoff (flow/corner_detector/views.tcl)"
 
 # Constraints without input drivers, which the timing views would count into every arc
-$(HANDOFF_VIEW_SDC): $(call stamps,$(TOP_SDC_FILES)) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --source $(TOP_SDC) --drop set_driving_cell \
+$(HANDOFF_VIEW_SDC): $(call stamps,$(HANDOFF_TOP_SDC_FILES)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --source $(HANDOFF_TOP_SDC) --drop set_driving_cell \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
 # Copy each level's GDS, the one its last sign-off run judged
@@ -163,11 +180,11 @@ $(HANDOFF)/corner_detector_%.spef: $(HANDOFF_WORK)/corner_detector.inputs $(HAND
 	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(HANDOFF_TOP_LAYOUT)/final.def --notes $(HANDOFF_NOTES)
 
 # Concatenate the constraints of each mode that sign-off times, with each clock arrival call marked
-$(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) signoff/corner_strip.toml) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --mark \
+$(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) $(HANDOFF_STRIP_CONFIG)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_STRIP_CONFIG) --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
-$(HANDOFF_WORK)/corner_detector_%_calls.sdc: $(call stamps,$(TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
+$(HANDOFF_WORK)/corner_detector_%_calls.sdc: $(call stamps,$(HANDOFF_TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
     $(HANDOFF_TOP_CONFIG)) $(HANDOFF_STAMP)
 	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_TOP_CONFIG) --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
@@ -216,7 +233,7 @@ $(HANDOFF_WORK)/corner_detector_%.references: $(HANDOFF_WORK)/corner_detector_%_
 
 # Write each mode's constraints with the calls replaced by what they resolved to
 $(HANDOFF)/corner_strip_%.sdc: $(HANDOFF_WORK)/corner_strip_%.references $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --toml signoff/corner_strip.toml --mode $* --references $< \
+	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_STRIP_CONFIG) --mode $* --references $< \
 	  --procedures $(HANDOFF_PROCEDURES) --layout $(HANDOFF_STRIP_LAYOUT)/final.def --parasitics $(HANDOFF_STRIP_SIGNOFF) \
 	  --notes $(HANDOFF_NOTES) --generator "make handoff (flow/lib/handoff.py, flow/lib/reference_pins.tcl)"
 
@@ -264,8 +281,8 @@ HANDOFF_LIBS_corner_detector := $(call handoff_kit_lib,slow) $(TOP_SRAM_LIB) vie
 handoff_sdc = $(HANDOFF_READBACK) --results $(1) constraints --level $(2) --sdc $(3) --netlist $(HANDOFF)/$(2).v \
   --libs "$(HANDOFF_LIBS_$(2))"
 
-$(HANDOFF_CHECK_SDC): $(call stamps,$(TOP_SDC_FILES)) $(HANDOFF_STAMP)
-	@$(HANDOFF_TOOL) constraints $@ --source $(TOP_SDC) --drop set_timing_derate \
+$(HANDOFF_CHECK_SDC): $(call stamps,$(HANDOFF_TOP_SDC_FILES)) $(HANDOFF_STAMP)
+	@$(HANDOFF_TOOL) constraints $@ --source $(HANDOFF_TOP_SDC) --drop set_timing_derate \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
 handoff_flat = FLAT_CORNER=$(1) FLAT_MODE=func FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(HANDOFF_CHECK_SDC) \

@@ -8,15 +8,17 @@ SIGNOFF_FLAGS ?=
 # Sign-off's extraction of each top, run alone ahead of its views
 TOP_EXTRACTION := build/signoff_extraction/corner_detector
 ECO_EXTRACTION := build/signoff_extraction/corner_detector_eco
+GRADE_EXTRACTION := build/signoff_extraction/corner_detector_125
 
 # Run one step of the whole sign-off and note it when it fails: $(call signoff_step,NAME,COMMAND)
 signoff_step = { $(2); } || failed="$$failed $(1)";
 
 # Rebuild each level to GDS and its hand-off views, run the sign-off command on it, then the project's own
 # checks. The partition comes first, then the release 1.0 top, then the release 1.1 top, which is the ECO on
-# the release 1.0 top's database, and last the hand-off of release 1.1, which takes sign-off's parasitics. Each
-# top's timing views are written on sign-off's extraction, so that step runs before them, or the views would
-# differ from the committed ones.
+# the release 1.0 top's database, then the hand-off of release 1.1, which takes sign-off's parasitics, and last
+# release 1.2, the 125 MHz grade: its partition configuration on the partition's layout, its own top and the
+# top's hand-off. Each top's timing views are written on sign-off's extraction, so that step runs before them,
+# or the views would differ from the committed ones.
 signoff:
 	@failed=""; \
 	$(call signoff_step,strip-layout,$(MAKE) --no-print-directory strip-signoff-files) \
@@ -38,6 +40,17 @@ signoff:
 	$(call signoff_step,eco-flat-timing,$(MAKE) --no-print-directory eco-flat-timing) \
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory eco-checks) \
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff) \
+	$(call signoff_step,grade-sources,$(MAKE) --no-print-directory grade-sources) \
+	$(call signoff_step,grade-strip-signoff,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_strip_125.toml) \
+	$(call signoff_step,grade-layout,$(MAKE) --no-print-directory grade-gds) \
+	$(call signoff_step,grade-extraction,signoff run -j $(SIGNOFF_CORES) --only parasitics --out $(GRADE_EXTRACTION) \
+	  signoff/corner_detector_125.toml) \
+	$(call signoff_step,grade-views,$(MAKE) --no-print-directory handoff-top-views HANDOFF_RELEASE=1.2 \
+	  HANDOFF_TOP_SIGNOFF=$(GRADE_EXTRACTION)) \
+	$(call signoff_step,grade-signoff,signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/corner_detector_125.toml) \
+	$(call signoff_step,grade-flat-timing,$(MAKE) --no-print-directory grade-flat-timing) \
+	$(call signoff_step,grade-checks,$(MAKE) --no-print-directory grade-checks) \
+	$(call signoff_step,grade-handoff,$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.2) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran; see each verdict above"
 
