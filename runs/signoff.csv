@@ -15,6 +15,22 @@ corner_detector,setup_slack_ns,0.686542
 corner_detector,synth_cells,9123
 corner_detector,timed_endpoints,17576
 corner_detector,wire_length_um,2.18605e+06
+corner_detector_125,bench_cycles,7213
+corner_detector_125,bench_latency_cycles,27
+corner_detector_125,bench_mevents_per_s,70.98
+corner_detector_125,cell_area_um2,372313
+corner_detector_125,core_area_um2,9.46624e+06
+corner_detector_125,die_area_um2,9.57756e+06
+corner_detector_125,excepted_endpoints,3740
+corner_detector_125,exceptions,6
+corner_detector_125,hold_slack_ns,0.047666
+corner_detector_125,max_delays_ns,14
+corner_detector_125,period_ns,8
+corner_detector_125,power_mw,52.2958
+corner_detector_125,setup_slack_ns,0.308491
+corner_detector_125,synth_cells,9585
+corner_detector_125,timed_endpoints,18066
+corner_detector_125,wire_length_um,2.31397e+06
 corner_detector_eco,bench_cycles,7213
 corner_detector_eco,bench_latency_cycles,27
 corner_detector_eco,bench_mevents_per_s,65.31
@@ -46,3 +62,18 @@ corner_strip,setup_slack_ns,1.15216
 corner_strip,synth_cells,18080
 corner_strip,timed_endpoints,13436
 corner_strip,wire_length_um,1.46092e+06
+corner_strip_125,bench_cycles,7213
+corner_strip_125,bench_latency_cycles,27
+corner_strip_125,bench_mevents_per_s,70.98
+corner_strip_125,cell_area_um2,363715
+corner_strip_125,core_area_um2,1.8092e+06
+corner_strip_125,die_area_um2,1.84815e+06
+corner_strip_125,excepted_endpoints,0
+corner_strip_125,exceptions,4
+corner_strip_125,hold_slack_ns,0.093818
+corner_strip_125,period_ns,8
+corner_strip_125,power_mw,8.40069
+corner_strip_125,setup_slack_ns,0.457155
+corner_strip_125,synth_cells,18080
+corner_strip_125,timed_endpoints,13436
+corner_strip_125,wire_length_um,1.46092e+06
