@@ -157,3 +157,46 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        the replaced gates are the [frozen] exceptions, each with its reason, and the change's size has goals
        of its own.
      - whole sign-off run of ``signoff/corner_detector_eco.toml`` ([frozen] and goals)
+   * - S1
+     - Release 1.2. The plan allowed a pipeline register on the dispatch path, paid from the latency's three
+       spare cycles. The bench checks that every measured latency is exactly 27 cycles (in the latency run and
+       after every reset), so a 28-cycle pipeline, inside the 30-cycle bound, fails the latency run and the bench
+       check of sign-off.
+     - high
+     - A change to the RTL for the grade keeps the pipeline at exactly 27 cycles: logic may move between
+       existing stages and registers may be copied beside their loads, but no stage is added. A path that three
+       well-founded attempts cannot close that way stays pending with its figure. The grade closed without any
+       change to the RTL (``runs/grade_125.rst``).
+     - bench check of ``signoff/corner_detector_125.toml`` and ``signoff/corner_strip_125.toml`` at
+       ``+period_ns=8.0`` (latency run at 27 cycles), in CI and in the whole sign-off runs
+   * - S2
+     - Release 1.2. The plan gave each scored-event output 4.24 ns "from the clock port, insertion included".
+       The constraints count the 3.5 ns from the mean clock arrival at the port registers, and release 1.1's view
+       gives ``score_data[49]`` 4.82 ns from the clock pin, so the plan's reading would rework an egress that
+       keeps slack, or promise the chip a figure that the block does not meet.
+     - medium
+     - The budget is stated from the mean register clock arrival, as the released constraints and the
+       integration notes state it (``plan.rst``, Release 1.2). The grade's constraints source the release's
+       port file unchanged.
+     - sign-off's ``sdc`` and ``slack`` checks in ``func`` at every corner
+       (``signoff/corner_detector_125.toml``), and the port slacks of ``integration.rst`` read from the grade's
+       timing view
+   * - S3
+     - Release 1.2. The plan still put the two counts beside the egress register, where release 1.1 missed
+       timing in four layouts at 8.695 ns (eco-02 to eco-05, -0.012 to -1.589 ns); only placement by connection,
+       beside CORNERS and the read multiplexer, closed.
+     - medium
+     - The grade's placer sets the counts down by their connections, as in release 1.1, with no region or
+       fence: they stand beside CORNERS and the read data register, about 900 um west of the egress.
+     - slack at the counts' endpoints in the grade's watch reports at every placed and routed stage and in its
+       sign-off run (``runs/grade_125.rst``)
+   * - S4
+     - Release 1.2. The plan said that both the dispatch path and the ingress-to-pointer-table path miss at
+       8.0 ns. Only ``u_dispatch.g_strip[1].held[62]`` had less than 0.695 ns of slack in top-17 (-0.008 ns at
+       8.0 ns); the pointer path keeps +0.065 ns.
+     - low
+     - The plan names the one path, and the pointer table and the region memories' read registers (+0.096 ns)
+       are watched at each placement and not moved without a miss. The grade's first layout missed at the read
+       registers, whose clock the tree put before their memories'; its tree step now clocks them after.
+     - ``make grade-watch WATCH_STAGE=<stage>`` at placement, global route and the routed stages, listed for
+       each grade run in ``runs/grade_125.rst``

@@ -398,34 +398,187 @@ The release 1.1 timing model reads slacks up to 0.485 ns below this flat timing 
 setup checks, and never more than 0.002 ns above it (``build/handoff/MANIFEST.rst``). That is close to the
 read-back's bound of 0.5 ns, so time the AXI ports flat wherever the model leaves you short.
 
-Hand-off of both releases
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off of the releases
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the hand-off of release 1.1 in ``build/handoff`` from the ECO layout (``build/eco``)
 and its sign-off run, and reads every file back as for release 1.0, with the comparison above as a
-seventeenth check. The top's views of release 1.1 are committed under ``views/`` and those of release 1.0
-under ``views/1.0/``. ``make handoff HANDOFF_RELEASE=1.0`` builds the whole release 1.0 hand-off again in
-``build/handoff/1.0``, and ``make handoff-top-views-1.0`` only its top views, which the sign-off run of
-release 1.0 compares with ``views/1.0/``. The partition's views and the readout macro's serve both releases.
+seventeenth check. The top's views of release 1.1 are committed under ``views/``, those of release 1.0
+under ``views/1.0/`` and those of release 1.2 under ``views/1.2/``. ``make handoff HANDOFF_RELEASE=1.0``
+builds the whole release 1.0 hand-off again in ``build/handoff/1.0``, and ``make handoff-top-views-1.0``
+only its top views, which the sign-off run of release 1.0 compares with ``views/1.0/``.
+``make handoff HANDOFF_RELEASE=1.2`` builds release 1.2's in ``build/handoff/1.2`` (next section). The
+partition's views and the readout macro's serve all three releases.
+
+Release 1.2: the 125 MHz grade
+------------------------------
+
+Release 1.2 is the function of release 1.1 at a 125 MHz core clock: ``clk`` at 8.0 ns and ``axi_clk`` at
+16.0 ns in ``func``. Scan shift stays at 40 ns. It is a drop-in replacement for release 1.1. The pins, pin
+order, outline, obstructions, supply pins and straps, the register map and the function are unchanged
+(``interface.rst`` applies as it stands); the partition and its views are those of releases 1.0 and 1.1.
+The top was laid out again at 8.0 ns, so its timing views are new and the port timing moved, as below.
+The grade's figures come from its sign-off run g125-03 and ``make handoff HANDOFF_RELEASE=1.2`` on that
+layout (``runs/grade_125.rst``).
+
+Your side sees these changes:
+
+* The core clock period is 8.0 ns and the AXI clock's 16.0 ns, with the same uncertainty (0.26 ns setup,
+  0.05 ns hold) and the same budgets in ns: 3.5 ns for the scored-event bus, counted from the mean clock
+  arrival at the block's port registers, and 7.8 ns for AXI4-Lite.
+* The sustained rate is 70.98 Mevent/s on the bench's workload (65.31 at 115 MHz); the latency is 27 cycles
+  as before.
+* The port timing moved, as the tables below give. No pin, register or arc was added or removed.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=1.2`` compares the grade's abstract with release 1.1's
+(``build/handoff/1.2/corner_detector.lef`` against ``views/corner_detector.lef``): the size, class, pins,
+directions, pin shapes and obstructions are the same, and the check fails on any change of these. The
+antenna figures differ on 200 pins, since every net of the top was routed anew.
+
+Clock
+~~~~~
+
+================ ========== ================= ================ ===========================
+Clock            Corner     Mean insertion    Port registers   Farthest port register
+                                                               from the mean
+================ ========== ================= ================ ===========================
+``clk``          slow       3.039 ns          71               0.076 ns
+``clk``          typical    1.975 ns          71               0.098 ns
+``clk``          fast       1.373 ns          71               0.091 ns
+``axi_clk``      slow       3.066 ns          72               0.046 ns
+``axi_clk``      typical    1.949 ns          72               0.017 ns
+``axi_clk``      fast       1.328 ns          72               0.013 ns
+================ ========== ================= ================ ===========================
+
+These are sign-off's figures of run g125-03 on its own extraction, within its limit of 0.5 ns. The mean
+insertion of ``clk`` is 0.16 ns later at the slow corner than release 1.0's (2.881 ns), so balance the chip's
+tree to the new figure. The worst clock slew at a register is 48.5 ps at the typical corner.
+
+Port timing
+~~~~~~~~~~~
+
+The table compares the release 1.2 timing views with those of release 1.1 at each corner
+(``build/handoff/1.2/corner_detector_CORNER.lib`` against ``views/corner_detector_CORNER.lib``), as the
+release 1.1 table above does, release 1.2 minus release 1.1. ``make handoff HANDOFF_RELEASE=1.2`` writes
+the full list, arc by arc, to ``build/handoff_checks/1.2/release_changes.txt``.
+
+================= =================== ========== ================ ================ ================
+Ports             Arc                 Arcs moved Slow (ns)        Typical (ns)     Fast (ns)
+================= =================== ========== ================ ================ ================
+``axi_phase``     hold                2 of 2     +0.387 to +0.422 +0.260 to +0.277 +0.188 to +0.193
+``axi_phase``     setup               2 of 2     -0.471 to -0.432 -0.306 to -0.287 -0.212 to -0.207
+``axi_rst_n``     setup               2 of 2     -2.996 to -2.208 -1.548 to -1.093 -0.826 to -0.547
+``clk``           max clock tree path 2 of 2     -0.449 to -0.285 -0.242 to -0.137 -0.130 to -0.059
+``clk``           min clock tree path 2 of 2     +0.117 to +0.142 +0.021 to +0.036 +0.013
+``clk``           min pulse width     2 of 2     -0.188           -0.123 to -0.043 -0.088 to -0.067
+``clk``           minimum period      2 of 2     -0.318           under 1%         +0.176
+``rst_n``         setup               2 of 2     -0.427 to -0.136 -0.038 to +0.219 +0.107 to +0.274
+``s_axi_araddr``  hold                12 of 12   +0.697 to +1.680 +0.393 to +0.994 +0.232 to +0.581
+``s_axi_araddr``  setup               12 of 12   -4.853 to -3.991 -2.713 to -2.215 -1.588 to -1.286
+``s_axi_arready`` clock to output     4 of 4     -0.060 to -0.047 -0.049 to -0.041 -0.033
+``s_axi_arready`` output slew         4 of 4     -0.008 to -0.005 -0.009 to -0.006 -0.010 to -0.008
+``s_axi_arvalid`` hold                2 of 2     +0.370 to +0.431 +0.242 to +0.253 +0.164 to +0.192
+``s_axi_arvalid`` setup               2 of 2     -1.505 to -1.083 -0.800 to -0.610 -0.430 to -0.360
+``s_axi_awaddr``  hold                12 of 12   +0.135 to +0.832 +0.092 to +0.498 +0.071 to +0.335
+``s_axi_awaddr``  setup               12 of 12   -1.394 to -0.578 -0.756 to -0.297 -0.397 to -0.136
+``s_axi_awready`` clock to output     4 of 4     -0.396 to -0.365 -0.218 to -0.190 -0.115 to -0.105
+``s_axi_awready`` output slew         4 of 4     +0.008 to +0.011 +0.010 to +0.014 +0.013 to +0.017
+``s_axi_awvalid`` hold                2 of 2     +0.060           +0.025 to +0.036 +0.017 to +0.034
+``s_axi_awvalid`` setup               2 of 2     -1.705 to -1.032 -0.923 to -0.574 -0.512 to -0.347
+``s_axi_bready``  hold                2 of 2     +0.128 to +0.139 +0.078 to +0.089 +0.059 to +0.063
+``s_axi_bready``  setup               2 of 2     -0.179           -0.110 to -0.104 -0.072 to -0.070
+``s_axi_bresp``   clock to output     4 of 4     -0.226 to -0.216 -0.129 to -0.124 -0.065 to -0.063
+``s_axi_bresp``   output slew         4 of 4     +0.007 to +0.009 +0.005           +0.004 to +0.006
+``s_axi_bvalid``  clock to output     4 of 4     +0.374 to +0.512 +0.181 to +0.275 +0.099 to +0.148
+``s_axi_bvalid``  output slew         4 of 4     -0.030 to +0.019 -0.036 to -0.025 -0.041 to -0.031
+``s_axi_rdata``   clock to output     102 of 128 -1.299 to +0.111 -0.801 to +0.057 -0.501 to +0.038
+``s_axi_rdata``   output slew         126 of 128 -0.926 to +0.032 -0.593 to +0.038 -0.374 to +0.044
+``s_axi_rready``  hold                2 of 2     +0.246 to +0.309 +0.143 to +0.178 +0.091 to +0.113
+``s_axi_rready``  setup               2 of 2     -0.328 to -0.268 -0.193 to -0.153 -0.122 to -0.096
+``s_axi_rresp``   clock to output     4 of 4     -0.638 to -0.542 -0.365 to -0.297 -0.202 to -0.170
+``s_axi_rresp``   output slew         4 of 4     +0.033 to +0.039 +0.036 to +0.050 +0.048 to +0.061
+``s_axi_rvalid``  clock to output     4 of 4     -0.522 to -0.405 -0.288 to -0.205 -0.149 to -0.111
+``s_axi_rvalid``  output slew         4 of 4     -0.029 to -0.024 -0.017 to -0.014 -0.009 to -0.008
+``s_axi_wdata``   hold                29 of 32   -0.106 to +0.219 -0.056 to +0.170 -0.048 to +0.144
+``s_axi_wdata``   setup               29 of 32   -0.288 to +0.096 -0.222 to +0.051 -0.183 to +0.037
+``s_axi_wready``  clock to output     4 of 4     +0.101 to +0.105 -0.037 to +0.037 -0.037 to -0.036
+``s_axi_wready``  output slew         4 of 4     +0.011 to +0.016 -0.007 to +0.009 -0.007 to +0.005
+``s_axi_wstrb``   hold                3 of 4     -0.121 to +0.149 -0.075 to +0.092 -0.041 to +0.063
+``s_axi_wstrb``   setup               4 of 4     -0.126 to +0.164 -0.080 to +0.099 -0.054 to +0.057
+``s_axi_wvalid``  hold                2 of 2     +0.275 to +0.285 +0.167 to +0.172 +0.114 to +0.117
+``s_axi_wvalid``  setup               2 of 2     -1.716 to -1.034 -0.920 to -0.565 -0.507 to -0.304
+``scan_en``       hold                2 of 2     +0.226 to +0.256 +0.140 to +0.161 +0.113 to +0.116
+``scan_en``       setup               2 of 2     -0.660 to +0.532 -0.613 to +0.369 -0.362 to +0.154
+``scan_in``       hold                38 of 40   -0.374 to +1.507 -0.205 to +0.917 -0.107 to +0.556
+``scan_in``       setup               38 of 40   -1.664 to +0.419 -1.012 to +0.228 -0.613 to +0.120
+``scan_out``      clock to output     80 of 80   -1.196 to +0.829 -0.701 to +0.529 -0.384 to +0.322
+``scan_out``      output slew         72 of 80   -0.888 to +1.752 -0.525 to +1.081 -0.285 to +0.607
+``score_data``    clock to output     244 of 256 -0.719 to +1.133 -0.461 to +0.688 -0.296 to +0.399
+``score_data``    output slew         236 of 256 -0.929 to +1.844 -0.595 to +1.186 -0.378 to +0.756
+``score_ready``   hold                2 of 2     -0.138 to -0.116 -0.063 to -0.048 -0.028 to -0.015
+``score_ready``   setup               2 of 2     -0.736 to -0.421 -0.444 to -0.276 -0.278 to -0.163
+``score_valid``   clock to output     4 of 4     -0.747 to -0.719 -0.436 to -0.420 -0.273 to -0.272
+``score_valid``   output slew         4 of 4     +0.136 to +0.181 +0.193 to +0.257 +0.278 to +0.339
+``test_mode``     hold                2 of 2     under 1%         under 1%         -0.009 to -0.008
+``test_mode``     setup               2 of 2     -3.071 to -2.484 -1.283 to -1.234 -0.476 to -0.416
+================= =================== ========== ================ ================ ================
+
+The largest moves are again on the AXI read address, whose setup falls by up to 4.9 ns at the slow corner,
+and on ``axi_rst_n`` and ``test_mode``. ``score_valid``'s clock-to-output falls by 0.75 ns. Pin capacitances
+moved by more than 1% on 27 port groups; the largest rise is 0.188 pF on ``score_valid``, whose port buffer
+now stands 1.37 mm from the pin, beside the egress register, and drives the wire to the pin.
+
+Flat timing of the hand-off's own netlists and parasitics, without derates, gives the worst slack of each
+group in ``func`` (``build/handoff_checks/1.1/flat/`` and ``build/handoff_checks/1.2/flat/``):
+
+=============================== ================ ================ ================ ================
+Ports                           Setup, slow,     Setup, slow,     Hold, fast,      Hold, fast,
+                                release 1.1      release 1.2      release 1.1      release 1.2
+=============================== ================ ================ ================ ================
+``score_data``, ``score_valid`` 2.915 ns         2.736 ns         0.437 ns         0.386 ns
+``score_ready``, ``axi_phase``  2.390 ns         2.118 ns         0.363 ns         0.201 ns
+AXI outputs                     7.738 ns         6.419 ns         0.258 ns         0.256 ns
+AXI inputs                      1.985 ns         5.126 ns         0.246 ns         0.229 ns
+``scan_out``                    2.882 ns         2.552 ns         0.507 ns         0.511 ns
+``scan_in``                     2.547 ns         2.202 ns         0.229 ns         0.183 ns
+=============================== ================ ================ ================ ================
+
+Release 1.2's slacks are at 8.0 and 16.0 ns, release 1.1's at 8.695 and 17.39 ns. The clock arrival that the
+AXI budgets count from, at their reference register, is 3.067 ns at the slow corner (3.134 ns in release
+1.1), and that of the ``clk`` budgets 2.925 ns (2.877 ns). The release 1.2 timing model reads slacks up to
+0.343 ns below this flat timing at the slow corner and never more than 0.002 ns above it
+(``build/handoff/1.2/MANIFEST.rst``).
+
+Sign-off's own timing of run g125-03 in ``func``, with the partitions by their views: setup +0.308 ns at
+the slow corner and hold +0.048 ns at the fast corner over the block; flat timing of both levels
+(``make grade-flat-timing``) gives +0.307 ns and +0.046 ns, and +1.07 ns and +0.25 ns on the paths through
+the partitions' pins.
 
 Not checked
 -----------
 
-Both levels end in ``SIGNOFF PASS`` (strip-12, top-17, and eco-10 for the release 1.1 top). The items below were not checked or rest on
-models, and ``README.rst`` (Known weaknesses) carries them with their figures.
+Both levels end in ``SIGNOFF PASS`` (strip-12, top-17, eco-10 for the release 1.1 top, and g125-strip and
+g125-03 for the two levels of release 1.2). The items below were not checked or rest on models, and
+``README.rst`` (Known weaknesses) carries them with their figures.
 
 * The top's sign-off DRC runs the kit's main deck alone. Outside sign-off, the main deck on the top-13
   layout flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``), and the kit's
   extra rules found no error on the whole GDS of top-17 in a run of 2.5 hours
   (``runs/top_17_drc_extra.rst``), nor on those of the release 1.1 top, eco-09 and eco-10, in 71 and 77 minutes
-  (``runs/eco_09_drc_extra.rst``, ``runs/eco_10_drc_extra.rst``). The partition's runs keep the extra rules.
+  (``runs/eco_09_drc_extra.rst``, ``runs/eco_10_drc_extra.rst``), nor on release 1.2's (g125-03,
+  ``runs/grade_125_drc_extra.rst``). The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical
   Liberty and the readout macro by its Liberty leakage, so they are estimates.
 * Of the mutants that the bench leaves alive, top 95 and 105 are proved unobservable by ``make
   mutant-proofs`` and top 25 by ``make formal``. For top 14 only the condition that hides it is proved: no
-  region SRAM reads the word that its write port writes at the same edge.
+  region SRAM reads the word that its write port writes at the same edge. The runs of the release 1.1 RTL
+  (eco-10 and g125-03) draw the same mutants with numbers one higher (15, 26, 95, 105) and leave the same four
+  alive.
 * The reset pins' hold, ``scan_en`` and ``test_mode`` are not timed, and no capture mode is constrained.
 * The top's Liberty model relates the AXI ports to ``clk``, not to ``axi_clk``, so a timing tool takes
   one core cycle for them. Your chip-level SDC must give these paths the two core cycles of the AXI clock,

@@ -240,6 +240,66 @@ IR drop
 The drops of the two levels add, so the 2% limit of each rail is split into 1.0% for the partition and 1.0% for
 the top.
 
+Release 1.2: the 125 MHz grade
+------------------------------
+
+Release 1.2 is a faster grade of release 1.1, with the same function, counts included, at a 125 MHz core
+clock, and is a drop-in replacement: pins, pin order, outline, macro places, supply straps and the register
+map are those of release 1.1. Only the periods change: ``clk`` 8.0 ns and ``axi_clk`` 16.0 ns in ``func``
+(``constraints/corner_detector_125_func.sdc`` and ``constraints/corner_strip_125_func.sdc``), the scan shift at
+40 ns as before (the release's shift constraints serve both). Uncertainty (0.26 ns setup, 0.05 ns hold),
+derates, the scored-event budget of 3.5 ns, the AXI budget of 7.8 ns and the readout macro's view stay in ns.
+The sustained rate becomes 4 x 125 / 7 = 71.4 Mevent/s at most, against a bound of 70, and the latency stays
+27 cycles against a bound of 30. The sources are ``rtl/`` with the patches of ``eco/``, as for release 1.1.
+The partition keeps its release layout, which passes the grade's configuration at 8.0 ns. The top is a new
+implementation of that RTL at 8.0 ns on the release floorplan (``mk/top_grade.mk``). The slacks below come from
+the grade's runs in ``runs/grade_125.rst``.
+
+The budgets at 8.0 ns:
+
+============================= ======================================================= ====================
+Path                          Budget at 8.0 ns                                        Slack, slow corner
+============================= ======================================================= ====================
+Partition banks to their tile The banks' 6.82 ns clock-to-output, with the read       +0.457 ns, the
+registers                     registers on the bank pins and the capture clock no     partition's worst
+                              earlier than at release 1.0                             setup path
+Region memories to their read Their 6.6 ns clock-to-output (6.97 ns derated); the     +0.308 ns, the top's
+registers                     read registers are clocked 0.14 to 0.32 ns after their  worst setup path
+                              memory by buffers ahead of their clock gates
+Readout macro to the ingress  8.0 - 3.2 x 1.05 - 0.26 = 4.38 ns, less the register's  +3.58 ns
+register                      setup
+Ingress register to           8.0 - 1.5 - 0.26 = 6.24 ns for clock-to-output and the  +4.12 ns
+``event_ready``               wire across the keep-out
+AXI inputs                    7.8 ns into the 16 ns AXI cycle, 0.2 ns before the next +4.71 ns, every path
+                              core edge: every AXI input ends on an ``axi_clk``       on ``axi_clk``
+                              register
+AXI outputs                   Each starts at an ``axi_clk`` register, 7.8 ns before   +6.26 ns
+                              the AXI cycle ends
+``axi_clk`` to ``clk`` and    One core period, 8.0 ns                                 +2.73 ns
+back
+Scored-event outputs          8.0 - 3.5 - 0.26 = 4.24 ns from the mean clock arrival  +2.63 ns
+                              at the port registers to the pin
+``score_ready``,              4.24 ns from the pin to its register, counted from the  +1.54 ns
+``axi_phase``                 same mean arrival
+Partition inputs, top side    3.0 ns from the top's register to the partition pin     +1.35 ns
+                              (msg_*); the partition's side 8.0 - 3.0 - 0.26 =
+                              4.74 ns
+Partition outputs, top side   3.0 ns from the partition pin to the top's register     +2.24 ns
+============================= ======================================================= ====================
+
+The scored-event budget counts from the mean clock arrival at the port registers, as the constraints and the
+integration notes count it, not from the clock pin. The partition's port budgets are those of release 1.0 in
+ns, so the partition's side of each port path shrinks from 5.44 to 4.74 ns; its configuration states them
+(``signoff/corner_strip_125.toml``). Hold bounds do not depend on the period. Power and drop grow with the
+clock by about 9%: the release's drops (0.024% at the partition, 0.21% at the top) keep a wide margin.
+
+The plan's three watched groups at the top are listed at every placed and routed stage by ``make grade-watch``:
+strip 1's dispatch message register (``u_dispatch.g_strip[1].held``), which had -0.008 ns at 8.0 ns on the
+release placement; the region pointer table (+0.065 ns there); and the region memories' read registers
+(+0.096 ns there). The counts are placed by their connections, beside CORNERS and the read data register,
+as in release 1.1. A change to the RTL for the grade would keep the pipeline at exactly 27 cycles, since the
+bench measures that figure; none was needed.
+
 RTL freeze
 ----------
 
