@@ -42,6 +42,11 @@ step eco-front signoff run -j 8 signoff/corner_detector_eco.toml --only lock,des
 step count-proof make count-proof
 step count-proof-negative make count-proof-negative
 
+# Release 1.2: the grade's design descriptions, and its sources and bench at 8.0 ns at both levels
+step grade-sources make grade-sources
+step grade-strip-front signoff run -j 8 signoff/corner_strip_125.toml --only lock,design,bench --out "$out/grade-strip-front"
+step grade-front signoff run -j 8 signoff/corner_detector_125.toml --only lock,design,bench --out "$out/grade-front"
+
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
 
@@ -54,6 +59,8 @@ step top-synth make top-synth
 step top-early signoff run -j 8 signoff/corner_detector.toml --early build/corner_detector/synth.v --out "$out/top-early"
 step eco-synth make eco-synth
 step eco-early signoff run -j 8 signoff/corner_detector_eco.toml --early build/eco/synth.v --out "$out/eco-early"
+step grade-synth make grade-synth
+step grade-early signoff run -j 8 signoff/corner_detector_125.toml --early build/corner_detector_125/synth.v --out "$out/grade-early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
