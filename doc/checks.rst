@@ -403,3 +403,28 @@ Check                           Result
 ``make count-proof``            proved by k-induction, three covers reached, in under 5 s
 ``make count-proof-negative``   both broken copies fail with a counterexample
 =============================== ================================================================================
+
+Release 1.2
+-----------
+
+The checks above run on release 1.2, the 125 MHz grade, through ``make grade-checks``, which takes the
+grade's own layout and stitching report (``build/corner_detector_125``), the four-state reset run of the
+release 1.1 RTL as the grade's design description lists it, and the readout rail from the grade's sign-off
+run. ``make grade-flat-timing`` times both levels flat, from the sign-off runs of the grade's two
+configurations, by the grade's functional constraints at 8.0 ns. The counts' proof is that of release 1.1,
+whose RTL the grade keeps. ``make grade-watch WATCH_STAGE=STAGE`` lists the worst setup slack of the
+dispatch, pointer table, region read register, count and region memory input endpoints at a stage, and where
+the region memories' clocks stand against their read registers (``runs/grade_125.rst``); it stops with an
+error where a group matches no pin.
+
+At commit 0436d96, on the layout of run g125-03:
+
+=============================== ================================================================================
+Check                           Result
+=============================== ================================================================================
+``make grade-checks``           scan flush: all 20 chains give the pattern back after their length (chains 16 to
+                                19 at 808, 808, 808 and 809 cells); reset run and readout rail pass (worst
+                                current ratio 0.048)
+``make grade-flat-timing``      every mode and corner passes; worst setup +0.307 ns (func, slow), worst hold
+                                +0.046 ns (func and shift, fast)
+=============================== ================================================================================
