@@ -417,7 +417,7 @@ dispatch, pointer table, region read register, count and region memory input end
 the region memories' clocks stand against their read registers (``runs/grade_125.rst``); it stops with an
 error where a group matches no pin.
 
-At commit 0436d96, on the layout of run g125-03:
+At commit 063dbf3, on the layout of run g125-03:
 
 =============================== ================================================================================
 Check                           Result
