@@ -56,3 +56,8 @@ g125-01,-,corner_detector_125,routed,-0.068,-0.536,0.041,-,-,354243,-,17224
 g125-02,-,corner_detector_125,routed,-0.285,-4.219,0.042,-,-,-,-,-
 g125-03,063dbf3,corner_detector_125,routed,0.245,0.000,0.048,206,-,372313,-,18601
 g125-03,063dbf3,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,58.1,18601
+release-6,0436d96,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-6,0436d96,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+release-6,0436d96,corner_detector_eco,signoff,0.687,0.000,0.080,-,0,355405,-,17423
+release-6,0436d96,corner_strip_125,signoff,0.457,0.000,0.094,-,0,363715,53.3,21817
+release-6,0436d96,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,58.1,18601
