@@ -1,5 +1,5 @@
 Release 1.2, the 125 MHz grade: runs g125-strip and g125-01 to g125-03
-=====================================================================
+======================================================================
 
 The grade is the release 1.1 function at an 8.0 ns core clock (``doc/plan.rst``, Release 1.2). Its partition
 configuration judges the release partition's layout, and its top is a new implementation of the release 1.1
