@@ -415,7 +415,11 @@ configurations, by the grade's functional constraints at 8.0 ns. The counts' pro
 whose RTL the grade keeps. ``make grade-watch WATCH_STAGE=STAGE`` lists the worst setup slack of the
 dispatch, pointer table, region read register, count and region memory input endpoints at a stage, and where
 the region memories' clocks stand against their read registers (``runs/grade_125.rst``); it stops with an
-error where a group matches no pin.
+error where a group matches no pin. The generator of the grade's design descriptions
+(``flow/lib/grade_design.py``) refuses a description whose bench runs already set a period, and one that
+names other clocks than ``clk``: given the grade's own description, and a copy of ``design.json`` with a
+second clock, it stopped with exit 1 and said why. ``make grade-flat-timing GRADE_SIGNOFF_RUN=build/missing_run``
+fails with ``grade-flat-timing: FAIL: no sign-off run in build/missing_run``.
 
 At commit 063dbf3, on the layout of run g125-03:
 

@@ -26,6 +26,8 @@ HANDOFF_FOLDER_1.2 := build/handoff/1.2
 HANDOFF_COMMITTED_1.2 := views/1.2
 HANDOFF_PREVIOUS_1.2 := 1.1
 HANDOFF_STRIP_CONFIG_1.2 := signoff/corner_strip_125.toml
+HANDOFF_STRIP_SDC_FILES_1.2 := constraints/corner_strip_125_func.sdc constraints/corner_strip_shift.sdc \
+  constraints/corner_strip_clocks.sdc constraints/corner_strip_ports.sdc
 HANDOFF_TOP_SDC_1.2 := constraints/corner_detector_125_func.sdc
 HANDOFF_TOP_SDC_FILES_1.2 := $(HANDOFF_TOP_SDC_1.2) constraints/corner_detector_clocks.sdc \
   constraints/corner_detector_ports.sdc
@@ -36,6 +38,7 @@ endif
 
 # Each release's partition configuration and top constraints, the release 1.0 ones where it names none
 HANDOFF_STRIP_CONFIG := $(or $(HANDOFF_STRIP_CONFIG_$(HANDOFF_RELEASE)),signoff/corner_strip.toml)
+HANDOFF_STRIP_SDC_FILES := $(or $(HANDOFF_STRIP_SDC_FILES_$(HANDOFF_RELEASE)),$(STRIP_SDC_FILES))
 HANDOFF_TOP_SDC := $(or $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE)),$(TOP_SDC))
 HANDOFF_TOP_SDC_FILES := $(or $(HANDOFF_TOP_SDC_FILES_$(HANDOFF_RELEASE)),$(TOP_SDC_FILES))
 
@@ -78,7 +81,7 @@ HANDOFF_FILES := $(HANDOFF_STRIP_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_READOUT) 
 # Note the content of what each level's hand-off is made from. The hand-off depends on these notes alone, so
 # it never starts a layout stage and takes each level's final database as it stands.
 HANDOFF_STRIP_INPUTS := $(addprefix $(STRIP_BUILD)/,final.odb final.def final.gds corner_strip.lef \
-  corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib) $(STRIP_SDC_FILES)
+  corner_strip_slow.lib corner_strip_typ.lib corner_strip_fast.lib) $(HANDOFF_STRIP_SDC_FILES)
 HANDOFF_TOP_FINAL := $(HANDOFF_TOP_LAYOUT)/$(HANDOFF_TOP_STAGE)
 HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_TOP_LAYOUT)/final.gds \
   $(HANDOFF_TOP_SDC_FILES) constraints/corner_detector_shift.sdc \
@@ -180,7 +183,7 @@ $(HANDOFF)/corner_detector_%.spef: $(HANDOFF_WORK)/corner_detector.inputs $(HAND
 	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --def $(HANDOFF_TOP_LAYOUT)/final.def --notes $(HANDOFF_NOTES)
 
 # Concatenate the constraints of each mode that sign-off times, with each clock arrival call marked
-$(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(STRIP_SDC_FILES) $(HANDOFF_STRIP_CONFIG)) $(HANDOFF_STAMP)
+$(HANDOFF_WORK)/corner_strip_%_calls.sdc: $(call stamps,$(HANDOFF_STRIP_SDC_FILES) $(HANDOFF_STRIP_CONFIG)) $(HANDOFF_STAMP)
 	@$(HANDOFF_TOOL) constraints $@ --toml $(HANDOFF_STRIP_CONFIG) --mode $* --mark \
 	  --generator "make handoff (flow/lib/handoff.py)"
 
