@@ -204,12 +204,19 @@ Address  Name          Access Reset    Bits
                                        write clears both counts
 0x10     CORNERS       RO     0        [31:0] delivered words with the corner flag set, as counted
                                        when EVENTS was last read
+0x14     CTRL          RW     0        [0] CORNERS_ONLY: 1 delivers only words with the corner flag
+                                       set; [31:1] read 0 and ignore writes
 ======== ============= ====== ======== ==============================================================
 
-Write strobes select bytes 0 and 1 of K and THRESHOLD. Bytes 2 and 3 are ignored. A write to STATUS or CORNERS
+Addresses 0x18 and above are unmapped. Write strobes select bytes 0 and 1 of K and THRESHOLD. Bytes 2 and 3 are
+ignored. CTRL takes bit 0 when write strobe 0 is set, and a write without strobe 0 leaves it unchanged and
+answers OKAY. A write to STATUS or CORNERS
 is ignored and answers OKAY. A write to EVENTS, with any data and strobes, clears both counts and answers OKAY.
 Release 1.0 has no EVENTS or CORNERS. There, 0x0C and 0x10 are unmapped, and ``s_axi_rdata[31:16]`` always reads
-0.
+0. Releases 1.0 to 1.3 have no CTRL: there 0x14 is unmapped, so a write to it answers SLVERR and changes nothing.
+From release 1.4 on, the same write answers OKAY and, with bit 0 set, turns on corners-only output. Software
+written for release 1.3 that writes 0x14, for example to probe an unmapped address, must be changed before it
+runs on release 1.4.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -265,12 +272,63 @@ corner that EVENTS does not count. An EVENTS read whose handshake is at A+3 or l
 returns 0 and sets CORNERS to 0. After the reset ends, the counts take every delivery, the first of which comes
 once the surface clear has finished.
 
+Corners-only output
+~~~~~~~~~~~~~~~~~~~
+
+The egress at the south edge holds two words: the output register, which drives ``score_valid`` and
+``score_data``, and a holding register behind it. It takes the next word from the result merge at every core
+edge at which its holding register is empty and a word is waiting. That edge is the word's hand-over. With
+``score_ready`` held low, two words are handed over and the next waits in the merge until the holding register
+empties.
+
+While CORNERS_ONLY is 1, a word whose bit 40 (the corner flag) is 0 is dropped at its hand-over. It enters
+neither register and is never shown at the pins. A word with bit 40 at 1 is handed over as with CORNERS_ONLY at
+0, and the delivered words keep their order. A hand-over at core edge X uses the value of CORNERS_ONLY held just
+before X. A write of CTRL whose handshake completes at ``axi_clk`` edge E therefore acts on hand-overs at core
+edges E+1 and later, and a word handed over at E or before is delivered, whatever the new value. Because a word
+is only dropped at its hand-over, ``score_valid`` never falls without a handshake.
+
+While CORNERS_ONLY is 0, EVENTS counts deliveries, as above. While it is 1, EVENTS steps at every hand-over,
+whether the word is dropped or kept, and deliveries do not step it. CORNERS counts delivered corner words in
+both cases. EVENTS and CORNERS thus keep giving the corner ratio of the scored events. Each step of EVENTS uses
+the value of CORNERS_ONLY held just before its edge. The words in the output and holding registers, at most two,
+are counted as follows when the bit changes at E:
+
+=============================================== ================================================================
+Event                                           Effect
+=============================================== ================================================================
+CTRL write at E sets CORNERS_ONLY (0 to 1)      EVENTS counts deliveries up to and including E, and hand-overs
+                                                from E+1 on; a word in either register at E is delivered and
+                                                is not counted by EVENTS; CORNERS counts it if bit 40 is 1
+CTRL write at E clears CORNERS_ONLY (1 to 0)    EVENTS counts hand-overs up to and including E, and deliveries
+                                                from E+1 on; a word in either register at E was counted at its
+                                                hand-over and is counted again at its delivery
+CTRL write at E keeps the value                 no effect on the filter or the counts
+EVENTS write at E, CORNERS_ONLY at 1            both counts then hold exactly the steps at E+1 and later: the
+                                                hand-overs for EVENTS and the corner deliveries for CORNERS
+EVENTS read at E, CORNERS_ONLY at 1             returns the count of every hand-over before E; CORNERS takes
+                                                the corner count at E
+CTRL read and write whose handshakes meet at E  the read returns the value from before the write
+register reset (``axi_rst_n``)                  CORNERS_ONLY is 0 from the ``axi_clk`` edge at which K and
+                                                THRESHOLD take their reset values, the second after the pin is
+                                                first sampled low; hand-overs at later core edges keep every
+                                                word, and EVENTS counts deliveries from then on
+core reset (``rst_n``)                          CORNERS_ONLY keeps its value; the words in flight and in both
+                                                registers are dropped uncounted, as above, and after the reset
+                                                the filter acts on the first words again
+=============================================== ================================================================
+
+CTRL is reset through its D input from the synchronized register reset, at the same edge as K and THRESHOLD,
+so its reset is timed as data. With CORNERS_ONLY at 0 the block behaves exactly as release 1.3. With it at 1
+nothing ahead of the egress changes, so the rate of corner words at the pins is that of release 1.3 and the
+block still accepts events at the rate given under Event output.
+
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each passes through a two-stage synchronizer of its own
 domain, so that every register changes only at a clock edge, on assertion and on release. The registers that
-drive ``score_valid``, ``score_data``, the macro's ``event_ready``, the AXI outputs, K and THRESHOLD are reset
+drive ``score_valid``, ``score_data``, the macro's ``event_ready``, the AXI outputs, K, THRESHOLD and CTRL are reset
 synchronously, through their D input, from the synchronized reset. Their reset is then timed as ordinary data.
 
 =============== ========================= =======================================================================
@@ -278,9 +336,9 @@ Reset           Minimum length            Effect
 =============== ========================= =======================================================================
 ``rst_n``       4 core cycles             every event in flight is dropped; the surface, region lists, order,
                                           sequence count and both counts are cleared; ``score_valid`` and
-                                          ``event_ready`` are low; K, THRESHOLD, CORNERS and the AXI port are
-                                          unaffected
-``axi_rst_n``   4 AXI cycles (8 core)     K, THRESHOLD and CORNERS return to their reset values; any AXI
+                                          ``event_ready`` are low; K, THRESHOLD, CORNERS, CTRL and the AXI port
+                                          are unaffected
+``axi_rst_n``   4 AXI cycles (8 core)     K, THRESHOLD, CORNERS and CTRL return to their reset values; any AXI
                                           transfer in progress is dropped; the core goes on scoring and
                                           counting
 both            the longer of the two     both effects
