@@ -47,8 +47,21 @@ HANDOFF_TOP_SDC_FILES_1.3 := $(HANDOFF_TOP_SDC_FILES_1.2)
 HANDOFF_STRIP_BUILD_1.3 := build/corner_strip_1_3
 HANDOFF_STRIP_COMMITTED_1.3 := views/1.3
 
+HANDOFF_LAYOUT_1.4 := build/corner_detector_1_4
+HANDOFF_STAGE_1.4 := final
+HANDOFF_CONFIG_1.4 := signoff/corner_detector_1_4.toml
+HANDOFF_FOLDER_1.4 := build/handoff/1.4
+HANDOFF_COMMITTED_1.4 := views/1.4
+HANDOFF_PREVIOUS_1.4 := 1.3
+HANDOFF_STRIP_CONFIG_1.4 := $(HANDOFF_STRIP_CONFIG_1.3)
+HANDOFF_STRIP_SDC_FILES_1.4 := $(HANDOFF_STRIP_SDC_FILES_1.2)
+HANDOFF_TOP_SDC_1.4 := $(HANDOFF_TOP_SDC_1.2)
+HANDOFF_TOP_SDC_FILES_1.4 := $(HANDOFF_TOP_SDC_FILES_1.2)
+HANDOFF_STRIP_BUILD_1.4 := $(HANDOFF_STRIP_BUILD_1.3)
+HANDOFF_STRIP_COMMITTED_1.4 := $(HANDOFF_STRIP_COMMITTED_1.3)
+
 ifeq ($(HANDOFF_FOLDER_$(HANDOFF_RELEASE)),)
-$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0, 1.1, 1.2 and 1.3)
+$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
 endif
 
 # Each release's partition layout and the folder of its committed views, the release partition's where it
@@ -330,6 +343,19 @@ handoff_release = $(HANDOFF_READBACK) --results $(1) release --level corner_dete
 HANDOFF_CHAINS_PREVIOUS_1.3 := 1.2
 HANDOFF_CHAINS_STRIP_1.2 := build/handoff/corner_strip.v
 HANDOFF_CHAINS_TOP_1.2 := build/handoff/1.2/corner_detector.v
+HANDOFF_CHAINS_PREVIOUS_1.4 := 1.3
+HANDOFF_CHAINS_STRIP_1.3 := build/handoff/1.3/corner_strip.v
+HANDOFF_CHAINS_TOP_1.3 := build/handoff/1.3/corner_detector.v
+
+# A metal-only release lists the masks that differ from the release it changes, by an XOR of the two tops' GDS,
+# layer by layer, and takes the partition's GDS of that release byte for byte
+HANDOFF_MASKS_1.4 := 1.3
+HANDOFF_MASKS := $(HANDOFF_MASKS_$(HANDOFF_RELEASE))
+HANDOFF_MASK_LIST := $(HANDOFF_COMMITTED)/mask_list.txt
+HANDOFF_MASK_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+handoff_masks = $(PYTHON_EXE) flow/lib/gds_xor.py --before $(HANDOFF_FOLDER_$(HANDOFF_MASKS))/corner_detector.gds \
+  --after $(HANDOFF)/corner_detector.gds --top corner_detector --layer-map $(TOP_PLATFORM)/sg13g2.map \
+  --allowed $(HANDOFF_MASK_LAYERS) --out $(1)
 HANDOFF_CHAINS_PREVIOUS := $(HANDOFF_CHAINS_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_CHAINS_REPORT := $(HANDOFF_CHECKS)/scan_chains.txt
 handoff_chains = $(HANDOFF_READBACK) --results $(1) chains --release $(HANDOFF_RELEASE) \
@@ -366,6 +392,15 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	    $(HANDOFF_COMMITTED_$(HANDOFF_PREVIOUS)),$(HANDOFF_PREVIOUS),$(HANDOFF_CHANGES));) \
 	  $(if $(HANDOFF_CHAINS_PREVIOUS),$(call handoff_chains,$(HANDOFF_CHECKS)/results);) \
 	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect $(HANDOFF_CHECK_COUNT); status=$$?; \
+	  $(if $(HANDOFF_MASKS), \
+	    echo "handoff: masks against release $(HANDOFF_MASKS), list in $(HANDOFF)/mask_list.txt"; \
+	    $(call handoff_masks,$(HANDOFF)/mask_list.txt) || status=1; \
+	    cmp -s $(HANDOFF)/mask_list.txt $(HANDOFF_MASK_LIST) \
+	      && echo "handoff: the mask list equals $(HANDOFF_MASK_LIST)" \
+	      || { echo "handoff: FAIL: the mask list differs from $(HANDOFF_MASK_LIST)"; status=1; }; \
+	    cmp -s $(HANDOFF_FOLDER_$(HANDOFF_MASKS))/corner_strip.gds $(HANDOFF)/corner_strip.gds \
+	      && echo "handoff: the partition's GDS is release $(HANDOFF_MASKS)'s, byte for byte" \
+	      || { echo "handoff: FAIL: the partition's GDS differs from release $(HANDOFF_MASKS)'s"; status=1; };) \
 	  $(HANDOFF_MANIFEST) || status=1; \
 	  exit $$status
 
@@ -381,7 +416,7 @@ handoff-top-views-1.0:
 # Copy the checked views over the committed ones: the partition's to views/, or to its release's folder where it has
 # a layout of its own, and the top's to its release's folder
 HANDOFF_UPDATES := $(foreach view,$(notdir $(HANDOFF_STRIP_VIEWS)),$(HANDOFF_STRIP_COMMITTED)/$(view)) \
-  $(foreach view,$(notdir $(HANDOFF_TOP_VIEWS)),$(HANDOFF_COMMITTED)/$(view))
+  $(foreach view,$(notdir $(HANDOFF_TOP_VIEWS)),$(HANDOFF_COMMITTED)/$(view)) $(if $(HANDOFF_MASKS),$(HANDOFF_MASK_LIST))
 
 handoff-update: handoff
 	@for view in $(HANDOFF_UPDATES); do built=$(HANDOFF)/$$(basename $$view); \

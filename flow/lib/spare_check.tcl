@@ -42,6 +42,23 @@ set expected [env_or SPARE_CLUSTERS]
 set report [env_or SPARE_REPORT]
 set reach_limit [env_or SPARE_REACH 150]
 set damage [env_or SPARE_DAMAGE]
+
+# Spares that a metal-only change took into use, and the gate whose clock a used cluster gate must take
+set used {}
+set used_file [env_or SPARE_USED]
+if {$used_file ne ""} {
+  if {![file isfile $used_file]} {
+    check_fail "no list of used spares \"$used_file\""
+  } else {
+    foreach line [split [string trim [read [set channel [open $used_file]]]] "\n"] {
+      if {[string trim $line] ne "" && ![string match #* $line]} {
+        dict set used [lindex $line 0] 1
+      }
+    }
+    close $channel
+  }
+}
+set used_clock_gate [env_or SPARE_USED_CLOCK]
 if {$stage eq "" || ![file isfile $stage]} {
   check_fail "no stage database \"$stage\""
   finish_checks
@@ -380,6 +397,7 @@ verdict "every cluster holds its [dict size $spare_roles] cells, all FIRM"
 
 # Check the ties and spare gates
 set ties {}
+set used_found {}
 dict for {cluster cells} $clusters {
   set tie_nets {}
   foreach {role pin} {tielo L_LO tiehi L_HI} {
@@ -403,6 +421,24 @@ dict for {cluster cells} $clusters {
     }
     set inst [dict get $cells $role]
     set master [$inst getMaster]
+
+    # Check a used gate: every input driven and not tied, its output read
+    if {[dict exists $used [$inst getName]]} {
+      foreach pin [signal_pins $master INPUT] {
+        set net [pin_net $inst $pin]
+        if {$net eq "NULL" || $net eq $low || $net eq $high || [llength [net_drivers $net]] + [llength [$net getBTerms]] == 0} {
+          fault "[$inst getName]/$pin, in use, is on [net_name $net], not on a driven net"
+        }
+      }
+      foreach pin [signal_pins $master OUTPUT] {
+        set net [pin_net $inst $pin]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+          fault "[$inst getName]/$pin, in use, drives nothing"
+        }
+      }
+      dict incr used_found [$inst getName]
+      continue
+    }
     foreach pin [signal_pins $master INPUT] {
       set net [pin_net $inst $pin]
       if {$net eq "NULL" || ($net ne $low && $net ne $high)} {
@@ -439,7 +475,16 @@ dict for {cluster cells} $clusters {
     }
     set inst [dict get $cells $role]
     dict set spare_flops [$inst getName] $cluster
-    foreach {pin net text} [list D $low "the low tie" RESET_B $high "the high tie"] {
+    set checked [list D $low "the low tie" RESET_B $high "the high tie"]
+    if {[dict exists $used [$inst getName]]} {
+      set net [pin_net $inst D]
+      if {$net eq "NULL" || $net eq $low || $net eq $high || ![llength [net_drivers $net]]} {
+        fault "[$inst getName]/D, in use, is on [net_name $net], not on a driven net"
+      }
+      set checked [list RESET_B $high "the high tie"]
+      dict incr used_found [$inst getName]
+    }
+    foreach {pin net text} $checked {
       set actual [pin_net $inst $pin]
       if {$actual eq "NULL" || $actual ne $net} {
         fault "[$inst getName]/$pin is on [net_name $actual], not on $text"
@@ -473,13 +518,36 @@ dict for {cluster cells} $clusters {
   set inst [dict get $cells cg]
   set high [lindex [dict get $ties $cluster] 1]
   set net [pin_net $inst GATE]
+  check_source $inst SCE test_mode buffer buffers
+
+  # Check a used gate: enabled by the change, clocked from the named gate's tree
+  if {[dict exists $used [$inst getName]]} {
+    if {$net eq "NULL" || $net eq $high || ![llength [net_drivers $net]]} {
+      fault "${cluster}_cg/GATE, in use, is on [net_name $net], not on a driven net"
+    }
+    lassign [trace_back [pin_net $inst CLK] {buffer inverter single}] kind source inversions
+    if {$kind ne "gate" || [$source getName] ne $used_clock_gate || $inversions % 2} {
+      fault "${cluster}_cg/CLK, in use, is not clocked from $used_clock_gate through buffers"
+    }
+    dict incr used_found [$inst getName]
+    continue
+  }
   if {$net eq "NULL" || $net ne $high} {
     fault "${cluster}_cg/GATE is on [net_name $net], not on the high tie"
   }
-  check_source $inst SCE test_mode buffer buffers
   check_source $inst CLK clk {buffer inverter single} "an ungated tree"
 }
 verdict "clock gates enabled, test enable from test_mode, clock from clk on the ungated tree"
+
+# Account for every used spare
+if {[dict size $used]} {
+  dict for {name value} $used {
+    if {![dict exists $used_found $name]} {
+      fault "the used spare $name is no spare gate, flop or clock gate of a cluster"
+    }
+  }
+  verdict "[dict size $used] used spares in use, driven and read; the rest tied and open"
+}
 
 # Trace the scan chains
 set chain_lengths {}
@@ -659,6 +727,23 @@ if {$report ne ""} {
   puts $out [format "standard-cell area: %.1f um2 with the spares, %.1f um2 without" $cell_area [expr {$cell_area - $spare_area}]]
   if {$reach ne ""} {
     puts $out "reach: $reach_text, limit $reach_limit um"
+  }
+  if {[dict size $used]} {
+    puts $out "used spares by cluster, and the gates left tied:"
+    dict for {cluster cells} $clusters {
+      set taken {}
+      set left 0
+      dict for {role inst} $cells {
+        if {[dict exists $used [$inst getName]]} {
+          lappend taken $role
+        } elseif {$role in $gate_roles} {
+          incr left
+        }
+      }
+      if {[llength $taken]} {
+        puts $out "  $cluster: used [join [lsort $taken] { }]; $left gates left"
+      }
+    }
   }
   puts $out "chain lengths: [join $chain_lengths { }]"
   puts $out "spare flops per chain: [join $chain_spares { }]"
