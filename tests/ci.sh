@@ -51,6 +51,10 @@ step grade-front signoff run -j 8 signoff/corner_detector_125.toml --only lock,d
 step r13-strip-front signoff run -j 8 signoff/corner_strip_1_3.toml --only lock,design,bench --out "$out/r13-strip-front"
 step r13-front signoff run -j 8 signoff/corner_detector_1_3.toml --only lock,design,bench --out "$out/r13-front"
 
+# Release 1.4: the patched sources, and the design and bench checks of the corners-only top at 8.0 ns
+step r14-sources make r14-sources
+step r14-front signoff run -j 8 signoff/corner_detector_1_4.toml --only lock,design,bench --out "$out/r14-front"
+
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
 
@@ -69,6 +73,8 @@ step r13-strip-place make r13-strip-place
 step r13-strip-early signoff run -j 8 signoff/corner_strip_1_3.toml --early build/corner_strip_1_3/placed.def --out "$out/r13-strip-early"
 step r13-synth make r13-synth
 step r13-early signoff run -j 8 signoff/corner_detector_1_3.toml --early build/corner_detector_1_3/synth.v --out "$out/r13-early"
+step r14-synth make r14-synth
+step r14-early signoff run -j 8 signoff/corner_detector_1_4.toml --early build/corner_detector_1_4/synth.v --out "$out/r14-early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
