@@ -477,3 +477,53 @@ Check                                 Result
                                       (``spare_m_c00_r00_nand2_0/A is on no net``)
 ``make handoff HANDOFF_RELEASE=1.3``  18 of 18 read-back checks pass, the chain comparison among them
 ===================================== ==========================================================================
+
+Release 1.4
+-----------
+
+The checks above run on release 1.4 through ``make r14-checks``, which takes release 1.3's partition and the
+release 1.4 top's layout with release 1.3's stitching report, since the chains are unchanged, the four-state
+reset run of the patched RTL and the readout rail from the top's sign-off run. ``make r14-flat-timing`` times
+the release 1.4 top flat with the release 1.3 partition, from their sign-off runs.
+
+``make r14-eco-check`` simulates the final netlist of the release 1.4 top against the patched synthesis over
+65,536 random patterns, registers and ports paired by name and CTRL and its gate by the spares that build
+them (``flow/lib/spare_eco.py``, stage ``check``), and fails where any register, clock gate, macro or output
+takes another value. It then runs release 1.3's netlist the same way, which must fail.
+
+``make r14-spare-check`` runs the spare check on the release 1.4 top with the list of used spares that the
+change writes (``reports/used_spares.txt``): each used gate must have every input on a driven net other than
+its cluster's ties and its output read, the used flop its D driven and its reset on the high tie, and the used
+clock gate its enable driven and its clock traced to the register clock gate; every other spare is checked as
+in release 1.3. The report gives the used and left cells of each cluster. ``make r14-spare-check-negative``
+adds a tied ``xor2`` to the list, which must fail.
+
+``make handoff HANDOFF_RELEASE=1.4`` compares the top's views and both levels' chains with release 1.3's,
+and then writes the mask list: ``flow/lib/gds_xor.py`` compares every cell below the top by content and the
+cells placed in the top, and XORs the top's own shapes, flattened one level so that vias count, layer by
+layer; it fails where a cell below the top or a placed cell differs or where a layer other than Metal1 to
+Metal5 and Via1 to Via4 has XOR area. The list must equal ``views/1.4/mask_list.txt``, and the partition's
+GDS must equal release 1.3's byte for byte. ``make r14-masks-negative`` runs the XOR with Metal5 taken off
+the allowed layers, which must fail. ``make r14-splice-negative`` gives the splice a changed net routed on
+TopMetal1, which must fail.
+
+On the layout of run r14-01:
+
+===================================== ==========================================================================
+Check                                 Result
+===================================== ==========================================================================
+``make r14-checks``                   scan flush: all 20 chains give the pattern back after their length
+                                      (partition chains 764 and 765, top chains 828, 828, 828 and 829); reset run
+                                      and readout rail pass (worst ratio 0.048)
+``make r14-flat-timing``              every mode and corner passes; worst setup +0.340 ns (func, slow), worst
+                                      hold +0.020 ns (shift, fast)
+``make r14-eco-check``                passes on release 1.4; release 1.3's netlist fails at the 11 changed inputs
+``make r14-spare-check``              passes: 40 clusters, 42 used spares (40 gates, a flop and its clock gate)
+                                      in use, the rest tied and open, reach 138.6 um
+``make r14-spare-check-negative``     fails on the tied ``spare_s_c07_r00_xor2`` (inputs on the low tie, output
+                                      read by nothing)
+``make handoff HANDOFF_RELEASE=1.4``  18 of 18 read-back checks pass; only Metal2 to Metal5 and Via1 to Via4
+                                      differ; the partition's GDS is release 1.3's
+``make r14-masks-negative``           fails with ``Metal5 (67/0)`` outside the allowed layers
+``make r14-splice-negative``          fails with ``a has shapes on TopMetal1, TopVia1``
+===================================== ==========================================================================

@@ -251,3 +251,52 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        a chain member and a sink of its cluster's gate.
      - ``make r13-spare-check`` passes on both release 1.3 layouts and ``make r13-spare-check-negative`` fails
        with a spare gate input left floating
+   * - F1
+     - Release 1.4. A spare cluster's gate is a sink of the ungated ``clk`` tree, and ``axi_clk`` is defined
+       only at the register clock gate's output. A CTRL flop left on ``clk`` captures an AXI write one core
+       period after launch, where the AXI input budget of 7.8 ns leaves about -0.4 ns once the input buffer,
+       setup and the trees' offset count, although the enable makes the circuit work.
+     - high
+     - The change moves the CTRL cluster gate's clock input in metal to the nearest leaf net of the
+       ``axi_clk`` tree, so CTRL is a true ``axi_clk`` register enabled by its write select.
+     - sign-off's setup of the AXI write path to CTRL at the slow corner and hold at the fast corner in
+       ``func`` and ``shift`` (``signoff/corner_detector_1_4.toml``), ``make r14-spare-check`` (the used gate
+       traced to the register clock gate), and the bench's CTRL write and read cases
+   * - F2
+     - Release 1.4. With the flop's reset pin on the synchronized register reset, CTRL clears two core edges
+       before K and THRESHOLD, which reset through D one ``axi_clk`` edge later, and the reset-to-output path
+       into the egress is not timed as data.
+     - medium
+     - CTRL resets through D at the same edge as K and THRESHOLD, its gate enabled by the write select or the
+       reset, and the flop's reset pin stays on the high tie.
+     - the bench's register reset alone in mid-traffic with CORNERS_ONLY set, checked against the model at
+       every word, and ``make r14-spare-check`` (the used flop's reset pin on the high tie)
+   * - F3
+     - Release 1.4. With CORNERS_ONLY at 1 both counts see only delivered words, which are all corners, so
+       the corner ratio reads 100%, and the words waiting in the output and holding registers when the bit is
+       set are counted by EVENTS only.
+     - medium
+     - While the bit is 1, EVENTS steps at every hand-over to the egress, dropped or not, and
+       ``doc/interface.rst`` states exactly how the waiting words are counted when the bit changes.
+     - the bench's cases that set and clear the bit with ``score_ready`` low and words in both registers, and
+       its sustained corners-only run against the model
+   * - F4
+     - Release 1.4. The locked release 1.1 bench writes all ones to 0x14 in its unmapped-address sweep and
+       its count cases, which on release 1.4 sets CORNERS_ONLY and loses every non-corner word. Software
+       written for release 1.3 may do the same.
+     - medium
+     - The release 1.4 bench patch moves those probes to an address that stays unmapped and tests 0x14 as
+       CTRL, and the specification and integration notes warn that a write to 0x14 is no longer ignored.
+     - the release 1.4 bench (``signoff run --only bench signoff/corner_detector_1_4.toml``) and the locked
+       bench on release 1.3 (``signoff/corner_detector_1_3.toml``)
+   * - F5
+     - Release 1.4. Rerouting a changed or freed net can move its TopMetal1 or TopVia1 shapes, which breaks
+       the reused upper masks, and in the release 1.1 ECO the router freed 61 nets whose lower wires covered
+       pins of the change, each of which counts against the net budget.
+     - medium
+     - Only the changed nets are routed, on Metal2 to Metal5, with every other net held as special wire in
+       the routing session, and no net with wires on the upper masks is tapped or changed. Freed nets count in
+       the budget.
+     - sign-off's ``[frozen]`` check with the four upper masks in ``layers`` and the goal ``nets_rerouted``,
+       the splice's check of the changed nets' layers (``flow/lib/def_splice.py``), and the mask list of
+       ``make handoff HANDOFF_RELEASE=1.4``

@@ -745,9 +745,137 @@ To make a metal-only change with them:
   partition its ``rst_n``). Where
   the bit needs an enable, drive the cluster gate's ``GATE`` in place of the high tie; the second flop then
   shares that enable. The flop stays on its chain, so the chains keep their lengths and order.
-* The flops are on ``clk``. A change on ``axi_clk`` has no spare register.
+* The flops are on ``clk``. A change on ``axi_clk`` moves a cluster gate's clock input in metal to a leaf of
+  the ``axi_clk`` tree, as release 1.4 did for CTRL.
 * Route the change in the metal layers only, and run the whole sign-off of the release's configuration on the
   result.
+
+Release 1.4: corners-only output
+--------------------------------
+
+Release 1.4 adds the register CTRL at 0x14, whose bit 0, CORNERS_ONLY, drops words without the corner flag
+where they enter the egress (``doc/interface.rst``, Corners-only output). It is made in metal on release
+1.3's routed top: the cells, their places, the pins, the outline, the partitions and the four upper masks are
+release 1.3's, and only Metal2 to Metal5 and Via1 to Via4 differ. The partition is release 1.3's, views and
+GDS alike. The top has new timing views (``views/1.4``); its abstract is byte for byte release 1.3's. The
+figures come from sign-off run r14-01 and ``make handoff HANDOFF_RELEASE=1.4`` on that layout
+(``runs/release_1_4.rst``).
+
+Your side sees these changes:
+
+* A write to 0x14 now answers OKAY and, with bit 0 set, turns on corners-only output. Release 1.3 ignored
+  it and answered SLVERR. Software written for release 1.3 that writes 0x14, for example to probe an
+  unmapped address, must be changed before it runs on release 1.4. Addresses from 0x18 up stay unmapped.
+* With CTRL at 0, the block behaves as release 1.3, at the same rate and latency.
+* The port timing moved, as the table below gives. No pin, register or arc was added or removed.
+* The scan chains keep their lengths and order (partition chains 764 and 765 cells, top chains 828 and 829).
+
+Register and clock
+~~~~~~~~~~~~~~~~~~
+
+CTRL is the first flop of the spare cluster ``spare_s_c07_r00``. The cluster's clock gate was moved in
+metal from its ``clk`` leaf to the leaf net ``clknet_leaf_8__00631_`` of the ``axi_clk`` tree, so CTRL is an
+``axi_clk`` register, enabled by its write select or the register reset, and reset through D from the
+synchronized register reset. The cluster's second flop, ``spare_s_c07_r00_ff1``, moved to ``axi_clk`` with it.
+It stays tied, still on its chain, and is left for a later change on ``axi_clk``.
+
+The filter and the EVENTS step are timed as ordinary data on ``clk``. Sign-off's worst slack of each changed
+register or gate input, in ``func``:
+
+==================================== ============================ =============== ===============
+Input                                Worst path from              Setup, slow     Hold, fast
+==================================== ============================ =============== ===============
+egress output gate enable            ``u_merge.head_strip[1]``    +0.976 ns       +0.608 ns
+egress holding gate enable           ``u_merge.head_strip[1]``    +1.397 ns       +0.549 ns
+``score_valid``, holding valid D     ``u_merge.head_strip[1]``    +1.812 ns       +0.201 ns
+EVENTS gate enable and bit 0 D       ``score_ready``              +1.022 ns       +0.292 ns
+CTRL gate enable                     ``s_axi_awvalid``            +3.933 ns       +0.223 ns
+CTRL D                               ``s_axi_wdata[0]``           +6.579 ns       +0.138 ns
+read data bit 0, read and write      ``s_axi_araddr[3]``,         +3.649 ns       +0.192 ns
+response                             ``s_axi_awvalid``
+==================================== ============================ =============== ===============
+
+Before the spares were chosen, the nets that the change taps were timed on release 1.3's sign-off
+parasitics. The corner flag reached the egress with +2.659 ns at the slow corner and the hand-over signal
+with +2.700 ns (``build/corner_detector_1_4/reports/tap_timing_slow.txt``).
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 42 spare cells into use, 40 gates (9 of them buffers) and the flop and clock gate of
+``spare_s_c07_r00``, all in the top's south band, and leaves the partitions' spares and the top's north band
+untouched. ``build/corner_detector_1_4/reports/spare_choices.txt`` gives each choice,
+and ``make r14-spare-check`` checks that the used ones are driven and read and the rest tied and open.
+
+=================== ==================================================== ==========
+Cluster             Used                                                 Gates left
+=================== ==================================================== ==========
+``spare_s_c03_r00`` ``buf``                                              10
+``spare_s_c04_r00`` ``buf``, ``inv_1``, ``nand2_1``, ``nor2_0``,          6
+                    ``nor2_1``
+``spare_s_c05_r00`` ``buf``, ``inv_0``, ``inv_1``, ``nand2_0``,           4
+                    ``nand2_1``, ``nor2_0``, ``nor2_1``
+``spare_s_c06_r00`` ``a21oi``, ``buf``, ``inv_0``, ``nor2_0``             7
+``spare_s_c07_r00`` ``buf``, ``cg``, ``ff0``, ``inv_0``, ``nand2_0``,     7
+                    ``nand2_1``
+``spare_s_c08_r00`` ``buf``, ``inv_0``, ``inv_1``, ``nand2_0``,           3
+                    ``nand2_1``, ``nor2_0``, ``nor2_1``, ``o21ai``
+``spare_s_c09_r00`` ``buf``, ``inv_0``, ``nand2_0``, ``nand2_1``,         5
+                    ``nor2_0``, ``o21ai``
+``spare_s_c10_r00`` ``buf``                                              10
+``spare_s_c11_r00`` ``buf``, ``inv_1``, ``nand2_0``, ``o21ai``            7
+=================== ==================================================== ==========
+
+The other 31 clusters are as release 1.3 left them. Nine of the 18 south clusters have given up their buffer,
+so a later change in the south band between x = 900 and 2,950 um has no spare ``sg13g2_buf_4`` there.
+
+Masks
+~~~~~
+
+``make handoff HANDOFF_RELEASE=1.4`` compares the two tops' GDS layer by layer (``views/1.4/mask_list.txt``,
+written by ``flow/lib/gds_xor.py``). Every cell below the top is release 1.3's, the cells placed in the top
+are the same, and only these layers differ:
+
+========= ================ =============== ===============
+Layer     GDS              XOR polygons    XOR area (um2)
+========= ================ =============== ===============
+Metal2    10/0             383             123.6
+Via1      19/0             210             4.8
+Via2      29/0             358             12.1
+Metal3    30/0             277             452.9
+Via3      49/0             235             8.5
+Metal4    50/0             345             372.9
+Via4      66/0             458             16.5
+Metal5    67/0             211             2,886.5
+========= ================ =============== ===============
+
+Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are release 1.3's, so their masks are
+reused. The partition's GDS is release 1.3's byte for byte.
+
+Port timing
+~~~~~~~~~~~
+
+The table lists the arcs of the release 1.4 timing views that moved by more than 0.2 ns from release 1.3's at
+the slow corner (``build/handoff_checks/1.4/release_changes.txt`` has every arc). The AXI inputs reach the
+new CTRL decode, so their setup grows, and the axi_clk registers are clocked about 0.11 ns later, since the
+new wires in the south band load the register clock's tree. Every other arc moved by less than 0.2 ns at the
+slow corner.
+
+================= =================== ========== ================ ================ ================
+Ports             Arc                 Arcs moved Slow (ns)        Typical (ns)     Fast (ns)
+================= =================== ========== ================ ================ ================
+``axi_rst_n``     setup               2 of 2     +1.029 to +1.459 +0.556 to +0.837 +0.332 to +0.469
+``s_axi_awvalid`` setup               2 of 2     +1.883 to +1.954 +1.059 to +1.098 +0.609 to +0.633
+``s_axi_wvalid``  setup               2 of 2     +1.883 to +1.954 +1.059 to +1.098 +0.609 to +0.633
+``s_axi_awaddr``  setup               12 of 12   +0.825 to +1.834 +0.431 to +1.039 +0.241 to +0.607
+``s_axi_araddr``  setup               12 of 12   +0.030 to +0.726 +0.020 to +0.375 +0.013 to +0.202
+``score_ready``   setup               2 of 2     +0.565 to +0.755 +0.320 to +0.391 +0.175 to +0.212
+``s_axi_wdata``   setup               32 of 32   -0.097 to +0.298 -0.058 to +0.118 -0.033 to +0.043
+``s_axi_bresp``   clock to output     4 of 4     +0.231 to +0.254 +0.130 to +0.147 +0.076 to +0.084
+================= =================== ========== ================ ================ ================
+
+The AXI inputs keep their budget of 7.8 ns: the worst of them, ``s_axi_awvalid`` into CTRL's gate enable,
+has 3.933 ns of slack at the slow corner in sign-off's timing of the whole top.
 
 Not checked
 -----------

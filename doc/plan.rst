@@ -372,6 +372,46 @@ price that closed release 1.2, added about 18,000 um2 over the first 8.0 ns top 
 price), and about 13,000 um2 of the growth from release 1.0 is the counters of release 1.1. The results are
 in ``runs/release_1_3_layout.rst`` and the README.
 
+Release 1.4: corners-only output, a metal-only change of release 1.3
+--------------------------------------------------------------------
+
+Release 1.4 adds one register bit, CTRL.CORNERS_ONLY at 0x14, which drops words without the corner flag where
+they enter the egress, so that a host that wants only corners gets a lighter output stream and still reads
+the corner ratio from the counts (``doc/interface.rst``, Corners-only output). It is made in metal and vias
+alone on release 1.3's routed top, with release 1.3's partition unchanged, and is a drop-in for release 1.3:
+pins, pin order, outline, macro places, straps, scan chains and budgets stay as they are. With CTRL at 0 the
+block behaves as release 1.3, except that a write to 0x14 is no longer ignored.
+
+The sources are the release 1.1 patches with ``eco/release_1_4/1_corners_only_rtl.patch`` (RTL) and
+``eco/release_1_4/2_corners_only_bench.patch`` (bench and model), applied to a copy (``make r14-sources``).
+The RTL is written as the spare cells build it: CTRL is a register on ``axi_clk`` behind its own clock gate,
+reset through D at the edge of K and THRESHOLD, and the filter, the EVENTS step and the CTRL decode stand apart
+as kept nets beside the release 1.3 logic. The configuration is ``signoff/corner_detector_1_4.toml``, whose
+``[frozen]`` table starts from release 1.3's final DEF and keeps the cells, their places, the pins and the
+outline, with TopVia1, TopMetal1, TopVia2 and TopMetal2 held as they are.
+
+The change is a scripted stage on release 1.3's top as ``make`` rebuilds it (``mk/top_grade_1_4.mk``, build
+folder ``build/corner_detector_1_4``):
+
+#. The patched design is synthesized as release 1.3's top was.
+#. ``flow/lib/spare_eco.py`` simulates both netlists on random patterns, registers and ports paired by name,
+   and lists the inputs of registers, clock gates and macros whose values differ. It walks each changed
+   cone back to nets that release 1.3 already has, and chooses for each changed input the cheapest fix: move
+   the loads of an old net onto a new signal, put one gate between the old value and a new signal, or rebuild
+   the whole cone.
+#. Synthesis maps the fixes onto the masters that the clusters hold, and each gate takes the free spare that
+   keeps its wires shortest, with long wires driven through a spare ``sg13g2_buf_4`` beside their driver. The
+   CTRL register is the first flop of the cluster nearest the register block, and its cluster gate moves in
+   metal from its ``clk`` leaf to the nearest leaf of the ``axi_clk`` tree whose buffer is ``_4`` or
+   stronger. Every choice is in ``reports/spare_choices.txt``.
+#. ``flow/release_1_4/spare_edit.tcl`` rewires the routed database. ``flow/release_1_4/route_changed.tcl``
+   routes the changed nets alone on Metal2 to Metal5, with every other net held as special wire, and
+   ``flow/lib/def_splice.py`` puts their wires into the layout, every other line of the DEF unchanged.
+
+No cell is added, removed, moved or resized, and no net with wires on the upper masks is tapped or changed.
+Before the spares are chosen, the tapped nets and the moved inputs are timed on release 1.3's sign-off
+parasitics, setup at the slow corner and hold at the fast one (``reports/tap_timing_*.txt``).
+
 RTL freeze
 ----------
 

@@ -353,6 +353,13 @@ HANDOFF_MASKS_1.4 := 1.3
 HANDOFF_MASKS := $(HANDOFF_MASKS_$(HANDOFF_RELEASE))
 HANDOFF_MASK_LIST := $(HANDOFF_COMMITTED)/mask_list.txt
 HANDOFF_MASK_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+HANDOFF_MASK_CHECK = echo "handoff: masks against release $(HANDOFF_MASKS), list in $(HANDOFF)/mask_list.txt"; \
+  $(call handoff_masks,$(HANDOFF)/mask_list.txt) || status=1; \
+  cmp -s $(HANDOFF)/mask_list.txt $(HANDOFF_MASK_LIST) && echo "handoff: the mask list equals $(HANDOFF_MASK_LIST)" \
+    || { echo "handoff: FAIL: the mask list differs from $(HANDOFF_MASK_LIST)"; status=1; }; \
+  cmp -s $(HANDOFF_FOLDER_$(HANDOFF_MASKS))/corner_strip.gds $(HANDOFF)/corner_strip.gds \
+    && echo "handoff: the partition GDS is release $(HANDOFF_MASKS)'s, byte for byte" \
+    || { echo "handoff: FAIL: the partition GDS differs from release $(HANDOFF_MASKS)'s"; status=1; };
 handoff_masks = $(PYTHON_EXE) flow/lib/gds_xor.py --before $(HANDOFF_FOLDER_$(HANDOFF_MASKS))/corner_detector.gds \
   --after $(HANDOFF)/corner_detector.gds --top corner_detector --layer-map $(TOP_PLATFORM)/sg13g2.map \
   --allowed $(HANDOFF_MASK_LAYERS) --out $(1)
@@ -392,15 +399,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_SDC)
 	    $(HANDOFF_COMMITTED_$(HANDOFF_PREVIOUS)),$(HANDOFF_PREVIOUS),$(HANDOFF_CHANGES));) \
 	  $(if $(HANDOFF_CHAINS_PREVIOUS),$(call handoff_chains,$(HANDOFF_CHECKS)/results);) \
 	  $(HANDOFF_READBACK) --results $(HANDOFF_CHECKS)/results summary --expect $(HANDOFF_CHECK_COUNT); status=$$?; \
-	  $(if $(HANDOFF_MASKS), \
-	    echo "handoff: masks against release $(HANDOFF_MASKS), list in $(HANDOFF)/mask_list.txt"; \
-	    $(call handoff_masks,$(HANDOFF)/mask_list.txt) || status=1; \
-	    cmp -s $(HANDOFF)/mask_list.txt $(HANDOFF_MASK_LIST) \
-	      && echo "handoff: the mask list equals $(HANDOFF_MASK_LIST)" \
-	      || { echo "handoff: FAIL: the mask list differs from $(HANDOFF_MASK_LIST)"; status=1; }; \
-	    cmp -s $(HANDOFF_FOLDER_$(HANDOFF_MASKS))/corner_strip.gds $(HANDOFF)/corner_strip.gds \
-	      && echo "handoff: the partition's GDS is release $(HANDOFF_MASKS)'s, byte for byte" \
-	      || { echo "handoff: FAIL: the partition's GDS differs from release $(HANDOFF_MASKS)'s"; status=1; };) \
+	  $(if $(HANDOFF_MASKS),$(HANDOFF_MASK_CHECK)) \
 	  $(HANDOFF_MANIFEST) || status=1; \
 	  exit $$status
 

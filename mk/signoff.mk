@@ -69,6 +69,7 @@ signoff:
 	$(call signoff_step,r13-spare-check,$(MAKE) --no-print-directory r13-spare-check) \
 	$(call signoff_step,r13-handoff,$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.3) \
 	$(call signoff_step,r14-layout,$(MAKE) --no-print-directory r14-gds r14-odb) \
+	$(call signoff_step,r14-eco-check,$(MAKE) --no-print-directory r14-eco-check) \
 	$(call signoff_step,r14-extraction,signoff run -j $(SIGNOFF_CORES) --only parasitics --out $(R14_EXTRACTION) \
 	  signoff/corner_detector_1_4.toml) \
 	$(call signoff_step,r14-views,$(MAKE) --no-print-directory handoff-top-views HANDOFF_RELEASE=1.4 \

@@ -122,7 +122,11 @@ $(R14_BUILD)/reports/tap_timing_%.txt: $(R14_BUILD)/start_signoff.done $(call st
 
 $(R14_ECO)/change.tcl: $(R14_BUILD)/reports/tap_timing_slow.txt $(R14_BUILD)/reports/tap_timing_fast.txt
 
-# Route the changed nets alone on Metal1 to Metal5, with every other net held as it is, and splice their wires
+# These rules are read only in this make: where the top flow's own rules run in the release 1.4 folder, for its
+# synthesis and flat timing, they name the same files
+ifneq ($(TOP_BUILD),$(R14_BUILD))
+
+# Route the changed nets alone on Metal2 to Metal5, with every other net held as it is, and splice their wires
 # into the edited layout
 $(R14_BUILD)/8_2_route.def: $(R14_BUILD)/8_1_edit.def $(call stamps,flow/release_1_4/route_changed.tcl)
 	$(R14_ENV) ROUTE_DEF=$(R14_BUILD)/8_1_edit.def ROUTE_NETS=$(R14_BUILD)/reports/changed_nets.txt ROUTE_OUT=$@ \
@@ -145,6 +149,7 @@ $(R14_BUILD)/final.odb: $(R14_BUILD)/final.def $(call stamps,flow/release_1_4/fi
 	$(R14_ENV) FINAL_DEF=$(R14_BUILD)/final.def \
 	  $(call layout,$(R14_BUILD)/logs/final_database.log,flow/release_1_4/final_database.tcl) || { rm -f $@; exit 1; }
 
+endif
 
 R14_STAGES := route final odb gds
 R14_TARGET_route := $(R14_BUILD)/8_2_route.def
@@ -241,3 +246,37 @@ r14-eco-check: $(R14_BUILD)/final.odb
 
 TARGETS += r14-eco-check
 .PHONY: r14-eco-check
+
+# Show that the mask list fails where a layer outside the metal-only set differs: the same two GDS with Metal5
+# left out of the layers allowed to change
+r14-masks-negative:
+	@test -f build/handoff/1.3/corner_detector.gds -a -f build/handoff/1.4/corner_detector.gds \
+	  || { echo "r14-masks-negative: FAIL: run make handoff for releases 1.3 and 1.4 first"; exit 1; }
+	@mkdir -p $(R14_BUILD)/negative
+	@if $(PYTHON_EXE) flow/lib/gds_xor.py --before build/handoff/1.3/corner_detector.gds \
+	    --after build/handoff/1.4/corner_detector.gds --top corner_detector --layer-map $(TOP_PLATFORM)/sg13g2.map \
+	    --allowed Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 Via4 --out $(R14_BUILD)/negative/mask_list.txt \
+	    > $(R14_BUILD)/negative/masks.log 2>&1; then \
+	  echo "r14-masks-negative: FAIL: the list passed with Metal5 not allowed"; exit 1; fi
+	@echo "r14-masks-negative: failed, as it should: $$(grep -o 'FAIL.*' $(R14_BUILD)/negative/masks.log)"
+
+# Show that the splice fails on a changed net whose routed wires reach TopMetal1
+R14_SPLICE_NEGATIVE := build/splice_negative
+
+r14-splice-negative:
+	@mkdir -p $(R14_SPLICE_NEGATIVE)
+	@printf 'VERSION 5.8 ;\nDESIGN splice_negative ;\nUNITS DISTANCE MICRONS 1000 ;\nNETS 2 ;\n    - a ( u1 Y ) ( u2 A ) + USE SIGNAL ;\n    - b ( u1 A ) ( u3 Y ) + USE SIGNAL\n      + ROUTED Metal2 ( 1000 1000 ) ( * 3000 ) ;\nEND NETS\nEND DESIGN\n' \
+	  > $(R14_SPLICE_NEGATIVE)/edited.def
+	@sed 's|    - a ( u1 Y ) ( u2 A ) + USE SIGNAL ;|    - a ( u1 Y ) ( u2 A ) + USE SIGNAL\n      + ROUTED Metal5 ( 0 0 ) TopVia1EWNS\n      NEW TopMetal1 ( 0 0 ) ( 0 5000 ) ;|' \
+	  $(R14_SPLICE_NEGATIVE)/edited.def > $(R14_SPLICE_NEGATIVE)/routed.def
+	@echo a > $(R14_SPLICE_NEGATIVE)/nets.txt
+	@if python3 flow/lib/def_splice.py --edited $(R14_SPLICE_NEGATIVE)/edited.def --routed $(R14_SPLICE_NEGATIVE)/routed.def \
+	    --nets $(R14_SPLICE_NEGATIVE)/nets.txt --lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --out $(R14_SPLICE_NEGATIVE)/out.def \
+	    > $(R14_SPLICE_NEGATIVE)/splice.log 2>&1; then \
+	  echo "r14-splice-negative: FAIL: a net on TopMetal1 was spliced"; exit 1; fi
+	@grep -q 'a has shapes on TopMetal1, TopVia1' $(R14_SPLICE_NEGATIVE)/splice.log \
+	  || { echo "r14-splice-negative: FAIL: the splice failed for another reason"; tail -3 $(R14_SPLICE_NEGATIVE)/splice.log; exit 1; }
+	@echo "r14-splice-negative: failed, as it should: $$(grep -o 'a has shapes on TopMetal1, TopVia1.*' $(R14_SPLICE_NEGATIVE)/splice.log)"
+
+TARGETS += r14-masks-negative r14-splice-negative
+.PHONY: r14-masks-negative r14-splice-negative

@@ -90,3 +90,8 @@ release-7,7ff19df,corner_strip_125,signoff,0.457,0.000,0.094,-,0,363715,53.3,218
 release-7,7ff19df,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,58.1,18601
 release-7,7ff19df,corner_strip_1_3,signoff,0.504,0.000,0.117,-,0,375690,54.0,22568
 release-7,7ff19df,corner_detector_1_3,signoff,0.341,0.000,0.086,-,0,383400,58.6,19539
+r14-try-01,-,corner_detector_1_4,eco,-1.377,-4.210,-0.025,-,-,383395,-,19539
+r14-try-02,-,corner_detector_1_4,eco,-4.507,-48.950,-0.054,-,-,383395,-,19539
+r14-try-03,-,corner_detector_1_4,eco,-0.535,-0.756,-0.007,-,-,383395,-,19539
+r14-try-04,-,corner_detector_1_4,eco,0.341,0.000,0.040,-,-,383395,-,19539
+r14-01,48af9ee,corner_detector_1_4,signoff,0.341,0.000,0.040,-,0,383395,58.6,19539

@@ -47,6 +47,23 @@ corner_detector_1_3,setup_slack_ns,0.341224
 corner_detector_1_3,synth_cells,9562
 corner_detector_1_3,timed_endpoints,18226
 corner_detector_1_3,wire_length_um,2.36255e+06
+corner_detector_1_4,bench_corner_ratio,0.3186
+corner_detector_1_4,bench_cycles,7213
+corner_detector_1_4,bench_latency_cycles,27
+corner_detector_1_4,bench_mevents_per_s,70.98
+corner_detector_1_4,cell_area_um2,383395
+corner_detector_1_4,core_area_um2,9.46624e+06
+corner_detector_1_4,die_area_um2,9.57756e+06
+corner_detector_1_4,excepted_endpoints,3744
+corner_detector_1_4,exceptions,6
+corner_detector_1_4,hold_slack_ns,0.039841
+corner_detector_1_4,max_delays_ns,14
+corner_detector_1_4,period_ns,8
+corner_detector_1_4,power_mw,58.1684
+corner_detector_1_4,setup_slack_ns,0.341224
+corner_detector_1_4,synth_cells,9538
+corner_detector_1_4,timed_endpoints,18230
+corner_detector_1_4,wire_length_um,2.37216e+06
 corner_detector_eco,bench_cycles,7213
 corner_detector_eco,bench_latency_cycles,27
 corner_detector_eco,bench_mevents_per_s,65.31

@@ -54,6 +54,7 @@ step r13-front signoff run -j 8 signoff/corner_detector_1_3.toml --only lock,des
 # Release 1.4: the patched sources, and the design and bench checks of the corners-only top at 8.0 ns
 step r14-sources make r14-sources
 step r14-front signoff run -j 8 signoff/corner_detector_1_4.toml --only lock,design,bench --out "$out/r14-front"
+step r14-splice-negative make r14-splice-negative
 
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
