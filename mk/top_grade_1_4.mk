@@ -96,11 +96,16 @@ $(R14_BUILD)/8_1_edit.def: $(call stamps,$(R14_ECO)/change.tcl flow/release_1_4/
 	@mkdir -p $(R14_BUILD)/logs $(R14_BUILD)/reports
 	$(R14_EDIT_ENV) $(call layout,$(R14_BUILD)/logs/8_1_edit.log,flow/release_1_4/spare_edit.tcl) || { rm -f $@; exit 1; }
 
-r14-change: $(R14_ECO)/change.tcl
-r14-edit: $(R14_BUILD)/8_1_edit.def
+# Start from release 1.3's top as make built it, and from the patched synthesis
+r14-start:
+	@for file in $(R14_START)/7_eco.v $(R14_START)/7_eco.odb $(R14_START)/final.def; do test -f $$file \
+	  || { echo "r14: FAIL: no $$file; build release 1.3's top first (make r13-strip-signoff-files r13-gds)"; exit 1; }; done
 
-TARGETS += r14-change r14-edit
-.PHONY: r14-change r14-edit
+r14-change r14-edit: r14-start r14-synth
+	@$(MAKE) --no-print-directory $(if $(filter r14-change,$@),$(R14_ECO)/change.tcl,$(R14_BUILD)/8_1_edit.def)
+
+TARGETS += r14-start r14-change r14-edit
+.PHONY: r14-start r14-change r14-edit
 
 # Time the tapped nets and the moved inputs on release 1.3's sign-off parasitics before the spares are chosen:
 # setup at the slow corner, hold at the fast one, each corner alone in its session
@@ -157,7 +162,7 @@ R14_TARGET_final := $(R14_BUILD)/final.def
 R14_TARGET_odb := $(R14_BUILD)/final.odb
 R14_TARGET_gds := $(R14_BUILD)/final.gds
 
-$(addprefix r14-,$(R14_STAGES)): r14-%: $(R14_SOURCES)/corner_detector_1_4.json
+$(addprefix r14-,$(R14_STAGES)): r14-%: r14-start r14-synth
 	@$(MAKE) --no-print-directory $(R14_TARGET_$*)
 
 TARGETS += $(addprefix r14-,$(R14_STAGES))
