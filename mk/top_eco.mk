@@ -5,14 +5,15 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_ORIGINALS := $(shell git ls-files rtl tb model design.json 2>/dev/null)
 
-# Copy the frozen sources and apply the patches in name order
-$(ECO_BUILD)/sources.done: $(call stamps,$(ECO_PATCHES) $(ECO_ORIGINALS))
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_ORIGINALS) $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+# Copy the frozen sources into a folder, apply patches in the order given, and write the design description
+# with the copy's paths: $(call patch_sources,TAG,FOLDER,PATCHES)
+define patch_sources
+	@rm -rf $(2)/src
+	@mkdir -p $(2)/src
+	@cp --parents $(ECO_ORIGINALS) $(2)/src
+	@for patch in $(3); do \
+	  echo "$(1): applying $$patch"; \
+	  patch -s -p1 -d $(2)/src --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@python3 -c 'import json, sys; \
 	  d = json.load(open(sys.argv[1])); \
@@ -21,9 +22,14 @@ $(ECO_BUILD)/sources.done: $(call stamps,$(ECO_PATCHES) $(ECO_ORIGINALS))
 	  d["spec"] = sys.argv[2] + "/" + d["spec"] if d["spec"].startswith(("rtl/", "tb/", "model/")) else d["spec"]; \
 	  d["model"] = sys.argv[2] + "/" + d["model"]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design.json
-	@touch $@
-	@echo "eco: patched sources in $(ECO_SRC), design file $(ECO_BUILD)/design.json"
+	  $(2)/src/design.json $(2)/src $(2)/design.json
+	@touch $(2)/sources.done
+	@echo "$(1): patched sources in $(2)/src, design file $(2)/design.json"
+endef
+
+# Copy the frozen sources and apply the patches in name order
+$(ECO_BUILD)/sources.done: $(call stamps,$(ECO_PATCHES) $(ECO_ORIGINALS))
+	$(call patch_sources,eco,$(ECO_BUILD),$(ECO_PATCHES))
 
 eco-sources: $(ECO_BUILD)/sources.done
 

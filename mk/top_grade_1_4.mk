@@ -1,29 +1,12 @@
 # Release 1.4: corners-only output, a metal-only change of the release 1.3 top
 
 R14_SOURCES := build/r14
-R14_SRC := $(R14_SOURCES)/src
 R14_PATCHES := $(sort $(wildcard eco/release_1_4/*.patch))
 
 # Copy the frozen sources and apply the release 1.1 patches, then the release 1.4 ones, in name order
 $(R14_SOURCES)/sources.done: $(call stamps,$(ECO_PATCHES) $(R14_PATCHES) $(ECO_ORIGINALS))
-	@rm -rf $(R14_SRC)
-	@mkdir -p $(R14_SRC)
-	@cp --parents $(ECO_ORIGINALS) $(R14_SRC)
-	@for patch in $(ECO_PATCHES) $(R14_PATCHES); do \
-	  echo "r14: applying $$patch"; \
-	  patch -s -p1 -d $(R14_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
 	@test -n "$(R14_PATCHES)" || { echo "r14: no patches in eco/release_1_4"; exit 1; }
-	@python3 -c 'import json, sys; \
-	  d = json.load(open(sys.argv[1])); \
-	  fix = lambda names: [sys.argv[2] + "/" + n for n in names]; \
-	  d["files"] = fix(d["files"]); d["bench"]["files"] = fix(d["bench"]["files"]); \
-	  d["spec"] = sys.argv[2] + "/" + d["spec"] if d["spec"].startswith(("rtl/", "tb/", "model/")) else d["spec"]; \
-	  d["model"] = sys.argv[2] + "/" + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(R14_SRC)/design.json $(R14_SRC) $(R14_SOURCES)/design.json
-	@touch $@
-	@echo "r14: patched sources in $(R14_SRC), design file $(R14_SOURCES)/design.json"
+	$(call patch_sources,r14,$(R14_SOURCES),$(ECO_PATCHES) $(R14_PATCHES))
 
 # Run the bench at the grade's period, as for releases 1.2 and 1.3
 $(R14_SOURCES)/corner_detector_1_4.json: $(R14_SOURCES)/sources.done $(call stamps,$(GRADE_DESIGN_TOOL))

@@ -3,17 +3,19 @@
 
 import argparse
 import fnmatch
-import hashlib
-import math
-import random
 import re
 import sys
+
+import eco_change
+from eco_change import evaluate, leaf_value, read_liberty
 
 sys.setrecursionlimit(200000)
 
 # Random patterns; a decode of 12 pins is still hit about 16 times
 PATTERNS = 1 << 16
 MASK = (1 << PATTERNS) - 1
+eco_change.PATTERNS = PATTERNS
+eco_change.MASK = MASK
 SPARE_GATES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_2", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_buf_4"]
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bdh][0-9a-fA-FxXzZ]+|\d+|[()\[\]{},.;:=]")
@@ -26,36 +28,6 @@ def fail(text):
 
 def say(text):
     print(f"spare_eco: {text}", flush=True)
-
-
-# Read each library cell's pins, direction, output functions and whether it stores state
-def read_liberty(paths):
-    cells = {}
-    for path in paths:
-        name = None
-        pin = None
-        for line in open(path):
-            found = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
-            if found:
-                name = found.group(1)
-                cells[name] = {"outputs": set(), "inputs": set(), "state": False, "functions": {}}
-                pin = None
-                continue
-            if name is None:
-                continue
-            found = re.match(r'\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', line)
-            if found:
-                pin = found.group(1)
-                continue
-            found = re.match(r'\s*direction\s*:\s*"?(\w+)"?', line)
-            if found and pin:
-                cells[name]["outputs" if found.group(1) == "output" else "inputs"].add(pin)
-            found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-            if found and pin:
-                cells[name]["functions"][pin] = found.group(1)
-            if re.match(r"\s*(ff|latch|statetable)\s*\(", line) or "clock_gating_integrated_cell" in line:
-                cells[name]["state"] = True
-    return cells
 
 
 def identifier(token):
@@ -159,24 +131,6 @@ def read_netlist(path):
     return ports, instances
 
 
-def leaf_value(key):
-    seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
-    return random.Random(seed).getrandbits(PATTERNS)
-
-
-FUNCTIONS = {}
-
-
-def evaluate(function, inputs):
-    if function not in FUNCTIONS:
-        text = function.replace("!", "~").replace("*", "&").replace("+", "|").replace("^", "^")
-        text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
-        text = re.sub(r"(?<![\w'])([01])(?![\w'])", lambda m: "MASK" if m.group(1) == "1" else "0", text)
-        text = re.sub(r"v\['([A-Za-z_]\w*)'\]\s+v\['", r"v['\1'] & v['", text)
-        FUNCTIONS[function] = compile(text, function, "eval")
-    return eval(FUNCTIONS[function], {"MASK": MASK}, {"v": inputs}) & MASK
-
-
 class Design:
     def __init__(self, path, cells, held, aliases=None):
         self.ports, self.instances = read_netlist(path)
@@ -221,7 +175,7 @@ class Design:
                 if function is None:
                     fail(f"no function for {master}/{pin}")
                 inputs = {p: self.value(n) for p, n in pins.items() if n != net}
-                result = evaluate(function, inputs)
+                result = evaluate(function, inputs) & MASK
         self.values[net] = result
         return result
 
@@ -529,7 +483,7 @@ def write_cones(args, old, new, mapping, place_of, layers):
                         if driver and driver[0] in affected and source not in overrides:
                             evaluate_gate(driver[0])
                         inputs[pin] = value(source)
-                overrides[net] = evaluate(old.cells[master]["functions"][out_pin], inputs)
+                overrides[net] = evaluate(old.cells[master]["functions"][out_pin], inputs) & MASK
 
         for name in sorted(affected):
             evaluate_gate(name)
@@ -802,11 +756,6 @@ def assign_spares(args, old, mapping, place_of, layers, cells):
         anchors[port] = [place_of(m[0]) for m in members]
     for port, loads in outputs.items():
         anchors[port] = [place_of(instance) for instance, _ in loads]
-    output_of = {}
-    for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
-            if pin in cells[master]["outputs"]:
-                output_of[name] = net
 
     # Take spares one gate at a time, the gate with the most known neighbours first, each at the free spare of
     # its master that is nearest, in sum, to the start's cells and the spares already taken on its nets
@@ -935,6 +884,13 @@ def assign_spares(args, old, mapping, place_of, layers, cells):
             if source is None:
                 fail(f"nothing drives {port} in the mapped cones")
 
+    # List each changed input with its new net, the far ones on their buffer's copy
+    moved_inputs = []
+    for port, loads in sorted(outputs.items()):
+        copy, far_loads = load_override.get(port, (None, []))
+        for instance, pin in loads:
+            moved_inputs.append((instance, pin, net_names[copy] if (instance, pin) in far_loads else net_names[port]))
+
     with open(args.out, "w") as out:
         out.write(f"# Generated by flow/lib/spare_eco.py from {args.mapped}; do not edit\n")
         out.write("set spare_gates {\n")
@@ -945,11 +901,8 @@ def assign_spares(args, old, mapping, place_of, layers, cells):
             out.write(f"  {{{spare} {master} {{{connections}}}}}\n")
         out.write("}\n")
         out.write("set changed_inputs {\n")
-        for port, loads in sorted(outputs.items()):
-            copy, far_loads = load_override.get(port, (None, []))
-            for instance, pin in loads:
-                net = net_names[copy] if (instance, pin) in far_loads else net_names[port]
-                out.write(f"  {{{tcl(instance)} {pin} {tcl(net)}}}\n")
+        for instance, pin, net in moved_inputs:
+            out.write(f"  {{{tcl(instance)} {pin} {tcl(net)}}}\n")
         out.write("}\n")
     with open(args.report, "w") as out:
         out.write(f"# Generated by flow/lib/spare_eco.py from {args.mapped}; do not edit\n")
@@ -960,11 +913,8 @@ def assign_spares(args, old, mapping, place_of, layers, cells):
             out.write(f"{name:<24} {instances[name][0]:<16} {point[0]:8.1f} {point[1]:8.1f}   {spare:<28} "
                       f"{gap:8.1f}\n")
         out.write("\nchanged input              net\n")
-        for port, loads in sorted(outputs.items()):
-            copy, far_loads = load_override.get(port, (None, []))
-            for instance, pin in loads:
-                net = net_names[copy] if (instance, pin) in far_loads else net_names[port]
-                out.write(f"{instance}/{pin}  {net}\n")
+        for instance, pin, net in moved_inputs:
+            out.write(f"{instance}/{pin}  {net}\n")
         out.write("\ntapped net of the start    cut\n")
         for port, net in sorted(inputs.items()):
             out.write(f"{net}  {port}\n")
