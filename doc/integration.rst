@@ -880,16 +880,18 @@ has 3.933 ns of slack at the slow corner in sign-off's timing of the whole top.
 Not checked
 -----------
 
-Both levels end in ``SIGNOFF PASS`` (strip-12, top-17, eco-10 for the release 1.1 top, g125-strip and
-g125-03 for the two levels of release 1.2, and r13-strip-02 and r13-top-16 for those of release 1.3). The items below were not checked or rest on models, and
-``README.rst`` (Known weaknesses) carries them with their figures.
+Both levels end in ``SIGNOFF PASS`` (strip-12, top-17, eco-10 for the release 1.1 top, g125-strip and g125-03 for
+the two levels of release 1.2, r13-strip-02 and r13-top-16 for those of release 1.3, and r14-01 for the release
+1.4 top). The items below were not checked or rest on models, and ``README.rst`` (Known weaknesses) carries them
+with their figures.
 
 * The top's sign-off DRC runs the kit's main deck alone. Outside sign-off, the main deck on the top-13
   layout flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``), and the kit's
   extra rules found no error on the whole GDS of top-17 in a run of 2.5 hours
   (``runs/top_17_drc_extra.rst``), nor on those of the release 1.1 top, eco-09 and eco-10, in 71 and 77 minutes
   (``runs/eco_09_drc_extra.rst``, ``runs/eco_10_drc_extra.rst``), nor on release 1.2's (g125-03,
-  ``runs/grade_125_drc_extra.rst``). The partition's runs keep the extra rules.
+  ``runs/grade_125_drc_extra.rst``), nor on release 1.3's (r13-top-16, ``runs/release_1_3_drc_extra.rst``).
+  The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical

@@ -328,8 +328,9 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each passes through a two-stage synchronizer of its own
 domain, so that every register changes only at a clock edge, on assertion and on release. The registers that
-drive ``score_valid``, ``score_data``, the macro's ``event_ready``, the AXI outputs, K, THRESHOLD and CTRL are reset
-synchronously, through their D input, from the synchronized reset. Their reset is then timed as ordinary data.
+drive ``score_valid``, ``score_data``, the macro's ``event_ready``, the AXI outputs, K, THRESHOLD and CTRL are
+reset synchronously, through their D input, from the synchronized reset. Their reset is then timed as ordinary
+data.
 
 =============== ========================= =======================================================================
 Reset           Minimum length            Effect
