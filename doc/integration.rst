@@ -759,7 +759,7 @@ where they enter the egress (``doc/interface.rst``, Corners-only output). It is 
 release 1.3's, and only Metal2 to Metal5 and Via1 to Via4 differ. The partition is release 1.3's, views and
 GDS alike. The top has new timing views (``views/1.4``); its abstract is byte for byte release 1.3's. The
 figures come from sign-off run r14-01 and ``make handoff HANDOFF_RELEASE=1.4`` on that layout
-(``runs/release_1_4.rst``).
+(``runs/release_1_4_layout.rst``).
 
 Your side sees these changes:
 

@@ -95,3 +95,11 @@ r14-try-02,-,corner_detector_1_4,eco,-4.507,-48.950,-0.054,-,-,383395,-,19539
 r14-try-03,-,corner_detector_1_4,eco,-0.535,-0.756,-0.007,-,-,383395,-,19539
 r14-try-04,-,corner_detector_1_4,eco,0.341,0.000,0.040,-,-,383395,-,19539
 r14-01,48af9ee,corner_detector_1_4,signoff,0.341,0.000,0.040,-,0,383395,58.6,19539
+release-8,715583a,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-8,715583a,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,56.7,16798
+release-8,715583a,corner_detector_eco,signoff,0.687,0.000,0.080,-,0,355405,-,17423
+release-8,715583a,corner_strip_125,signoff,0.457,0.000,0.094,-,0,363715,53.3,21817
+release-8,715583a,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,58.1,18601
+release-8,715583a,corner_strip_1_3,signoff,0.504,0.000,0.117,-,0,375690,54.0,22568
+release-8,715583a,corner_detector_1_3,signoff,0.341,0.000,0.086,-,0,383400,58.6,19539
+release-8,715583a,corner_detector_1_4,signoff,0.341,0.000,0.040,-,0,383395,58.6,19539
