@@ -890,7 +890,8 @@ with their figures.
   extra rules found no error on the whole GDS of top-17 in a run of 2.5 hours
   (``runs/top_17_drc_extra.rst``), nor on those of the release 1.1 top, eco-09 and eco-10, in 71 and 77 minutes
   (``runs/eco_09_drc_extra.rst``, ``runs/eco_10_drc_extra.rst``), nor on release 1.2's (g125-03,
-  ``runs/grade_125_drc_extra.rst``), nor on release 1.3's (r13-top-16, ``runs/release_1_3_drc_extra.rst``).
+  ``runs/grade_125_drc_extra.rst``), nor on release 1.3's (r13-top-16, ``runs/release_1_3_drc_extra.rst``) or release 1.4's (r14-01,
+  ``runs/release_1_4_drc_extra.rst``).
   The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.

@@ -50,5 +50,5 @@ Every figure of the eight sign-off runs equals that of the working runs strip-12
 g125-strip, g125-03, r13-strip-02, r13-top-16 and r14-01 (the record check passed at each level). CI
 (``.ci/run``) passed 30 of 30 steps on the same commit from a clean clone with an empty HOME, in 15 minutes.
 
-The kit's extra DRC rules are not part of the run; ``runs/release_1_4_drc_extra.rst`` records them on the
-release 1.4 top's GDS.
+The kit's extra DRC rules are not part of the run. Outside it they found no error on the release 1.4 top's GDS,
+the one that release-8 rebuilt (``runs/release_1_4_drc_extra.rst``).
