@@ -189,7 +189,7 @@ dict for {name net} $changed {
 if {[llength $high]} {
   check_fail "[llength $high] changed nets reach above Metal5: [join $high {, }]"
 } else {
-  check_pass "$routed changed nets routed on Metal1 to Metal5"
+  check_pass "$routed changed nets routed, none above Metal5"
 }
 
 # Check for opens
