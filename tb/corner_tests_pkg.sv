@@ -14,7 +14,7 @@ package corner_tests_pkg;
   localparam int  LATENCY_LIMIT       = 30;
   localparam int  PIPELINE_LATENCY    = 27;
   localparam real RATE_LIMIT          = 65.0;
-  localparam real HALO_INTERVAL_LIMIT = 7.2;
+  localparam real HALO_INTERVAL_LIMIT = 7.0;
 
   class corner_tests;
 
