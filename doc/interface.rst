@@ -102,10 +102,10 @@ K is the unsigned 16-bit value of the register K, which is k in units of 1/65536
 Order and events in flight
 --------------------------
 
-Scored events leave in exactly the order in which their events were accepted. Each event uses one value of K and one value of THRESHOLD. An event accepted after the
-write response (``s_axi_bvalid`` and ``s_axi_bready`` both high) of a write to K or THRESHOLD uses the new
-value. An event that is in flight during the write may use the old or the new value, but never a mix of their
-bits.
+Scored events leave in exactly the order in which their events were accepted. Each event uses one value of K and
+one value of THRESHOLD. An event accepted after the write response (``s_axi_bvalid`` and ``s_axi_bready`` both
+high) of a write to K or THRESHOLD uses the new value. An event that is in flight during the write may use the old
+or the new value, but never a mix of their bits.
 
 Ports of ``corner_detector``
 ----------------------------
@@ -167,6 +167,7 @@ Readout macro ``event_readout``
 The macro ``u_readout`` is a black box of 1,500 x 160 um on the north edge. The block drives its clock and
 ``event_ready`` and takes ``event_valid`` and ``event_data``. A transfer completes at a rising edge of ``clk``
 at which both ``event_valid`` and ``event_ready`` are high. That edge is cycle 0 for the latency.
+``event_valid`` may fall without a transfer. Only a completed transfer delivers an event.
 
 ================ ===== ======= =====================================================
 Pin              Dir   Width   Timing
@@ -225,8 +226,9 @@ The slave raises ``s_axi_awready`` and ``s_axi_wready`` together, for one cycle,
 ``s_axi_awvalid`` and ``s_axi_wvalid`` both high while no write response is pending. Both handshakes complete at
 that edge, and the register takes the new bytes at the same edge. ``s_axi_bvalid`` is high from the next cycle
 until ``s_axi_bready`` is seen. The slave raises ``s_axi_arready`` for one cycle, in the cycle after it sees
-``s_axi_arvalid`` while no read data is pending. ``s_axi_rdata`` is taken from the register at that handshake
-edge, and ``s_axi_rvalid`` is high from the next cycle until ``s_axi_rready`` is seen.
+``s_axi_arvalid`` while no read data is pending. ``s_axi_rdata`` is taken from the register at that handshake edge,
+and ``s_axi_rvalid`` is high from the next cycle until ``s_axi_rready`` is seen. A write response is still pending
+at the edge at which ``s_axi_bready`` is seen, and read data at the edge at which ``s_axi_rready`` is seen.
 
 A read and a write of one register whose address handshakes complete at the same edge are independent. The read
 returns the value from before the write. A read whose handshake completes at a later edge returns the new value.
@@ -238,11 +240,12 @@ Event and corner counts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The block keeps two counts on ``clk``. The event count goes up by one at every core edge at which a word is
-delivered (``score_valid`` and ``score_ready`` both high). The corner count goes up by one at such an edge when
-bit 40 of the delivered word is 1. Both wrap from 0xFFFFFFFF to 0. Firmware reads EVENTS and then CORNERS to get
-one consistent pair, and subtracts two pairs to get the rates. The counts hold this behaviour with ``test_mode``
-at 0. With ``test_mode`` at 1 (scan) their clock gates are open, and each count steps by one at every core edge
-that neither resets nor clears it, as every gated register of the block captures at each edge in that mode.
+delivered (``score_valid`` and ``score_ready`` both high). The corner count goes up by one at such an edge when bit
+40 of the delivered word is 1. Both wrap from 0xFFFFFFFF to 0. Firmware reads EVENTS and then CORNERS to get one
+consistent pair, and subtracts two pairs to get the rates. The counts hold this behaviour with ``test_mode`` at 0.
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture) their clock gates are open, and each count steps by one at
+every core edge that neither resets nor clears it, as every gated register of the block captures at each edge in
+that mode.
 
 In what follows, E is the ``axi_clk`` edge at which the handshake completes, and E+1, E+2 are the core edges
 after it. A delivery is counted at the core edge at which it happens.
@@ -259,7 +262,8 @@ EVENTS read and write whose handshakes meet     the read returns the counts from
 at E                                            CORNERS takes them; the clear acts as above
 core reset (``rst_n``), A as under Resets       both counts are 0 after edge A+2 and stay 0 until the reset
                                                 ends; deliveries up to and including A+2 are not counted;
-                                                CORNERS keeps its value
+                                                CORNERS keeps its value; a read whose handshake is at A+2 or
+                                                earlier returns the counts as usual
 register reset (``axi_rst_n``)                  CORNERS returns to 0 with K and THRESHOLD; the counts are not
                                                 changed and go on counting; a clear whose handshake has
                                                 completed still acts
@@ -267,10 +271,10 @@ register reset (``axi_rst_n``)                  CORNERS returns to 0 with K and 
 
 A clear acts at one core edge only, E+1. For example, with a clear at E and one word delivered at each of E+1 and
 E+2, an EVENTS read whose handshake is at E+2 returns 1, and a read at E+4 or later returns 2. An EVENTS read at
-the edge of a corner word's delivery leaves that word out of both EVENTS and CORNERS, so the pair never shows a
-corner that EVENTS does not count. An EVENTS read whose handshake is at A+3 or later, while the core reset lasts,
-returns 0 and sets CORNERS to 0. After the reset ends, the counts take every delivery, the first of which comes
-once the surface clear has finished.
+the edge of a corner word's delivery leaves that word out of both EVENTS and CORNERS, so while CORNERS_ONLY keeps
+its value the pair never shows a corner that EVENTS does not count. An EVENTS read whose handshake is at A+3 or
+later, while the core reset lasts, returns 0 and sets CORNERS to 0. After the reset ends, the counts take every
+delivery, the first of which comes once the surface clear has finished.
 
 Corners-only output
 ~~~~~~~~~~~~~~~~~~~
@@ -290,7 +294,10 @@ is only dropped at its hand-over, ``score_valid`` never falls without a handshak
 
 While CORNERS_ONLY is 0, EVENTS counts deliveries, as above. While it is 1, EVENTS steps at every hand-over,
 whether the word is dropped or kept, and deliveries do not step it. CORNERS counts delivered corner words in
-both cases. EVENTS and CORNERS thus keep giving the corner ratio of the scored events. Each step of EVENTS uses
+both cases. While CORNERS_ONLY keeps its value, EVENTS and CORNERS thus keep giving the corner ratio of the scored
+events. A change of the bit moves the pair by the words in the egress, as the table below gives. For example, a
+corner word in the egress when the bit is set is counted by CORNERS and not by EVENTS, so after an EVENTS clear
+CORNERS can read more than EVENTS. Each step of EVENTS uses
 the value of CORNERS_ONLY held just before its edge. The words in the output and holding registers, at most two,
 are counted as follows when the bit changes at E:
 
@@ -357,12 +364,13 @@ high.
   second ``axi_clk`` edge after R. A request that is valid at that edge is accepted at the third edge after R at
   the earliest, as for any idle slave. During the reset, no AXI handshake completes and ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low.
-* ``rst_n``: let A be the first core edge at which the pin is sampled low. ``score_valid`` and ``event_ready``
-  are low from edge A+2 on, because the synchronizer takes two edges and these registers reset through D. An
-  event transfer that completes at edge A or A+1 is dropped with every other event in flight. After R, each partition clears its surface banks (512 cycles). ``event_ready`` rises once every
-  partition has finished, between 514 and 520 core cycles after R, and STATUS bit 0 falls at the same time,
-  seen one AXI read later. An event that is valid when ``event_ready`` first rises is accepted at that edge.
-  ``score_ready`` may be high or low during the reset.
+* ``rst_n``: let A be the first core edge at which the pin is sampled low. ``score_valid`` and ``event_ready`` are
+  low from edge A+2 on, because the synchronizer takes two edges and these registers reset through D. An event
+  transfer that completes at edge A or A+1 is dropped with every other event in flight. After R, each partition
+  clears its surface banks (512 cycles). ``event_ready`` rises once every partition has finished, between 514 and
+  520 core cycles after R, and STATUS bit 0 falls at the same time. A STATUS read whose address handshake is at or
+  before the edge at which ``event_ready`` rises returns 1, and a later one returns 0. An event that is valid when
+  ``event_ready`` first rises is accepted at that edge. ``score_ready`` may be high or low during the reset.
 
 A core reset in the middle of a stream drops every event that has not yet been delivered; an event is
 delivered only by the handshake at ``score_valid`` and ``score_ready``. A register reset in the middle of a
