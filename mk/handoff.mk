@@ -1,12 +1,11 @@
 # Hand-off views of both levels
 
 # Releases of the top. Release 1.1 is the counters' ECO on the layout of release 1.0 and keeps its partition,
-# pins and outline. Its hand-off is the main one, and those of release 1.0, of release 1.2, the 125 MHz grade,
-# and of release 1.3, the grade with spare cells, are built beside it on request (HANDOFF_RELEASE=1.0, 1.2 or
-# 1.3). Release 1.2 keeps the release partition's layout, judged by its own configuration at 8.0 ns, and times
-# both levels by its own constraints. Release 1.3 has a partition layout of its own, and its partition views
-# go to the release's folder.
-HANDOFF_RELEASE ?= 1.1
+# pins and outline; its folder holds the release partition's views, which releases 1.0 to 1.2 share. Release
+# 1.2 keeps the release partition's layout, judged by its own configuration at 8.0 ns, and times both levels by
+# its own constraints. Releases 1.3 and 1.4.1 have partition layouts of their own, whose views go to the
+# release's folder. The top hand-offs of releases 1.1 and 1.4 need their ECO stages, which run at commit 4d1179d.
+HANDOFF_RELEASE ?= 1.4.1
 
 HANDOFF_LAYOUT_1.0 := build/corner_detector
 HANDOFF_STAGE_1.0 := 7_eco
@@ -60,8 +59,21 @@ HANDOFF_TOP_SDC_FILES_1.4 := $(HANDOFF_TOP_SDC_FILES_1.2)
 HANDOFF_STRIP_BUILD_1.4 := $(HANDOFF_STRIP_BUILD_1.3)
 HANDOFF_STRIP_COMMITTED_1.4 := $(HANDOFF_STRIP_COMMITTED_1.3)
 
+HANDOFF_LAYOUT_1.4.1 := build/corner_detector_1_4_1
+HANDOFF_STAGE_1.4.1 := 7_eco
+HANDOFF_CONFIG_1.4.1 := signoff/corner_detector_1_4_1.toml
+HANDOFF_FOLDER_1.4.1 := build/handoff/1.4.1
+HANDOFF_COMMITTED_1.4.1 := views/1.4.1
+HANDOFF_PREVIOUS_1.4.1 := 1.4
+HANDOFF_STRIP_CONFIG_1.4.1 := signoff/corner_strip_1_4_1.toml
+HANDOFF_STRIP_SDC_FILES_1.4.1 := $(HANDOFF_STRIP_SDC_FILES_1.2)
+HANDOFF_TOP_SDC_1.4.1 := $(HANDOFF_TOP_SDC_1.2)
+HANDOFF_TOP_SDC_FILES_1.4.1 := $(HANDOFF_TOP_SDC_FILES_1.2)
+HANDOFF_STRIP_BUILD_1.4.1 := build/corner_strip_1_4_1
+HANDOFF_STRIP_COMMITTED_1.4.1 := views/1.4.1
+
 ifeq ($(HANDOFF_FOLDER_$(HANDOFF_RELEASE)),)
-$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
+$(error handoff: no release $(HANDOFF_RELEASE), the releases are 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1)
 endif
 
 # Each release's partition layout and the folder of its committed views, the release partition's where it
@@ -346,6 +358,7 @@ HANDOFF_CHAINS_TOP_1.2 := build/handoff/1.2/corner_detector.v
 HANDOFF_CHAINS_PREVIOUS_1.4 := 1.3
 HANDOFF_CHAINS_STRIP_1.3 := build/handoff/1.3/corner_strip.v
 HANDOFF_CHAINS_TOP_1.3 := build/handoff/1.3/corner_detector.v
+HANDOFF_CHAINS_PREVIOUS_1.4.1 := 1.3
 
 # A metal-only release lists the masks that differ from the release it changes, by an XOR of the two tops' GDS,
 # layer by layer, and takes the partition's GDS of that release byte for byte

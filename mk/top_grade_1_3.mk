@@ -13,6 +13,9 @@ R13_STRIP_CONFIG := signoff/corner_strip_1_3.toml
 R13_TOP_CONFIG := signoff/corner_detector_1_3.toml
 R13_SIGNOFF_RUN ?= build/signoff/corner_detector_1_3
 R13_STRIP_SIGNOFF_RUN ?= build/signoff/corner_strip_1_3
+# The design that the four-state reset run reads, and the tag of the checks' folders
+R13_DESIGN ?= $(GRADE_BUILD)/corner_detector_125.json
+R13_CHECKS_TAG ?= 1_3
 
 # Run a stage of the partition in its release 1.3 folder, with the grade's constraints and the spare clusters
 R13_STRIP_MAKE = $(MAKE) --no-print-directory STRIP_BUILD=$(R13_STRIP_BUILD) STRIP_SDC=$(GRADE_STRIP_SDC) \
@@ -56,11 +59,11 @@ TARGETS += $(addprefix r13-strip-,$(R13_STRIP_STAGES)) $(addprefix r13-,$(R13_TO
 r13-checks: grade-sources
 	@for def in $(R13_STRIP_BUILD)/final.def $(R13_TOP_BUILD)/final.def; do test -f $$def \
 	  || { echo "r13-checks: FAIL: no routed layout $$def"; exit 1; }; done
-	@$(MAKE) --no-print-directory checks SCAN_BUILD=build/scan_1_3 \
+	@$(MAKE) --no-print-directory checks SCAN_BUILD=build/scan_$(R13_CHECKS_TAG) \
 	  SCAN_STRIP_DEF=$(R13_STRIP_BUILD)/final.def SCAN_STRIP_REPORT=$(R13_STRIP_BUILD)/scan_chains.txt \
 	  SCAN_TOP_DEF=$(R13_TOP_BUILD)/final.def SCAN_TOP_REPORT=$(R13_TOP_BUILD)/reports/scan_chains.txt \
 	  SCAN_TOP_STRIP_LEF=$(R13_STRIP_BUILD)/corner_strip.lef \
-	  XPROP_DESIGN=$(GRADE_BUILD)/corner_detector_125.json XPROP_BUILD=build/xprop_1_3 RAIL_RUN=$(R13_SIGNOFF_RUN)
+	  XPROP_DESIGN=$(R13_DESIGN) XPROP_BUILD=build/xprop_$(R13_CHECKS_TAG) RAIL_RUN=$(R13_SIGNOFF_RUN)
 
 # Flat timing of both release 1.3 levels, from their sign-off runs' netlists and parasitics
 r13-flat-timing:

@@ -36,7 +36,8 @@ step lock signoff lock
 step strip-front signoff run -j 8 signoff/corner_strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip-front"
 step top-front signoff run -j 8 signoff/corner_detector.toml --only lock,design,bench,coverage,mutants --out "$out/top-front"
 
-# Release 1.1: the patched sources, bench and mutants, and the proof of the counts
+# Release 1.1: the patched sources, bench and mutants, and the proof of the counts. Its ECO stages, like release
+# 1.4's, run at commit 4d1179d.
 step eco-sources make eco-sources
 step eco-front signoff run -j 8 signoff/corner_detector_eco.toml --only lock,design,bench,coverage,mutants --out "$out/eco-front"
 step count-proof make count-proof
@@ -54,7 +55,11 @@ step r13-front signoff run -j 8 signoff/corner_detector_1_3.toml --only lock,des
 # Release 1.4: the patched sources, and the design and bench checks of the corners-only top at 8.0 ns
 step r14-sources make r14-sources
 step r14-front signoff run -j 8 signoff/corner_detector_1_4.toml --only lock,design,bench --out "$out/r14-front"
-step r14-splice-negative make r14-splice-negative
+
+# Release 1.4.1: the patched sources, and the design and bench checks of both levels at 8.0 ns
+step r141-sources make r141-sources
+step r141-strip-front signoff run -j 8 signoff/corner_strip_1_4_1.toml --only lock,design,bench --out "$out/r141-strip-front"
+step r141-front signoff run -j 8 signoff/corner_detector_1_4_1.toml --only lock,design,bench --out "$out/r141-front"
 
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
@@ -66,16 +71,16 @@ step strip-place make ci-place
 step strip-early signoff run -j 8 signoff/corner_strip.toml --early build/corner_strip/placed.def --out "$out/strip-early"
 step top-synth make top-synth
 step top-early signoff run -j 8 signoff/corner_detector.toml --early build/corner_detector/synth.v --out "$out/top-early"
-step eco-synth make eco-synth
-step eco-early signoff run -j 8 signoff/corner_detector_eco.toml --early build/eco/synth.v --out "$out/eco-early"
 step grade-synth make grade-synth
 step grade-early signoff run -j 8 signoff/corner_detector_125.toml --early build/corner_detector_125/synth.v --out "$out/grade-early"
 step r13-strip-place make r13-strip-place
 step r13-strip-early signoff run -j 8 signoff/corner_strip_1_3.toml --early build/corner_strip_1_3/placed.def --out "$out/r13-strip-early"
 step r13-synth make r13-synth
 step r13-early signoff run -j 8 signoff/corner_detector_1_3.toml --early build/corner_detector_1_3/synth.v --out "$out/r13-early"
-step r14-synth make r14-synth
-step r14-early signoff run -j 8 signoff/corner_detector_1_4.toml --early build/corner_detector_1_4/synth.v --out "$out/r14-early"
+step r141-strip-place make r141-strip-place
+step r141-strip-early signoff run -j 8 signoff/corner_strip_1_4_1.toml --early build/corner_strip_1_4_1/placed.def --out "$out/r141-strip-early"
+step r141-synth make r141-synth
+step r141-early signoff run -j 8 signoff/corner_detector_1_4_1.toml --early build/corner_detector_1_4_1/synth.v --out "$out/r141-early"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -9,6 +9,7 @@ description, so that the partition's bench runs the same patched top and bench a
 
 import argparse
 import json
+import os
 import sys
 
 
@@ -21,6 +22,8 @@ def main():
                         "each file taken where its path ends as the original's does")
     parser.add_argument("--bench-base", help="the description that --bench-from was patched from: the sources "
                         "that --bench-from adds to it join the bench")
+    parser.add_argument("--sources-in", help="a folder of patched sources from which the description's own files "
+                        "are taken, each at its path inside the folder")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -40,10 +43,16 @@ def main():
             sys.exit(f"grade_design: the run '{run}' already sets a period")
     bench["plusargs"] = [f"{run} {argument}" for run in bench["plusargs"]]
 
+    own_files = set(design["files"])
+    if args.sources_in:
+        design["files"] = [f"{args.sources_in}/{name}" for name in design["files"]]
+        missing = [name for name in design["files"] if not os.path.isfile(name)]
+        if missing:
+            sys.exit(f"grade_design: {len(missing)} sources are not in {args.sources_in}, the first {missing[0]}")
+
     if args.bench_from:
         other = json.load(open(args.bench_from))
         other_files = other["bench"]["files"] + other["files"]
-        own_files = set(design["files"])
         files = []
         for name in bench["files"]:
             matches = [o for o in other_files if o.endswith("/" + name) or o == name]

@@ -1,22 +1,5 @@
 # Release 1.4: corners-only output, a metal-only change of the release 1.3 top
 
-R14_SOURCES := build/r14
-R14_PATCHES := $(sort $(wildcard eco/release_1_4/*.patch))
-
-# Copy the frozen sources and apply the release 1.1 patches, then the release 1.4 ones, in name order
-$(R14_SOURCES)/sources.done: $(call stamps,$(ECO_PATCHES) $(R14_PATCHES) $(ECO_ORIGINALS))
-	@test -n "$(R14_PATCHES)" || { echo "r14: no patches in eco/release_1_4"; exit 1; }
-	$(call patch_sources,r14,$(R14_SOURCES),$(ECO_PATCHES) $(R14_PATCHES))
-
-# Run the bench at the grade's period, as for releases 1.2 and 1.3
-$(R14_SOURCES)/corner_detector_1_4.json: $(R14_SOURCES)/sources.done $(call stamps,$(GRADE_DESIGN_TOOL))
-	@python3 $(GRADE_DESIGN_TOOL) --design $(R14_SOURCES)/design.json --period $(GRADE_PERIOD) --sdc $(GRADE_TOP_SDC) --out $@
-
-r14-sources: $(R14_SOURCES)/corner_detector_1_4.json
-
-TARGETS += r14-sources
-.PHONY: r14-sources
-
 # Synthesize the patched design as release 1.3's top was synthesized: sign-off's reference for the change, and
 # the source of the changed cones
 R14_BUILD := build/corner_detector_1_4

@@ -1,0 +1,89 @@
+# Release 1.4.1: release 1.4 with four RTL defects mended, both levels laid out again
+#
+# The sources are rtl/ with the patches of releases 1.1, 1.4 and 1.4.1 in that order. Both levels are laid out
+# by release 1.3's rules and scripts, spare clusters included, in build folders of their own: the release 1.3
+# rules run in a sub-make with the release's folders, sources, configurations and sign-off runs.
+
+# Release 1.4's sources, whose design description the release 1.4 bench checks read
+R14_SOURCES := build/r14
+R14_PATCHES := $(sort $(wildcard eco/release_1_4/*.patch))
+
+$(R14_SOURCES)/sources.done: $(call stamps,$(ECO_PATCHES) $(R14_PATCHES) $(ECO_ORIGINALS))
+	@test -n "$(R14_PATCHES)" || { echo "r14: no patches in eco/release_1_4"; exit 1; }
+	$(call patch_sources,r14,$(R14_SOURCES),$(ECO_PATCHES) $(R14_PATCHES))
+
+$(R14_SOURCES)/corner_detector_1_4.json: $(R14_SOURCES)/sources.done $(call stamps,$(GRADE_DESIGN_TOOL))
+	@python3 $(GRADE_DESIGN_TOOL) --design $(R14_SOURCES)/design.json --period $(GRADE_PERIOD) --sdc $(GRADE_TOP_SDC) --out $@
+
+r14-sources: $(R14_SOURCES)/corner_detector_1_4.json
+
+TARGETS += r14-sources
+.PHONY: r14-sources
+
+# Copy the frozen sources and apply the patches of releases 1.1, 1.4 and 1.4.1, each release's in name order
+R141_SOURCES := build/r141
+R141_PATCHES := $(sort $(wildcard eco/release_1_4_1/*.patch))
+
+$(R141_SOURCES)/sources.done: $(call stamps,$(ECO_PATCHES) $(R14_PATCHES) $(R141_PATCHES) $(ECO_ORIGINALS))
+	@test -n "$(R141_PATCHES)" || { echo "r141: no patches in eco/release_1_4_1"; exit 1; }
+	$(call patch_sources,r141,$(R141_SOURCES),$(ECO_PATCHES) $(R14_PATCHES) $(R141_PATCHES))
+
+# Describe both levels at the grade's period; the partition takes its own sources and the bench from the copy
+$(R141_SOURCES)/corner_detector_1_4_1.json: $(R141_SOURCES)/sources.done $(call stamps,$(GRADE_DESIGN_TOOL))
+	@python3 $(GRADE_DESIGN_TOOL) --design $(R141_SOURCES)/design.json --period $(GRADE_PERIOD) --sdc $(GRADE_TOP_SDC) \
+	  --out $@
+
+$(R141_SOURCES)/corner_strip_1_4_1.json: $(R141_SOURCES)/sources.done \
+    $(call stamps,$(GRADE_DESIGN_TOOL) designs/corner_strip.json)
+	@python3 $(GRADE_DESIGN_TOOL) --design designs/corner_strip.json --period $(GRADE_PERIOD) --sdc $(GRADE_STRIP_SDC) \
+	  --sources-in $(R141_SOURCES)/src --bench-from $(R141_SOURCES)/design.json --bench-base design.json --out $@
+
+r141-sources: $(R141_SOURCES)/corner_detector_1_4_1.json $(R141_SOURCES)/corner_strip_1_4_1.json
+
+TARGETS += r141-sources
+.PHONY: r141-sources
+
+# Run a release 1.3 rule for this release: its folders, sources, configurations and sign-off runs
+R141_STRIP_BUILD := build/corner_strip_1_4_1
+R141_TOP_BUILD := build/corner_detector_1_4_1
+R141_STRIP_CONFIG := signoff/corner_strip_1_4_1.toml
+R141_TOP_CONFIG := signoff/corner_detector_1_4_1.toml
+R141_SIGNOFF_RUN ?= build/signoff/corner_detector_1_4_1
+R141_STRIP_SIGNOFF_RUN ?= build/signoff/corner_strip_1_4_1
+r141_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+
+R141_MAKE = $(MAKE) --no-print-directory R13_STRIP_BUILD=$(R141_STRIP_BUILD) R13_TOP_BUILD=$(R141_TOP_BUILD) \
+  R13_STRIP_CONFIG=$(R141_STRIP_CONFIG) R13_TOP_CONFIG=$(R141_TOP_CONFIG) \
+  R13_SIGNOFF_RUN=$(R141_SIGNOFF_RUN) R13_STRIP_SIGNOFF_RUN=$(R141_STRIP_SIGNOFF_RUN) \
+  R13_DESIGN=$(R141_SOURCES)/corner_detector_1_4_1.json R13_CHECKS_TAG=1_4_1 SPARE_CHECK_BUILD=build/spare_check_1_4_1 \
+  STRIP_RTL="$(call r141_files,$(R141_SOURCES)/corner_strip_1_4_1.json)" \
+  ECO_TOP_RTL="$(call r141_files,$(R141_SOURCES)/design.json)"
+
+R141_STRIP_STAGES := $(R13_STRIP_STAGES)
+$(addprefix r141-strip-,$(R141_STRIP_STAGES)): r141-strip-%: r141-sources
+	@$(R141_MAKE) r13-strip-$*
+
+R141_TOP_STAGES := $(R13_TOP_STAGES) checks flat-timing spare-check spare-check-negative
+$(addprefix r141-,$(R141_TOP_STAGES)): r141-%: r141-sources
+	@$(R141_MAKE) r13-$*
+
+TARGETS += $(addprefix r141-strip-,$(R141_STRIP_STAGES)) $(addprefix r141-,$(R141_TOP_STAGES))
+.PHONY: $(addprefix r141-strip-,$(R141_STRIP_STAGES)) $(addprefix r141-,$(R141_TOP_STAGES))
+
+# Pictures of the release 1.4.1 top's placement and routed layout
+doc/img/corner_detector_1_4_1_place.png: $(R141_TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/img
+	$(R13_PICTURE:$(R13_STRIP_BUILD)/%=$(R141_STRIP_BUILD)/%) DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
+doc/img/corner_detector_1_4_1_route.png: $(R141_TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p doc/img
+	$(R13_PICTURE:$(R13_STRIP_BUILD)/%=$(R141_STRIP_BUILD)/%) DEF_FILE=$< IMAGE_FILE=$@ ROUTES=1 \
+	  openroad -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl
+	convert $@ -colors 32 PNG8:$@
+
+r141-picture: doc/img/corner_detector_1_4_1_place.png doc/img/corner_detector_1_4_1_route.png
+
+TARGETS += r141-picture
+.PHONY: r141-picture
