@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "event_readout"
 lef = "views/event_readout.lef"
 lib = { slow = "views/event_readout_slow_1p08V_125C.lib", typical = "views/event_readout_typ_1p20V_25C.lib", fast = "views/event_readout_fast_1p32V_m40C.lib" }
-model = ["tb/event_readout_model.sv"]
+model = ["build/r141/src/tb/event_readout_model.sv"]
 
 [[macro]]
 name = "corner_strip"
