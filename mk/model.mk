@@ -13,6 +13,12 @@ WINDOW_PIXELS ?= 3
 WINDOW_MESSAGES ?= 4
 WINDOW_WRITE_DEPTH ?= 2
 
+# Halo model sizes, which check in about four minutes as they stand
+HALO_MESSAGES ?= 4
+HALO_JOB_DEPTH ?= 1
+HALO_UPDATE_DEPTH ?= 2
+HALO_WRITE_DEPTH ?= 2
+
 # Sizes of the order model in the deadlock sweep
 SWEEP_EVENTS ?= 5
 SWEEP_DEPTHS ?= 1 2 3
@@ -56,9 +62,9 @@ define model_verdict
 	fi
 endef
 
-# Check both models
-model: model-order model-window
-	@echo "model: both models passed"
+# Check all three models
+model: model-order model-window model-halo
+	@echo "model: all three models passed"
 
 model-order:
 	$(call model_build,order,$(MODEL_SOURCE)/order.m,-e '',$(MODEL_THREADS))
@@ -74,28 +80,41 @@ model-window:
 	$(call model_run,window)
 	$(call model_verdict,window)
 
+HALO_EDITS = -e 's/^  MESSAGES: .*;/  MESSAGES: $(HALO_MESSAGES);/' \
+  -e 's/^  JOB_DEPTH: .*;/  JOB_DEPTH: $(HALO_JOB_DEPTH);/' \
+  -e 's/^  UPDATE_DEPTH: .*;/  UPDATE_DEPTH: $(HALO_UPDATE_DEPTH);/' \
+  -e 's/^  WRITE_DEPTH: .*;/  WRITE_DEPTH: $(HALO_WRITE_DEPTH);/'
+
+model-halo:
+	$(call model_build,halo,$(MODEL_SOURCE)/halo.m,$(HALO_EDITS),$(MODEL_THREADS))
+	$(call model_run,halo)
+	$(call model_verdict,halo)
+
 # Show that merging only the writes still pending at the merge loses a write,
 # first after a neighbour update and then after a job of the same strip.
 # Two messages suffice, and one thread keeps each trace the shortest one.
 UNFROZEN_EDITS := -e 's/^  FROZEN_LIST: .*;/  FROZEN_LIST: false;/' -e 's/^  MESSAGES: .*;/  MESSAGES: 2;/' \
   -e '/^cover/$(comma)$$d'
 JOBS_ONLY_EDIT := -e 's/(offer -> (ready/(offer -> (job \& ready/'
+WINDOW_ERROR := window differs from the surface in arrival order
+UNFROZEN := without the frozen list
 TRACE_FIELDS := ^(Rule|End)|^input\.(job|clear_pixel|set_pixel)|^write_fifo\[.\]\.count|^bank
 TRACE_FIELDS := $(TRACE_FIELDS)|^stage\[.\]\.(valid|frozen\[.\]\.count|older)|^snapshot
 
-# Print a counterexample as numbered edges
+# Print counterexample $(1), which must fail check $(2), as numbered edges with fields $(3)
 define model_counterexample
-	@if grep -q 'window differs from the surface in arrival order' $(MODEL_BUILD)/$(1).log; then \
-	  echo "model $(1): counterexample found, as expected"; \
+	@if grep -qE '^[[:space:]]*($(2))$$' $(MODEL_BUILD)/$(1).log; then \
+	  echo "model $(1): counterexample found, as expected:" \
+	    "$$(sed -n '/following is the error trace/{n;n;p}' $(MODEL_BUILD)/$(1).log | sed 's/^[[:space:]]*//')"; \
 	  sed -n '/^Rule/,/End of the error trace/p' $(MODEL_BUILD)/$(1).log \
-	    | grep -E '$(TRACE_FIELDS)' \
+	    | grep -E '$(3)' \
 	    | grep -v ':Undefined$$' \
 	    | awk '/^Rule/ { edge++; sub(/^Rule "cycle", /, ""); sub(/ fired\.$$/, ""); \
 	                     print "edge " edge ": " $$0; next } \
 	           /^End/ { print; next } \
 	           { print "  " $$0 }'; \
 	else \
-	  echo "model $(1): FAILED, no counterexample without the frozen list"; exit 1; \
+	  echo "model $(1): FAILED, no counterexample $(4)"; exit 1; \
 	fi
 endef
 
@@ -103,10 +122,25 @@ endef
 model-fail:
 	$(call model_build,window_unfrozen,$(MODEL_SOURCE)/window.m,$(UNFROZEN_EDITS),1)
 	$(call model_run,window_unfrozen)
-	$(call model_counterexample,window_unfrozen)
+	$(call model_counterexample,window_unfrozen,$(WINDOW_ERROR),$(TRACE_FIELDS),$(UNFROZEN))
 	$(call model_build,window_unfrozen_jobs,$(MODEL_SOURCE)/window.m,$(UNFROZEN_EDITS) $(JOBS_ONLY_EDIT),1)
 	$(call model_run,window_unfrozen_jobs)
-	$(call model_counterexample,window_unfrozen_jobs)
+	$(call model_counterexample,window_unfrozen_jobs,$(WINDOW_ERROR),$(TRACE_FIELDS),$(UNFROZEN))
+
+# Show that writing an update as soon as it is oldest in its halo queue, without
+# waiting for the older jobs that reach the halo, breaks arrival order. Three
+# messages suffice, and one thread keeps the trace the shortest one.
+UNTAGGED_EDITS := -e 's/:= updates\[s\]\[0\]\.jobs_before = jobs_read\[s\];/:= true;/' \
+  -e 's/^  MESSAGES: .*;/  MESSAGES: 3;/' -e '/^liveness/$(comma)$$d'
+HALO_ERRORS := $(WINDOW_ERROR)|pixel written ahead of an older message
+HALO_FIELDS := ^(Rule|End)|^(head|updates\[.\]\[.\])\.(sequence|clear_pixel|set_pixel|jobs_before)
+HALO_FIELDS := $(HALO_FIELDS)|^(head_valid|update_count|jobs_arrived|jobs_read|flight_valid)
+HALO_FIELDS := $(HALO_FIELDS)|^write_fifo\[.\]\.(count|entry\[.\]\.(pixel|sequence))|^bank
+
+model-halo-fail:
+	$(call model_build,halo_untagged,$(MODEL_SOURCE)/halo.m,$(UNTAGGED_EDITS),1)
+	$(call model_run,halo_untagged)
+	$(call model_counterexample,halo_untagged,$(HALO_ERRORS),$(HALO_FIELDS),without the halo tags)
 
 # Check the order model for deadlock over every small size.
 # Covers are dropped, since some cannot be reached at depth 1.
@@ -131,6 +165,6 @@ model-sweep:
 	done; done; done; \
 	test $$failed -eq 0 || { echo "model sweep: $$failed sizes FAILED"; exit 1; }
 
-TARGETS += model model-fail model-sweep
+TARGETS += model model-fail model-halo-fail model-sweep
 
-.PHONY: model model-order model-window model-fail model-sweep
+.PHONY: model model-order model-window model-halo model-fail model-halo-fail model-sweep
