@@ -87,6 +87,36 @@ report_checks -path_delay max -through $boundary -group_path_count 3 -fields {sl
 report_checks -path_delay min -through $boundary -group_path_count 3 -fields {slew cap} -digits 3 \
   > $base.crossing_hold_paths.txt
 
+# Time the asynchronous clears that drive ports, where the release names their registers
+# The timer leaves clear-to-output arcs out unless asked, so these paths are timed only here, each from its
+# clear pin onwards, and a named register with no such path fails.
+set clear_registers [expr {[info exists ::env(FLAT_CLEAR_REGISTERS)] ? $::env(FLAT_CLEAR_REGISTERS) : ""}]
+set clear_worst ""
+if {[llength $clear_registers]} {
+  set sta_preset_clear_arcs_enabled 1
+  set file [open $base.clear_paths.txt w]
+  foreach pattern $clear_registers {
+    set cells [get_cells $pattern]
+    if {[llength $cells] != 1} {
+      fail "the clear register $pattern matches [llength $cells] cells, not 1"
+    }
+    set pins [get_pins -of_objects $cells -filter "direction == input && name == RESET_B"]
+    foreach side {max min} {
+      sta::with_output_to_variable text {report_checks -through $pins -path_delay $side -format full -digits 3}
+      puts $file $text
+      if {![regexp -line {^\s*(-?\d+\.\d+)\s+slack} $text -> slack]} {
+        fail "no $side path through the clear of $pattern"
+      }
+      puts "flat: clear of $pattern, $side slack $slack"
+      if {$clear_worst eq "" || $slack < $clear_worst} {
+        set clear_worst $slack
+      }
+    }
+  }
+  close $file
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # Take the worst slack of a report's endpoint table
 proc worst_in {file} {
   set in [open $file]
@@ -134,5 +164,9 @@ close $file
 # Fail on any negative slack
 if {$setup < 0 || $hold < 0} {
   fail [format "%s at %s misses: setup %.3f, hold %.3f ns" $mode $corner $setup $hold]
+}
+if {$clear_worst ne "" && $clear_worst < 0} {
+  fail [format "%s at %s misses through a port register's clear: %.3f ns, see %s" $mode $corner $clear_worst \
+    $base.clear_paths.txt]
 }
 puts "flat: pass $mode at $corner"

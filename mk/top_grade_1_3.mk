@@ -18,7 +18,8 @@ R13_DESIGN ?= $(GRADE_BUILD)/corner_detector_125.json
 R13_CHECKS_TAG ?= 1_3
 
 # Run a stage of the partition in its release 1.3 folder, with the grade's constraints and the spare clusters
-R13_STRIP_MAKE = $(MAKE) --no-print-directory STRIP_BUILD=$(R13_STRIP_BUILD) STRIP_SDC=$(GRADE_STRIP_SDC) \
+R13_STRIP_SDC ?= $(GRADE_STRIP_SDC)
+R13_STRIP_MAKE = $(MAKE) --no-print-directory STRIP_BUILD=$(R13_STRIP_BUILD) STRIP_SDC=$(R13_STRIP_SDC) \
   STRIP_PLACE_HOOKS=$(R13_FLOW)/strip_spares.tcl STRIP_PLACE_INPUTS=flow/lib/spares.tcl \
   STRIP_SETTINGS=$(R13_FLOW)/strip_settings.tcl
 
@@ -30,10 +31,11 @@ $(addprefix r13-strip-,$(R13_STRIP_STAGES)): r13-strip-%:
 # the release 1.3 partition's views and the spare clusters in the bands
 R13_TOP_SETTINGS ?= tools/layout_125.tcl $(R13_FLOW)/top_settings.tcl
 R13_TOP_PLACE_HOOKS ?= $(R13_FLOW)/top_spares.tcl
+R13_TOP_TREE_HOOKS ?= flow/corner_detector_125/read_clock.tcl
 R13_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(R13_TOP_BUILD) TOP_STRIP=$(R13_STRIP_BUILD) \
   TOP_RTL="$(ECO_TOP_RTL)" TOP_SDC=$(GRADE_TOP_SDC) \
   TOP_SDC_FILES="$(GRADE_TOP_SDC) constraints/corner_detector_clocks.sdc constraints/corner_detector_ports.sdc" \
-  TOP_SIGNOFF_CONFIG=$(R13_TOP_CONFIG) TOP_TREE_HOOKS="flow/corner_detector_125/read_clock.tcl" \
+  TOP_SIGNOFF_CONFIG=$(R13_TOP_CONFIG) TOP_TREE_HOOKS="$(R13_TOP_TREE_HOOKS)" \
   TOP_SETTINGS="$(R13_TOP_SETTINGS)" TOP_PLACE_HOOKS="$(R13_TOP_PLACE_HOOKS)" \
   TOP_PLACE_INPUTS=flow/lib/spares.tcl TOP_PORT_HOOKS=$(R13_FLOW)/port_buffers.tcl \
   TOP_ECO_HOOKS=$(R13_FLOW)/clock_trim.tcl

@@ -35,7 +35,7 @@ $(R141_SOURCES)/corner_detector_1_4_1.json: $(R141_SOURCES)/sources.done $(call 
 
 $(R141_SOURCES)/corner_strip_1_4_1.json: $(R141_SOURCES)/sources.done \
     $(call stamps,$(GRADE_DESIGN_TOOL) designs/corner_strip.json)
-	@python3 $(GRADE_DESIGN_TOOL) --design designs/corner_strip.json --period $(GRADE_PERIOD) --sdc $(GRADE_STRIP_SDC) \
+	@python3 $(GRADE_DESIGN_TOOL) --design designs/corner_strip.json --period $(GRADE_PERIOD) --sdc $(R141_STRIP_SDC) \
 	  --sources-in $(R141_SOURCES)/src --bench-from $(R141_SOURCES)/design.json --bench-base design.json --out $@
 
 r141-sources: $(R141_SOURCES)/corner_detector_1_4_1.json $(R141_SOURCES)/corner_strip_1_4_1.json
@@ -47,15 +47,25 @@ TARGETS += r141-sources
 R141_STRIP_BUILD := build/corner_strip_1_4_1
 R141_TOP_BUILD := build/corner_detector_1_4_1
 R141_STRIP_CONFIG := signoff/corner_strip_1_4_1.toml
+R141_STRIP_SDC := constraints/corner_strip_1_4_1_func.sdc
 R141_TOP_CONFIG := signoff/corner_detector_1_4_1.toml
 R141_SIGNOFF_RUN ?= build/signoff/corner_detector_1_4_1
 R141_STRIP_SIGNOFF_RUN ?= build/signoff/corner_strip_1_4_1
+# The grade's and release 1.3's top settings, then this release's
+R141_TOP_SETTINGS ?= tools/layout_125.tcl $(R13_FLOW)/top_settings.tcl flow/release_1_4_1/top_settings.tcl
+
+# The port registers that asynchronous clears drive, whose paths flat timing times through the clears
+R141_CLEAR_REGISTERS := u_ingress.event_ready* u_control.s_axi_bvalid* u_control.s_axi_rvalid*
 r141_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 
 R141_MAKE = $(MAKE) --no-print-directory R13_STRIP_BUILD=$(R141_STRIP_BUILD) R13_TOP_BUILD=$(R141_TOP_BUILD) \
-  R13_STRIP_CONFIG=$(R141_STRIP_CONFIG) R13_TOP_CONFIG=$(R141_TOP_CONFIG) \
+  R13_STRIP_CONFIG=$(R141_STRIP_CONFIG) R13_TOP_CONFIG=$(R141_TOP_CONFIG) R13_STRIP_SDC=$(R141_STRIP_SDC) \
   R13_SIGNOFF_RUN=$(R141_SIGNOFF_RUN) R13_STRIP_SIGNOFF_RUN=$(R141_STRIP_SIGNOFF_RUN) \
   R13_DESIGN=$(R141_SOURCES)/corner_detector_1_4_1.json R13_CHECKS_TAG=1_4_1 SPARE_CHECK_BUILD=build/spare_check_1_4_1 \
+  FLAT_CLEAR_REGISTERS="$(R141_CLEAR_REGISTERS)" \
+  R13_TOP_SETTINGS="$(R141_TOP_SETTINGS)" \
+  R13_TOP_PLACE_HOOKS="$(R13_FLOW)/top_spares.tcl flow/release_1_4_1/reset_tree.tcl" \
+  R13_TOP_TREE_HOOKS="flow/corner_detector_125/read_clock.tcl flow/release_1_4_1/ingress_clock.tcl" \
   STRIP_RTL="$(call r141_files,$(R141_SOURCES)/corner_strip_1_4_1.json)" \
   ECO_TOP_RTL="$(call r141_files,$(R141_SOURCES)/design.json)"
 

@@ -20,7 +20,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "event_readout"
 lef = "views/event_readout.lef"
 lib = { slow = "views/event_readout_slow_1p08V_125C.lib", typical = "views/event_readout_typ_1p20V_25C.lib", fast = "views/event_readout_fast_1p32V_m40C.lib" }
-model = ["tb/event_readout_model.sv"]
+model = ["build/r141/src/tb/event_readout_model.sv"]
 
 # Scan flops are swapped after the floorplan and stitched after placement
 [[inserted]]
@@ -31,7 +31,7 @@ reason = "scan cells and chains are added in layout; the RTL declares the scan p
 
 [[mode]]
 name = "func"
-sdc = ["constraints/corner_strip_125_func.sdc"]
+sdc = ["constraints/corner_strip_1_4_1_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -44,9 +44,15 @@ modes = ["func"]
 input_ns = [0.2, 3.0]
 
 [[timing.port]]
-name = ["msg_ready", "res_valid", "res_data", "clear_done"]
+name = ["res_valid", "res_data", "clear_done"]
 modes = ["func"]
 output_ns = [0.0, 3.0]
+
+# msg_ready feeds the top's dispatch decision for all four strips (doc/plan.rst, Release 1.4.1)
+[[timing.port]]
+name = ["msg_ready"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
 
 # Scan ports carry no functional traffic; in func they keep the shift budget
 [[timing.port]]

@@ -22,13 +22,16 @@ report_stage reports/5_1_grt_before_repair
 
 # Repair on the routes, then route the changed nets again
 # The setup margin stands for what the routed wires lose against these estimates: 0.6 ns on the router's
-# extraction, and another 0.5 to 0.8 ns at sign-off's. The slew limit, below the kit's, has long wires
-# buffered here rather than on the routed design.
+# extraction, and another 0.5 to 0.8 ns at sign-off's. A release's settings may set their own margin. The
+# slew limit, below the kit's, has long wires buffered here rather than on the routed design.
+if {![info exists grt_setup_margin]} {
+  set grt_setup_margin 1.0
+}
 global_route -start_incremental
 set_max_transition 0.75 [current_design]
 repair_design
-repair_timing -setup -setup_margin 1.0
-repair_timing -hold -hold_margin 0.05 -setup_margin 1.0
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin 0.05 -setup_margin $grt_setup_margin
 detailed_placement
 global_route -end_incremental
 
