@@ -148,10 +148,39 @@ $(TOP_BUILD)/eco_signoff.done: $(TOP_BUILD)/6_final.odb $(call stamps,$(TOP_SIGN
 # A release may name scripts in TOP_ECO_HOOKS that change the clock tree on those parasitics first.
 TOP_ECO_HOOKS ?=
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco_signoff.done $(call stamps,$(TOP_FLOW)/eco.tcl $(TOP_ECO_HOOKS))
-	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_final ECO_OUTPUT=7_eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 ECO_MAX_SLEW=0.75 \
-	  ECO_PARASITICS="$(TOP_ECO_SPEF)" ECO_HOOKS="$(TOP_ECO_HOOKS)" \
+# A release may mend what the first round leaves in a second, on sign-off's parasitics of the first round's
+# layout (TOP_ECO_ROUNDS=2); the first round is then 7_0_eco, and 7_eco stays the layout that the rest reads.
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_FIRST := $(if $(filter 2,$(TOP_ECO_ROUNDS)),7_0_eco,7_eco)
+
+$(TOP_BUILD)/$(TOP_ECO_FIRST).odb: $(TOP_BUILD)/eco_signoff.done $(call stamps,$(TOP_FLOW)/eco.tcl $(TOP_ECO_HOOKS))
+	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=6_final ECO_OUTPUT=$(TOP_ECO_FIRST) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 \
+	  ECO_MAX_SLEW=0.75 ECO_PARASITICS="$(TOP_ECO_SPEF)" ECO_HOOKS="$(TOP_ECO_HOOKS)" \
+	  $(call layout,$(TOP_BUILD)/logs/$(TOP_ECO_FIRST).log,$(TOP_FLOW)/eco.tcl)
+
+ifeq ($(TOP_ECO_ROUNDS),2)
+TOP_ECO2_SIGNOFF := $(TOP_BUILD)/eco2_signoff
+TOP_ECO2_SPEF := slow $(TOP_ECO2_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast $(TOP_ECO2_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(TOP_BUILD)/eco2_signoff.done: $(TOP_BUILD)/7_0_eco.odb $(call stamps,$(TOP_SIGNOFF_CONFIG))
+	@echo "top: sign-off extraction of 7_0_eco.def, log in $(TOP_BUILD)/logs/eco2_signoff.log"
+	@signoff run -j $(SIGNOFF_CORES) --only parasitics -D layout=7_0_eco --out $(TOP_ECO2_SIGNOFF) \
+	  $(TOP_SIGNOFF_CONFIG) > $(TOP_BUILD)/logs/eco2_signoff.log 2>&1 \
+	  && grep -q '^PASS  parasitics' $(TOP_BUILD)/logs/eco2_signoff.log \
+	  || { tail -5 $(TOP_BUILD)/logs/eco2_signoff.log; echo "top: sign-off extraction of 7_0_eco.def failed"; exit 1; }
+	@for spef in $(filter %.spef,$(TOP_ECO2_SPEF)); do \
+	  test -s $$spef || { echo "top: no sign-off parasitics in $$spef"; exit 1; }; done
+	@touch $@
+
+# The second round may source its own hooks (TOP_ECO2_HOOKS), for example constraints that sign-off reads
+# differently from this session
+TOP_ECO2_HOOKS ?=
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco2_signoff.done $(call stamps,$(TOP_ECO2_HOOKS))
+	$(TOP_ENV) CORNERS="slow fast" ECO_INPUT=7_0_eco ECO_OUTPUT=7_eco ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.04 \
+	  ECO_MAX_SLEW=0.75 ECO_PARASITICS="$(TOP_ECO2_SPEF)" ECO_HOOKS="$(TOP_ECO2_HOOKS)" \
 	  $(call layout,$(TOP_BUILD)/logs/7_eco.log,$(TOP_FLOW)/eco.tcl)
+endif
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/7_eco.odb
 	cp $(TOP_BUILD)/7_eco.def $@

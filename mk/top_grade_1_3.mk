@@ -32,13 +32,14 @@ $(addprefix r13-strip-,$(R13_STRIP_STAGES)): r13-strip-%:
 R13_TOP_SETTINGS ?= tools/layout_125.tcl $(R13_FLOW)/top_settings.tcl
 R13_TOP_PLACE_HOOKS ?= $(R13_FLOW)/top_spares.tcl
 R13_TOP_TREE_HOOKS ?= flow/corner_detector_125/read_clock.tcl
+R13_TOP_ECO_HOOKS ?= $(R13_FLOW)/clock_trim.tcl
 R13_TOP_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(R13_TOP_BUILD) TOP_STRIP=$(R13_STRIP_BUILD) \
   TOP_RTL="$(ECO_TOP_RTL)" TOP_SDC=$(GRADE_TOP_SDC) \
   TOP_SDC_FILES="$(GRADE_TOP_SDC) constraints/corner_detector_clocks.sdc constraints/corner_detector_ports.sdc" \
   TOP_SIGNOFF_CONFIG=$(R13_TOP_CONFIG) TOP_TREE_HOOKS="$(R13_TOP_TREE_HOOKS)" \
   TOP_SETTINGS="$(R13_TOP_SETTINGS)" TOP_PLACE_HOOKS="$(R13_TOP_PLACE_HOOKS)" \
   TOP_PLACE_INPUTS=flow/lib/spares.tcl TOP_PORT_HOOKS=$(R13_FLOW)/port_buffers.tcl \
-  TOP_ECO_HOOKS=$(R13_FLOW)/clock_trim.tcl
+  TOP_ECO_HOOKS="$(R13_TOP_ECO_HOOKS)"
 
 R13_TOP_STAGES := synth floorplan place cts grt route final gds clock watch
 $(addprefix r13-,$(R13_TOP_STAGES)): r13-%: grade-sources
@@ -51,7 +52,7 @@ $(R13_TOP_BUILD)/reports/clock_plan.txt: $(R13_TOP_BUILD)/eco_signoff.done $(cal
 	$(TOP_ENV) CORNERS=slow STAGE=$(R13_TOP_BUILD)/6_final.odb PLAN_SPEF=$(R13_TOP_BUILD)/eco_signoff/parasitics/slow_1p08V_125C.spef \
 	  $(call layout,$(R13_TOP_BUILD)/logs/clock_plan.log,$(R13_FLOW)/clock_plan.tcl)
 
-$(R13_TOP_BUILD)/7_eco.odb: $(R13_TOP_BUILD)/reports/clock_plan.txt
+$(R13_TOP_BUILD)/$(TOP_ECO_FIRST).odb: $(R13_TOP_BUILD)/reports/clock_plan.txt
 
 TARGETS += $(addprefix r13-strip-,$(R13_STRIP_STAGES)) $(addprefix r13-,$(R13_TOP_STAGES))
 .PHONY: $(addprefix r13-strip-,$(R13_STRIP_STAGES)) $(addprefix r13-,$(R13_TOP_STAGES))

@@ -65,6 +65,15 @@ modes = ["func"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# The register reset pin also clears the two AXI response valids directly; the synchronized register reset holds
+# their D input at 0 until the second axi_clk edge after the pin rises, so they leave reset at an edge
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_control.s_axi_bvalid", "u_control.s_axi_rvalid"]
+modes = ["func"]
+reason = "AXI wants both response valids low while the reset is asserted: the pin clears them asynchronously, and the register reset from reset_sync holds their D at 0 until two axi_clk edges after release, so a recovery miss at release cannot change them"
+
 # Both resets enter through two-stage synchronizers on their own clocks
 [[crossing]]
 scheme = "reset"
