@@ -374,10 +374,126 @@ Negative cases, ``make mutant-proofs-negative`` at the same commit, which passed
   word 6, then reads and writes word 7 at one edge. The check passes the first edge and stops the run at the
   second.
 
+Release 1.4.1
+~~~~~~~~~~~~~
+
+Release 1.4.1 replaces the strip queue with a job queue and one update queue for each halo, and the surface
+store takes the message that the queue offers in place of its head. The mutants checks of both levels
+(``signoff/corner_detector_1_4_1.toml`` and ``signoff/corner_strip_1_4_1.toml``, mutant numbers as in their
+``mutants.csv``) left these survivors:
+
+===== ========= ================================== ============================================= ================
+Level Mutant    Line                               Change                                        Answer
+===== ========= ================================== ============================================= ================
+top   15        ``rtl/lib/region_ram.sv:18``       clock ``B_CLK`` of ``u_region_store.u_ram3``  clash proof and
+                                                   inverted, the case of mutant 14               bench check
+top   26        ``rtl/strip/patch_window.sv:286``  set mask of strip 0, bank 0, slot 3           frozen-list
+                                                                                                 proof
+part. 9, 15     ``rtl/strip/patch_window.sv:286``  set and clear masks of slot 3 (banks 1 and 3) frozen-list
+                and ``287``                                                                      proof
+top   94        ``rtl/strip/strip_queue.sv:197``   enable of entry 3 of strip 3's east update    proof
+                                                   queue stuck at 0
+top   95        ``rtl/strip/strip_queue.sv:197``   write pointer test of entry 4 of strip 0's    proof
+                                                   west update queue stuck at 0
+top   97        ``rtl/strip/surface_store.sv:197`` ``pushes != 2'd0`` stuck at 1 in              proof
+                                                   ``place_first`` of bank 1, slot 3
+part. 99        ``rtl/strip/patch_window.sv:68``   ``!win_valid`` stuck at 0 in ``window_free``  bench, killed
+part. 102       ``rtl/strip/strip_queue.sv:257``   ``head_valid`` stuck at 1 in ``east_first``   open
+===== ========= ================================== ============================================= ================
+
+The slot of mutants 26, 9 and 15 is the one whose ``slot_data`` register, named by its clock gate in the
+mutated netlist, feeds the frozen field. The proofs read the patched sources in ``build/r141/src``:
+
+====================================== ==========================================================================
+Target                                 What it does
+====================================== ==========================================================================
+``make r141-mutant-proofs``            proves that dispatch sends no update to a halo without a neighbour
+                                       (``r141-mutant-proof-halo``), mutants 95, 94 and 97
+                                       (``r141-mutant-proof-queue0``, ``-queue3``, ``-offer``) and the frozen
+                                       list's slot 3 empty (``r141-mutant-proof-frozen``); checks that the region
+                                       memory sources are those of ``rtl/``, runs the clash proof and the
+                                       release 1.4.1 bench with the clash check (``r141-mutant-clash-bench``)
+``make r141-mutant-proofs-negative``   runs the negative case of each, which must fail
+====================================== ==========================================================================
+
+Mutants 94 and 95 stop a gate of an update queue that has no neighbour behind it. The proof has two parts.
+``tests/mutants/halo_edge.sby`` proves by k-induction on ``event_dispatch`` that a message register offers
+strip 0 no update for its west halo and strip 3 none for its east halo. The halo is bit 7 of the set column, or
+of the clear column when the update carries no set, as ``strip_queue`` reads it. Then ``strip_queue`` is
+compared with each mutant as above, with a bench that holds that bit for updates as proved
+(``tests/mutants/queue_strip0_bench.v``, ``queue_strip3_bench.v``). The stopped gate's enable is then 0 on both
+sides. Mutant 97 is the case of mutant 95 above with the offered message in place of the head, and the same
+argument holds: the window reads a slot only below the frozen count. Its pair
+(``tests/formal/store_window_1_4_1.sv``) keeps the offered message and the head job apart, since an update can
+be offered while a job waits. ``tests/formal/frozen_slot_1_4_1.sby`` runs the frozen-list proof on that pair,
+with the checker and invariants of ``frozen_slot_formal.sv``. ``region_ram``, ``region_store`` and
+``clock_gate`` are unchanged in release 1.4.1, so the clash proof holds for mutant 15 as it is.
+
+The proofs take these inputs and nothing more:
+
+================================= ===============================================================================
+Part                              In the proofs
+================================= ===============================================================================
+``test_mode``                     0, the value that the interface gives it in ``func``
+``rst_n``                         low through the first clock edge, then free; the halo proof starts from any
+                                  register state, so a return from scan through a reset is included
+dispatch inputs                   free: the entries, ``order_full`` and every strip's ``msg_ready``
+queue inputs (94, 95)             free, but for the halo bit of an update, held as the halo proof shows
+store and window inputs (97)      free: the offered message and its bank masks, the head job, ``win_ready``
+                                  and the bank read data
+================================= ===============================================================================
+
+Mutant 99 holds a job out of an empty window while the Sobel stage is busy, so a job that arrives within one
+job of the one before reads up to 5 cycles late. The ``latency`` run now offers pairs of events to each strip,
+the second 1 to 12 cycles after the first. The second must be scored at 27 cycles plus the cycles by which it
+follows the first by less than 7, one job at P = 7. The RTL gives 33 down to 27, and 27 from 7 cycles apart on.
+With the mutant applied to a copy of the sources, the run failed on strip 0 at 6 cycles apart (33 edges,
+expected 28) and at 7, 8 and 9 (32, 31 and 30, expected 27).
+
+Mutant 102 is left open. With no job at the head and an update ready in each halo, the RTL writes the west one
+first and the mutant the halo of the job last read. No data changes, but the order can move the read of a later
+job by a cycle. In a stream built for it in the top bench (strip 1, its west updates held behind a job and
+slowed by a full bank), strip 1's ``res_valid`` rose one cycle earlier with the mutant, so the partition's
+ports can tell it apart and no proof can close it. At the top's pins the word stayed behind the neighbour's
+jobs, whose updates the stream needs, in every one of about 430 variants tried. A test that kills it would have
+to fix which halo goes first with no job at the head, which no document states.
+
+With the sources of the new bench patch, ``make r141-mutant-proofs`` passed in 105 s, the bench with the clash
+check being up to date (building it took 93 s):
+
+================================ ========= ======================================================================
+Target                           Time      Result
+================================ ========= ======================================================================
+``r141-mutant-proof-halo``       1 s       proved by k-induction, both claims
+``r141-mutant-proof-queue0``     4 s       equivalent: 3,064 flip-flops, all paired at one induction step
+``r141-mutant-proof-queue3``     4 s       equivalent: 3,064 flip-flops, all paired at one induction step
+``r141-mutant-proof-offer``      46 s      equivalent: 4,268 flip-flops, all paired at the second step
+``r141-mutant-proof-frozen``     3 s       proved by k-induction, 24 assertions at 24 steps
+``r141-mutant-proof-clash``      4 s       sources unchanged, proved by k-induction at 12 steps
+``r141-mutant-clash-bench``      30 s      12 of 12 runs pass at 8.0 ns, no clash
+================================ ========= ======================================================================
+
+Negative cases, ``make r141-mutant-proofs-negative``, which passed in 554 s:
+
+* ``r141-mutant-refute-halo`` makes the claim of strip 1's west halo, whose neighbour is strip 0. It fails at
+  step 3, in under a second.
+* ``r141-mutant-refute-queue0`` and ``-queue3`` stop the same entry of the other halo's queue, which the
+  neighbour fills. The search fails at cycles 6 and 5, in 2 s and 1 s.
+* ``r141-mutant-refute-offer`` places every push of bank 1 in slot 3 as well. It fails at step 1,033, cycle 517,
+  after the surface clear, in 401 s.
+* ``r141-mutant-refute-frozen`` counts room after the pop. ``merged_slot_empty`` fails at step 1,039 on banks 0
+  and 3, in 106 s.
+* ``r141-mutant-refute-clash`` runs ``mutant-refute-clash`` and ``mutant-clash-bench-negative`` on the unchanged
+  region memory sources. The search fails at step 5 and the bench stops at the clash, as before.
+
+Rerun with the new bench (``--only lock,design,bench,coverage,mutants``), the partition's mutants check catches
+mutant 99 in the ``latency`` run and keeps every other verdict, and the top's verdicts are unchanged.
+
 Release 1.1
 -----------
 
-The checks above run on release 1.1 through ``make eco-checks``, which takes the ECO's layout, its stitching
+The checks above run on release 1.1 through ``make eco-checks`` at commit 4d1179d (the ECO's stages now
+stand in ``mk/retired``), which takes the ECO's layout, its stitching
 report and the patched RTL (``build/eco``), and the readout rail from the ECO's sign-off run. The flush then
 traces the four chains that the new registers joined at their new lengths. ``make eco-flat-timing`` times
 both levels flat on the ECO's layout.
@@ -481,7 +597,8 @@ Check                                 Result
 Release 1.4
 -----------
 
-The checks above run on release 1.4 through ``make r14-checks``, which takes release 1.3's partition and the
+The checks above run on release 1.4 through ``make r14-checks`` at commit 4d1179d (the metal change's
+stages now stand in ``mk/retired``), which takes release 1.3's partition and the
 release 1.4 top's layout with release 1.3's stitching report, since the chains are unchanged, the four-state
 reset run of the patched RTL and the readout rail from the top's sign-off run. ``make r14-flat-timing`` times
 the release 1.4 top flat with the release 1.3 partition, from their sign-off runs.

@@ -174,3 +174,178 @@ mutant-clash-bench-negative:
 TARGETS += mutant-proofs mutant-proofs-negative
 .PHONY: mutant-proofs mutant-proof-dispatch mutant-proof-store mutant-proof-clash mutant-clash-bench mutant-proofs-negative \
   mutant-refute-dispatch mutant-refute-store mutant-refute-clash mutant-clash-bench-negative
+
+# Release 1.4.1: the survivors in the new strip queue and the changed surface store, on the patched sources
+R141_MUTANT_RTL   := build/r141/src/rtl
+R141_MUTANT_READY := build/r141/sources.done
+
+# Top mutant 95: entry 4 of strip 0's west update queue never written
+# Dispatch sends strip 0 no update for its west halo (halo-edge proof), so the bench holds that halo's updates
+# off. The negative case stops entry 4 of the east queue, which strip 1's events fill.
+MUTANT_QUEUE0_FILE     := $(R141_MUTANT_RTL)/strip/strip_queue.sv
+MUTANT_QUEUE0_LINE     := .enable      (update_push && update_write_pointer == UPDATE_POINTER_BITS'(entry)),
+MUTANT_QUEUE0_PROOF    := .enable      (update_push && (side == 0 && entry == 4 ? 1'b0 : update_write_pointer == UPDATE_POINTER_BITS'(entry))),
+MUTANT_QUEUE0_NEGATIVE := .enable      (update_push && (side == 1 && entry == 4 ? 1'b0 : update_write_pointer == UPDATE_POINTER_BITS'(entry))),
+MUTANT_QUEUE0_TOP      := strip_queue
+MUTANT_QUEUE0_BENCH    := tests/mutants/queue_strip0_bench.v
+MUTANT_QUEUE0_FILES    := $(R141_MUTANT_RTL)/strip/corner_strip_pkg.sv $(R141_MUTANT_RTL)/lib/clock_gate.sv \
+                          $(MUTANT_QUEUE0_FILE) tests/scan/clock_gate.v
+MUTANT_QUEUE0_BOXES    :=
+MUTANT_QUEUE0_DEPTH    := 40
+MUTANT_QUEUE0_SHOW     := rst_n clear_done msg_valid window_free offer_take
+
+# Top mutant 94: entry 3 of strip 3's east update queue never written
+MUTANT_QUEUE3_FILE     := $(MUTANT_QUEUE0_FILE)
+MUTANT_QUEUE3_LINE     := $(MUTANT_QUEUE0_LINE)
+MUTANT_QUEUE3_PROOF    := .enable      (side == 1 && entry == 3 ? 1'b0 : update_push && update_write_pointer == UPDATE_POINTER_BITS'(entry)),
+MUTANT_QUEUE3_NEGATIVE := .enable      (side == 0 && entry == 3 ? 1'b0 : update_push && update_write_pointer == UPDATE_POINTER_BITS'(entry)),
+MUTANT_QUEUE3_TOP      := strip_queue
+MUTANT_QUEUE3_BENCH    := tests/mutants/queue_strip3_bench.v
+MUTANT_QUEUE3_FILES    := $(MUTANT_QUEUE0_FILES)
+MUTANT_QUEUE3_BOXES    :=
+MUTANT_QUEUE3_DEPTH    := 40
+MUTANT_QUEUE3_SHOW     := $(MUTANT_QUEUE0_SHOW)
+
+# Top mutant 97: slot 3 of bank 1 placed without a push, the case of mutant 95 above with the offered message
+# in place of the head
+MUTANT_OFFER_FILE     := $(R141_MUTANT_RTL)/strip/surface_store.sv
+MUTANT_OFFER_LINE     := $(MUTANT_STORE_LINE)
+MUTANT_OFFER_PROOF    := $(MUTANT_STORE_PROOF)
+MUTANT_OFFER_NEGATIVE := $(MUTANT_STORE_NEGATIVE)
+MUTANT_OFFER_TOP      := store_window_1_4_1
+MUTANT_OFFER_BENCH    := tests/mutants/store_bench_1_4_1.v
+MUTANT_OFFER_FILES    := $(R141_MUTANT_RTL)/strip/corner_strip_pkg.sv $(R141_MUTANT_RTL)/lib/clock_gate.sv \
+                         $(R141_MUTANT_RTL)/lib/surface_ram.sv $(MUTANT_OFFER_FILE) $(R141_MUTANT_RTL)/strip/patch_window.sv \
+                         tests/scan/clock_gate.v tests/formal/formal_cells.sv tests/formal/store_window_1_4_1.sv
+MUTANT_OFFER_BOXES    := RM_IHPSG13_1P_512x64_c2_bm_bist
+MUTANT_OFFER_DEPTH    := 1100
+MUTANT_OFFER_SHOW     := rst_n offer_valid offer_clear_banks offer_set_banks win_ready
+
+R141_HALO_JOB    := tests/mutants/halo_edge.sby
+R141_FROZEN_JOB  := tests/formal/frozen_slot_1_4_1.sby
+R141_ROOM_MUTANT := $(MUTANT_BUILD)/r141/surface_store_room.sv
+
+# Run a task of a sby job and keep its exit code in the log: $(call r141_sby,JOB,TASK,NAME)
+r141_sby = mkdir -p $(MUTANT_BUILD)/r141; start=$$(date +%s); \
+  { timeout $(MUTANT_TIMEOUT) sby -f -d $(MUTANT_BUILD)/r141/$(3) $(1) $(2) 2>&1; \
+    echo "mutants: exit $$?"; } > $(MUTANT_BUILD)/r141/$(3).log; \
+  grep -E 'summary: |DONE|^mutants: exit' $(MUTANT_BUILD)/r141/$(3).log \
+  | sed 's/^SBY *[0-9:]* *\[[^]]*\] /mutants: r141-$(3):   /; s/^mutants: exit/mutants: r141-$(3): exit/'; \
+  echo "mutants: r141-$(3): $$(( $$(date +%s) - start )) s"
+
+# Pass a sby proof only on its own verdict: $(call r141_proved,NAME,CLAIM)
+r141_proved = grep -q '^mutants: exit 0$$' $(MUTANT_BUILD)/r141/$(1).log \
+  && grep -q 'DONE (PASS, rc=0)' $(MUTANT_BUILD)/r141/$(1).log \
+  && grep -q 'successful proof by k-induction' $(MUTANT_BUILD)/r141/$(1).log \
+  || { echo "mutants: r141-$(1): FAIL, the claim is not proved"; exit 1; }; \
+  echo "mutants: r141-$(1): PASS, $(2)"
+
+# Pass a sby negative case only on the named failed assertion: $(call r141_refuted,NAME,ASSERTION,RESULT)
+r141_refuted = grep -q '^mutants: exit 2$$' $(MUTANT_BUILD)/r141/$(1).log \
+  && grep -q 'DONE (FAIL, rc=2)' $(MUTANT_BUILD)/r141/$(1).log \
+  && grep -q 'failed assertion .*$(2)' $(MUTANT_BUILD)/r141/$(1).log \
+  || { echo "mutants: r141-$(1): FAIL, the claim did not fail"; exit 1; }; \
+  echo "mutants: r141-$(1): PASS, $(3)"
+
+r141-mutant-proofs: r141-mutant-proof-halo r141-mutant-proof-queue0 r141-mutant-proof-queue3 r141-mutant-proof-offer \
+  r141-mutant-proof-frozen r141-mutant-proof-clash r141-mutant-clash-bench
+
+# Prove that dispatch sends no update to strip 0's west halo or strip 3's east halo
+r141-mutant-proof-halo: $(R141_MUTANT_READY)
+	@echo "mutants: r141-halo: k-induction of $(R141_HALO_JOB) on event_dispatch"
+	@$(call r141_sby,$(R141_HALO_JOB),proof,halo)
+	@$(call r141_proved,halo,no update reaches a halo without a neighbour)
+
+r141-mutant-proof-queue0: $(R141_MUTANT_READY)
+	@$(call mutant_prove,QUEUE0,r141-queue0)
+
+r141-mutant-proof-queue3: $(R141_MUTANT_READY)
+	@$(call mutant_prove,QUEUE3,r141-queue3)
+
+r141-mutant-proof-offer: $(R141_MUTANT_READY)
+	@$(call mutant_prove,OFFER,r141-offer)
+
+# Prove the frozen list's slot 3 empty at every merge on the release 1.4.1 pair
+r141-mutant-proof-frozen: $(R141_MUTANT_READY)
+	@echo "mutants: r141-frozen: k-induction of $(R141_FROZEN_JOB)"
+	@$(call r141_sby,$(R141_FROZEN_JOB),proof,frozen)
+	@$(call r141_proved,frozen,slot 3 of every bank's frozen list is empty at every merge)
+
+# Check that release 1.4.1 keeps the region memory sources, which the clash proof reads from rtl/
+r141-mutant-proof-clash-sources: $(R141_MUTANT_READY)
+	@for file in lib/region_ram.sv lib/clock_gate.sv top/region_store.sv; do \
+	  cmp -s rtl/$$file $(R141_MUTANT_RTL)/$$file \
+	  || { echo "mutants: r141-clash: FAIL, $(R141_MUTANT_RTL)/$$file differs from rtl/$$file"; exit 1; }; \
+	done
+	@echo "mutants: r141-clash: region_ram, clock_gate and region_store are those of rtl/"
+
+r141-mutant-proof-clash: r141-mutant-proof-clash-sources
+	@$(MAKE) --no-print-directory mutant-proof-clash
+
+# Build the release 1.4.1 bench with the clash check, from inside its sources, and run every entry at 8.0 ns
+R141_CLASH_SIM    := $(MUTANT_BUILD)/r141/clash_sim
+R141_CLASH_BENCH  := $(R141_CLASH_SIM)/obj/corner_detector_tb
+R141_CLASH_PERIOD := 8.0
+
+$(R141_CLASH_BENCH): $(R141_MUTANT_READY) $(MUTANT_CLASH_CHECK)
+	@mkdir -p $(R141_CLASH_SIM)
+	@echo "mutants: r141-clash-bench: building the release 1.4.1 bench with $(MUTANT_CLASH_CHECK)"
+	@{ cat build/r141/src/tb/bench.f; echo $(abspath $(MUTANT_CLASH_CHECK)); } > $(R141_CLASH_SIM)/bench.f
+	@start=$$(date +%s); \
+	cd build/r141/src && $(VERILATOR) $(subst $(SIM_DIR)/obj,$(abspath $(R141_CLASH_SIM))/obj,$(VERILATOR_FLAGS)) \
+	  -f $(abspath $(R141_CLASH_SIM))/bench.f > $(abspath $(R141_CLASH_SIM))/build.log 2>&1 \
+	  || { tail -30 $(abspath $(R141_CLASH_SIM))/build.log; exit 1; }; \
+	echo "mutants: r141-clash-bench: built in $$(( $$(date +%s) - start )) s"
+
+r141-mutant-clash-bench: $(R141_CLASH_BENCH)
+	@failed=0; \
+	$(foreach run,$(SIM_RUNS), \
+	  ./$(R141_CLASH_BENCH) $(call sim_args,$(run)) +period_ns=$(R141_CLASH_PERIOD) > $(R141_CLASH_SIM)/$(run).log 2>&1; \
+	  last=$$(grep -v '^- ' $(R141_CLASH_SIM)/$(run).log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|region_clash_check' $(R141_CLASH_SIM)/$(run).log; then \
+	    echo "mutants: r141-clash-bench: $(run) PASS"; \
+	  else \
+	    echo "mutants: r141-clash-bench: $(run) FAIL, $$last"; failed=$$((failed + 1)); \
+	  fi; ) \
+	echo "mutants: r141-clash-bench: $(words $(SIM_RUNS)) runs, $$failed failed"; \
+	test $$failed -eq 0 || { echo "mutants: r141-clash-bench: FAIL"; exit 1; }; \
+	echo "mutants: r141-clash-bench: PASS, no region memory read its write port's word at one edge"
+
+r141-mutant-proofs-negative: r141-mutant-refute-halo r141-mutant-refute-queue0 r141-mutant-refute-queue3 \
+  r141-mutant-refute-offer r141-mutant-refute-frozen r141-mutant-refute-clash
+
+# Claim the same of strip 1's west halo; the proof must fail
+r141-mutant-refute-halo: $(R141_MUTANT_READY)
+	@echo "mutants: r141-halo-negative: bounded search of $(R141_HALO_JOB) on strip 1's west halo"
+	@$(call r141_sby,$(R141_HALO_JOB),negative,halo-negative)
+	@$(call r141_refuted,halo-negative,strip1_no_west_update,strip 0's events reach strip 1's west halo)
+
+r141-mutant-refute-queue0: $(R141_MUTANT_READY)
+	@$(call mutant_refute,QUEUE0,r141-queue0-negative)
+
+r141-mutant-refute-queue3: $(R141_MUTANT_READY)
+	@$(call mutant_refute,QUEUE3,r141-queue3-negative)
+
+r141-mutant-refute-offer: $(R141_MUTANT_READY)
+	@$(call mutant_refute,OFFER,r141-offer-negative)
+
+# Count room after the pop; the frozen-list proof must fail
+r141-mutant-refute-frozen: $(R141_MUTANT_READY)
+	@mkdir -p $(MUTANT_BUILD)/r141
+	@awk -v old="$(FORMAL_ROOM)" -v new="$(FORMAL_ROOM_MUTANT)" \
+	  '{ at = index($$0, old); if (at) { $$0 = substr($$0, 1, at - 1) new; changed++ } print } \
+	  END { exit changed != 1 }' $(MUTANT_OFFER_FILE) > $(R141_ROOM_MUTANT) \
+	  || { echo "mutants: r141-frozen-negative: FAIL, the room check is not in $(MUTANT_OFFER_FILE) exactly once"; exit 1; }
+	@echo "mutants: r141-frozen-negative: bounded search of $(R141_FROZEN_JOB) with room counted after the pop"
+	@$(call r141_sby,$(R141_FROZEN_JOB),negative,frozen-negative)
+	@$(call r141_refuted,frozen-negative,merged_slot_empty,a queue of four entries reaches the merge)
+
+# Run the clash check's negative cases, on the same region memory sources
+r141-mutant-refute-clash: r141-mutant-proof-clash-sources
+	@$(MAKE) --no-print-directory mutant-refute-clash mutant-clash-bench-negative
+
+TARGETS += r141-mutant-proofs r141-mutant-proofs-negative
+.PHONY: r141-mutant-proofs r141-mutant-proof-halo r141-mutant-proof-queue0 r141-mutant-proof-queue3 \
+  r141-mutant-proof-offer r141-mutant-proof-frozen r141-mutant-proof-clash-sources r141-mutant-proof-clash \
+  r141-mutant-clash-bench r141-mutant-proofs-negative r141-mutant-refute-halo r141-mutant-refute-queue0 \
+  r141-mutant-refute-queue3 r141-mutant-refute-offer r141-mutant-refute-frozen r141-mutant-refute-clash

@@ -136,6 +136,29 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
  
    // Report progress and failures
    int unsigned error_count = 0;
+@@ -208,6 +226,11 @@
+   int          tracked_strip = -1;
+   longint      strip_deliveries[$];
+ 
++  // Keep the acceptance edge and latency of each word shown while a test asks for them
++  bit          keeping_latencies = 1'b0;
++  longint      kept_accepts[$];
++  longint      kept_latencies[$];
++
+   // Pass AXI requests and results, one transfer at a time on each channel
+   typedef struct {
+     logic [7:0]  address;
+@@ -419,6 +442,10 @@
+     // Check the word itself
+     item = pending[0];
+     item.shown = 1'b1;
++    if (keeping_latencies) begin
++      kept_accepts.push_back(item.accept_edge);
++      kept_latencies.push_back(load_edge - item.accept_edge);
++    end
+     word_fate(item, may_keep, may_drop);
+     if (!item.accepts(word))
+       fail($sformatf("word %0d (accepted at %0d) is %s, expected %s (%0d K and %0d THRESHOLD values allowed)",
 diff -ruN a/tb/corner_detector_tb.sv b/tb/corner_detector_tb.sv
 --- a/tb/corner_detector_tb.sv
 +++ b/tb/corner_detector_tb.sv
@@ -260,7 +283,12 @@ diff -ruN a/tb/corner_detector_tb.sv b/tb/corner_detector_tb.sv
 diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
 --- a/tb/corner_tests_pkg.sv
 +++ b/tb/corner_tests_pkg.sv
-@@ -23,6 +23,12 @@
+@@ -19,10 +19,17 @@
+ 
+   localparam int  LATENCY_LIMIT       = 30;
+   localparam int  PIPELINE_LATENCY    = 27;
++  localparam int  JOB_CYCLES          = 7;
+   localparam real RATE_LIMIT          = 65.0;
    localparam real HALO_INTERVAL_LIMIT = 7.0;
    localparam int  STALL_EDGES         = 90;
  
@@ -273,7 +301,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
    class corner_tests;
  
      int unsigned seed            = 1;
-@@ -55,6 +61,13 @@
+@@ -55,6 +62,16 @@
      int unsigned dropped_mark    = 0;
      int unsigned either_mark     = 0;
      int unsigned loose_mark      = 0;
@@ -284,10 +312,13 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
 +    longint      rate_mark       = 0;
 +    longint      rate_taken      = 0;
 +    int unsigned transfers_mark  = 0;
++    longint      pair_spacing    = 0;
++    longint      pair_expected   = 0;
++    string       pair_latencies  = "";
  
      // Change bench state only through these methods: Verilator can drop a store that a later store in the same
      // method overwrites, even when the method waits in between
-@@ -77,6 +90,43 @@
+@@ -77,6 +94,49 @@
        overlap_requests = overlap;
      endfunction
  
@@ -328,10 +359,58 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
 +      readies_in_reset = on;
 +    endfunction
 +
++    function void keep_latencies(bit on);
++      keeping_latencies = on;
++      kept_accepts.delete();
++      kept_latencies.delete();
++    endfunction
++
      function void set_polling(bit on);
        polling = on;
        if (on) begin
-@@ -827,6 +877,8 @@
+@@ -643,6 +703,41 @@
+       report_latency();
+     endtask
+ 
++    // Offer pairs of events to one strip, the second 1 to 12 cycles after the first
++    // The window stage takes the next job while the Sobel stage works on the one before, so the second event
++    // waits only for the Sobel stage: it is scored at the pipeline latency plus the cycles by which it follows
++    // the first by less than one job, and from one job apart on at the pipeline latency itself.
++    task automatic spaced_pairs();
++      note($sformatf("latency: pairs of events in one strip, 1 to 12 cycles apart, a job every %0d cycles",
++                     JOB_CYCLES));
++      for (int strip = 0; strip < 4; strip++) begin
++        pair_latencies = "";
++        for (int gap = 0; gap < 12; gap++) begin
++          keep_latencies(1'b1);
++          offer_at(STRIP_WIDTH * strip + 60, 200);
++          offer_at(STRIP_WIDTH * strip + 100, 260, gap);
++          drain();
++          if (kept_latencies.size() != 2) begin
++            fail($sformatf("pair in strip %0d: %0d words shown, expected 2", strip, kept_latencies.size()));
++            continue;
++          end
++          pair_spacing   = kept_accepts[1] - kept_accepts[0];
++          pair_expected  = PIPELINE_LATENCY + (pair_spacing < JOB_CYCLES ? JOB_CYCLES - pair_spacing : 0);
++          pair_latencies = $sformatf("%s %0d", pair_latencies, kept_latencies[1]);
++          if (pair_spacing != gap + 1)
++            fail($sformatf("pair case not reached in strip %0d: events %0d cycles apart, planned %0d", strip,
++                           pair_spacing, gap + 1));
++          else if (kept_latencies[0] != PIPELINE_LATENCY || kept_latencies[1] != pair_expected)
++            fail($sformatf("strip %0d, events %0d cycles apart: latencies %0d and %0d edges, expected %0d and %0d",
++                           strip, pair_spacing, kept_latencies[0], kept_latencies[1], PIPELINE_LATENCY,
++                           pair_expected));
++          step(5);
++        end
++        note($sformatf("latency: strip %0d, second event of the pair scored after%s edges", strip, pair_latencies));
++      end
++      keep_latencies(1'b0);
++    endtask
++
+     function void report_latency();
+       $display("FIGURE latency_cycles %0d", worst_latency);
+       if (worst_latency > LATENCY_LIMIT)
+@@ -827,6 +922,8 @@
          check_strip_after_reset(strip_of(21 + (offset * 151) % 600), offset);
        end
  
@@ -340,7 +419,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
        note("resets: STATUS polled through a core reset, registers served meanwhile");
        set_polling(1'b1);
        fork
-@@ -870,6 +922,186 @@
+@@ -870,6 +967,186 @@
          fail("no clear was taken at the master edge before the registers reset");
      endtask
  
@@ -527,17 +606,21 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
      // Run register and event traffic side by side
      task automatic mixed_traffic(int clusters, int register_operations, int gap_max);
        for (int i = 0; i < clusters; i++)
-@@ -1986,12 +2218,18 @@
+@@ -1986,12 +2263,21 @@
        start_up();
        clear_counters();
        case (test_name)
 -        "workload":     test_workload();
+-        "latency":      test_latency();
 +        "workload": begin
 +          test_workload();
 +          outer_column_rate(1'b0);
 +          outer_column_rate(1'b1);
 +        end
-         "latency":      test_latency();
++        "latency": begin
++          test_latency();
++          spaced_pairs();
++        end
          "resets": begin
            test_resets();
            restart();
@@ -547,7 +630,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
          end
          "axi_phase":    test_axi_phase();
          "boundaries":   test_boundaries();
-@@ -2004,6 +2242,7 @@
+@@ -2004,6 +2290,7 @@
            test_axi();
            restart();
            test_ctrl();
@@ -555,7 +638,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
          end
          "halo_bank":    test_halo_bank();
          "random":       test_random();
-@@ -2012,6 +2251,16 @@
+@@ -2012,6 +2299,16 @@
          "ctrl":         test_ctrl();
          "corners_only": test_corners_only();
          "ctrl_resets":  test_ctrl_resets();
