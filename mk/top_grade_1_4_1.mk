@@ -65,7 +65,7 @@ R141_MAKE = $(MAKE) --no-print-directory R13_STRIP_BUILD=$(R141_STRIP_BUILD) R13
   FLAT_CLEAR_REGISTERS="$(R141_CLEAR_REGISTERS)" \
   R13_TOP_SETTINGS="$(R141_TOP_SETTINGS)" \
   R13_TOP_ECO_HOOKS="$(R13_FLOW)/clock_trim.tcl flow/release_1_4_1/eco_resets.tcl" \
-  TOP_ECO_ROUNDS=2 TOP_ECO2_HOOKS=flow/release_1_4_1/eco_resets.tcl \
+  TOP_ECO_ROUNDS=2 TOP_ECO2_HOOKS="flow/release_1_4_1/eco_resets.tcl flow/release_1_4_1/reset_bypass.tcl" \
   R13_TOP_PLACE_HOOKS="$(R13_FLOW)/top_spares.tcl flow/release_1_4_1/reset_tree.tcl" \
   R13_TOP_TREE_HOOKS="flow/corner_detector_125/read_clock.tcl flow/release_1_4_1/ingress_clock.tcl" \
   STRIP_RTL="$(call r141_files,$(R141_SOURCES)/corner_strip_1_4_1.json)" \
