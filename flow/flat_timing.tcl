@@ -87,36 +87,6 @@ report_checks -path_delay max -through $boundary -group_path_count 3 -fields {sl
 report_checks -path_delay min -through $boundary -group_path_count 3 -fields {slew cap} -digits 3 \
   > $base.crossing_hold_paths.txt
 
-# Time the asynchronous clears that drive ports, where the release names their registers
-# The timer leaves clear-to-output arcs out unless asked, so these paths are timed only here, each from its
-# clear pin onwards, and a named register with no such path fails.
-set clear_registers [expr {[info exists ::env(FLAT_CLEAR_REGISTERS)] ? $::env(FLAT_CLEAR_REGISTERS) : ""}]
-set clear_worst ""
-if {[llength $clear_registers]} {
-  set sta_preset_clear_arcs_enabled 1
-  set file [open $base.clear_paths.txt w]
-  foreach pattern $clear_registers {
-    set cells [get_cells $pattern]
-    if {[llength $cells] != 1} {
-      fail "the clear register $pattern matches [llength $cells] cells, not 1"
-    }
-    set pins [get_pins -of_objects $cells -filter "direction == input && name == RESET_B"]
-    foreach side {max min} {
-      sta::with_output_to_variable text {report_checks -through $pins -path_delay $side -format full -digits 3}
-      puts $file $text
-      if {![regexp -line {^\s*(-?\d+\.\d+)\s+slack} $text -> slack]} {
-        fail "no $side path through the clear of $pattern"
-      }
-      puts "flat: clear of $pattern, $side slack $slack"
-      if {$clear_worst eq "" || $slack < $clear_worst} {
-        set clear_worst $slack
-      }
-    }
-  }
-  close $file
-  set sta_preset_clear_arcs_enabled 0
-}
-
 # Take the worst slack of a report's endpoint table
 proc worst_in {file} {
   set in [open $file]
@@ -160,6 +130,88 @@ foreach port [get_ports *] {
     [get_property $port slack_max] [get_property $port slack_min]]
 }
 close $file
+
+# Time the asynchronous clears that drive ports, where the release names their registers
+# The timer leaves clear-to-output arcs out unless asked, so these paths are timed only here, from their clear
+# pins onwards. A port that such a register drives is timed as a pure delay from the clear's source, which
+# must reach it within the reset pins' bound of 4.0 ns, since the clear waits for no clock. A named register with no path
+# through its clear fails; hold paths exist only from a synchronized reset, since the constraints hold none
+# from the pins.
+proc buffered_ports {pins} {
+  # Follow outputs through buffers to the ports they drive
+  set ports {}
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      lappend ports $port
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend pins {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      }
+    }
+  }
+  return $ports
+}
+
+set clear_registers [expr {[info exists ::env(FLAT_CLEAR_REGISTERS)] ? $::env(FLAT_CLEAR_REGISTERS) : ""}]
+set clear_worst ""
+set clear_port_bound [expr {[info exists ::env(FLAT_CLEAR_BOUND)] ? $::env(FLAT_CLEAR_BOUND) : 4.0}]
+if {[llength $clear_registers]} {
+  set sta_preset_clear_arcs_enabled 1
+  set file [open $base.clear_paths.txt w]
+  foreach pattern $clear_registers {
+    set cells [get_cells $pattern]
+    if {[llength $cells] != 1} {
+      fail "the clear register $pattern matches [llength $cells] cells, not 1"
+    }
+    set pins [get_pins -of_objects $cells -filter "direction == input && name == RESET_B"]
+    foreach side {max min} {
+      sta::with_output_to_variable text {report_checks -through $pins -path_delay $side -format full -digits 3 \
+        -group_path_count 1}
+      puts $file $text
+      set slacks {}
+      foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+        if {![string match "*(output port*" [lindex [split $path \n] 1]]
+            && [regexp -line {^\s*(-?\d+\.\d+)\s+slack} $path -> slack]} {
+          lappend slacks $slack
+        }
+      }
+      if {![llength $slacks]} {
+        if {$side eq "max"} {
+          fail "no max path through the clear of $pattern to a register or macro pin"
+        }
+        puts "flat: clear of $pattern, no hold path"
+        continue
+      }
+      set worst [tcl::mathfunc::min {*}$slacks]
+      puts "flat: clear of $pattern, $side slack $worst"
+      if {$clear_worst eq "" || $worst < $clear_worst} {
+        set clear_worst $worst
+      }
+    }
+    foreach port [buffered_ports [get_pins -of_objects $cells -filter "direction == output"]] {
+      sta::with_output_to_variable text {report_checks -through $pins -to $port -path_delay max -format full \
+        -digits 3}
+      puts $file $text
+      if {![regexp -line {^\s*(-?\d+\.\d+)\s+data arrival time} $text -> arrival]} {
+        fail "no path through the clear of $pattern to [get_full_name $port]"
+      }
+      set slack [expr {$clear_port_bound - $arrival}]
+      puts [format "flat: clear of %s reaches %s at %.3f ns, %.3f ns inside %.1f ns" $pattern [get_full_name $port] \
+        $arrival $slack $clear_port_bound]
+      if {$slack < $clear_worst} {
+        set clear_worst $slack
+      }
+    }
+  }
+  close $file
+  set sta_preset_clear_arcs_enabled 0
+}
 
 # Fail on any negative slack
 if {$setup < 0 || $hold < 0} {

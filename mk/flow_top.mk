@@ -260,6 +260,20 @@ flat-timing-negative: $(FLAT_INPUTS) flow/flat_timing.tcl
 	  echo "flat: failed, as it should, with the partition SPEF $(spef): \
 	    $$(grep -h 'flat: FAIL\|^Error' $(FLAT_BUILD)/negative/func_slow.log)";)
 
+# Show that the clear paths' check fails where a port must follow its clear within 1.0 ns, which the register
+# reset's clears of the AXI valids take 1.7 to 2.3 ns to do at the slow corner
+flat-clear-negative: $(FLAT_INPUTS) flow/flat_timing.tcl
+	@test -n "$(FLAT_CLEAR_REGISTERS)" || { echo "flat: FAIL: no clear registers named (FLAT_CLEAR_REGISTERS)"; exit 1; }
+	@mkdir -p $(FLAT_BUILD)/clear_negative
+	@if FLAT_CLEAR_BOUND=1.0 $(call flat_session,slow,func,$(call flat_strip_spef,slow),$(FLAT_BUILD)/clear_negative); then \
+	  echo "flat: passed with the ports' clear bound at 1.0 ns"; exit 1; fi
+	@grep -q "misses through a port register's clear" $(FLAT_BUILD)/clear_negative/func_slow.log \
+	  || { echo "flat: failed for another reason"; grep -h 'flat: FAIL\|^Error' $(FLAT_BUILD)/clear_negative/func_slow.log; exit 1; }
+	@echo "flat: failed, as it should, with the ports' clear bound at 1.0 ns: \
+	  $$(grep -h 'misses through' $(FLAT_BUILD)/clear_negative/func_slow.log | sed 's/^flat: FAIL //')"
+
+.PHONY: flat-clear-negative
+
 # Clock insertion and skew of a stage, one corner a session: make top-clock STAGE=4_2_cts
 TOP_CLOCK_STAGE ?= 4_2_cts
 top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb

@@ -68,16 +68,17 @@ r13-checks: grade-sources
 	  SCAN_TOP_STRIP_LEF=$(R13_STRIP_BUILD)/corner_strip.lef \
 	  XPROP_DESIGN=$(R13_DESIGN) XPROP_BUILD=build/xprop_$(R13_CHECKS_TAG) RAIL_RUN=$(R13_SIGNOFF_RUN)
 
-# Flat timing of both release 1.3 levels, from their sign-off runs' netlists and parasitics
-r13-flat-timing:
+# Flat timing of both release 1.3 levels, from their sign-off runs' netlists and parasitics; flat-clear-negative
+# shows the clear paths' check failing, for a release that names clear registers
+r13-flat-timing r13-flat-clear-negative:
 	@for run in $(R13_SIGNOFF_RUN) $(R13_STRIP_SIGNOFF_RUN); do \
 	  test -f $$run/layout/final.v -a -f $$run/parasitics/slow_1p08V_125C.spef \
 	  || { echo "r13-flat-timing: FAIL: no sign-off run in $$run"; exit 1; }; done
-	@$(MAKE) --no-print-directory flat-timing TOP_BUILD=$(R13_TOP_BUILD) TOP_STRIP=$(R13_STRIP_BUILD) \
+	@$(MAKE) --no-print-directory $(patsubst r13-%,%,$@) TOP_BUILD=$(R13_TOP_BUILD) TOP_STRIP=$(R13_STRIP_BUILD) \
 	  FLAT_TOP_SIGNOFF=$(R13_SIGNOFF_RUN) FLAT_STRIP_SIGNOFF=$(R13_STRIP_SIGNOFF_RUN) FLAT_SDC_func=$(GRADE_TOP_SDC)
 
-TARGETS += r13-checks r13-flat-timing
-.PHONY: r13-checks r13-flat-timing
+TARGETS += r13-checks r13-flat-timing r13-flat-clear-negative
+.PHONY: r13-checks r13-flat-timing r13-flat-clear-negative
 
 # Pictures of the release 1.3 top's placement and routed layout
 R13_PICTURE = TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \

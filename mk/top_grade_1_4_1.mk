@@ -75,7 +75,7 @@ R141_STRIP_STAGES := $(R13_STRIP_STAGES)
 $(addprefix r141-strip-,$(R141_STRIP_STAGES)): r141-strip-%: r141-sources
 	@$(R141_MAKE) r13-strip-$*
 
-R141_TOP_STAGES := $(R13_TOP_STAGES) checks flat-timing spare-check spare-check-negative
+R141_TOP_STAGES := $(R13_TOP_STAGES) checks flat-timing flat-clear-negative spare-check spare-check-negative
 $(addprefix r141-,$(R141_TOP_STAGES)): r141-%: r141-sources
 	@$(R141_MAKE) r13-$*
 
