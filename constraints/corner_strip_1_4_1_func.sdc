@@ -1,11 +1,12 @@
 # Corner strip, functional mode of release 1.4.1
 
-# Read the grade's constraints, from this file's folder unless CONSTRAINTS_DIR names their folder
+# Read the grade's constraints, beside this file unless CONSTRAINTS_DIR names their folder
 if {[info exists ::env(CONSTRAINTS_DIR)]} {
-  source $::env(CONSTRAINTS_DIR)/corner_strip_125_func.sdc
+  set constraints_dir $::env(CONSTRAINTS_DIR)
 } else {
-  source [file join [file dirname [info script]] corner_strip_125_func.sdc]
+  set constraints_dir [file dirname [info script]]
 }
+source $constraints_dir/corner_strip_125_func.sdc
 
 # Budget msg_ready for the top's dispatch decision
 # At the top, msg_ready passes about 8 gate levels to the message registers of all four strips, so the top

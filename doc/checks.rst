@@ -644,3 +644,37 @@ Check                                 Result
 ``make r14-masks-negative``           fails with ``Metal5 (67/0)`` outside the allowed layers
 ``make r14-splice-negative``          fails with ``a has shapes on TopMetal1, TopVia1``
 ===================================== ==========================================================================
+
+Release 1.4.1
+-------------
+
+The checks above run on release 1.4.1 through ``make r141-checks``, which takes both release 1.4.1 layouts and
+their stitching reports, the four-state reset run of the release 1.4.1 RTL and the readout rail from the top's
+sign-off run. ``make r141-flat-timing`` times both levels flat from their sign-off runs, and also times the
+paths through the clears of the three port registers that the release mends: ``event_ready``, cleared by the
+synchronized core reset, and ``s_axi_bvalid`` and ``s_axi_rvalid``, cleared by the register reset pin. The
+timer leaves clear-to-output arcs out unless asked, so these paths are timed with the arcs on, each register
+or macro pin that they reach by its slack, and each port that such a register drives by its delay from the
+clear's source, which must be within the reset pins' bound of 4.0 ns. A named register with no such path
+fails. ``make r141-flat-clear-negative`` runs the slow ``func`` session with that bound at 1.0 ns, which must
+fail. ``make r141-spare-check`` checks both levels' spares as for release 1.3, and ``make r141-mutant-proofs``
+holds the proofs of the release 1.4.1 mutants (Mutant proofs above).
+
+At commit ce529f2, on the layouts of runs r141-strip-02 and r141-top-13:
+
+=================================== ==========================================================================
+Check                               Result
+=================================== ==========================================================================
+``make r141-checks``                scan flush: all 20 chains give the pattern back after their length
+                                    (partition chains 898 and 899 cells, top chains 828 and 829); reset run
+                                    passes (``event_ready`` rose 515 cycles after the release); readout rail
+                                    passes (worst current ratio 0.048)
+``make r141-flat-timing``           every mode and corner passes; worst setup +0.005 ns (func, slow), worst
+                                    hold +0.043 ns (func and shift, fast); the valids 1.724 and 2.263 ns after
+                                    the pin, every path through ``event_ready``'s clear +0.230 ns or more
+``make r141-flat-clear-negative``   fails at the 1.0 ns bound, -1.263 ns
+``make r141-spare-check``           passes at both levels: 35 and 40 clusters, reach 137.2 and 138.6 um
+``make handoff HANDOFF_RELEASE=``   18 of 18 read-back checks pass; the top's pins and outline are release
+``1.4.1``                           1.4's, and the partition chains are 133 or 134 cells longer than
+                                    release 1.3's
+=================================== ==========================================================================

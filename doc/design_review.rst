@@ -78,8 +78,8 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        neighbours' halo copies need 1 read and 6 writes in one bank, which misses a 6-cycle job at P = 9.
      - low
      - Bank {ty[0], tx[0] xor ty[1]}, and P above 8 only where that pattern still meets ceil(49/P).
-     - bench ``test=halo_bank`` (job interval, then windows merged from write queues two and three deep in every
-       bank of every strip)
+          - bench ``test=halo_bank`` (job interval at most 7.0 cycles, then windows merged from write queues two and
+       three deep in every bank of every strip)
    * - R11
      - The plan both balanced the macro's 1.1 ns insertion and gave ingress under two thirds of the period,
        which holds only with the pin aligned.
@@ -99,9 +99,13 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        recovery limits. ``event_ready`` or ``score_valid`` then change inside the receivers' setup windows, and
        static timing does not see it.
      - medium
-     - Registers that drive the south ports, the macro's ``event_ready``, K and THRESHOLD are reset through
-       their D input, so their reset is timed as data.
-     - sign-off timing (setup and hold of those registers' reset paths); bench ``test=resets``
+          - Registers that drive the south ports, K and THRESHOLD are reset through their D input, so their reset is
+       timed as data. A port's handshake register takes its reset as the logic behind the port does: from
+       release 1.4.1 ``event_ready`` is cleared by the synchronized core reset with the ingress registers, and
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared from the ``axi_rst_n`` pin and held low through D
+       (rows M1 and M2). Each clear is timed as a path to its port.
+     - sign-off timing (setup and hold of the D-reset paths, recovery of the clears); the clear-to-port paths
+       in ``make r141-flat-timing``; bench ``test=resets`` and ``test=axi``
    * - F1
      - A partition's ``msg_ready`` feeds the dispatch decision of all four strips after about 8 gate levels.
        If a partition used its whole 3.0 ns output budget, the top's side of that path would exceed its share.
@@ -300,3 +304,51 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
      - sign-off's ``[frozen]`` check with the four upper masks in ``layers`` and the goal ``nets_rerouted``,
        the splice's check of the changed nets' layers (``flow/lib/def_splice.py``), and the mask list of
        ``make handoff HANDOFF_RELEASE=1.4``
+   * - M1
+     - Release 1.4.1. In every earlier release ``event_ready`` resets through D from the synchronized core reset,
+       which clears the ingress registers behind it asynchronously just after edge A+1. With the macro offering
+       in every cycle, a transfer completes at edge A+2 whose event is never captured, scored or counted (2 to 7
+       of 8 resets, by seed).
+     - high
+     - ``event_ready`` is cleared by the same net as the ingress registers (row S2), so no transfer completes
+       at A+2 or later, and ``doc/interface.rst`` states it.
+          - bench ``test=resets`` (16 resets under a full stream, each transfer at A or A+1 dropped with the events
+       in flight and none later); the paths through the clear to the macro's 1.5 ns setup in ``make
+       r141-flat-timing`` (+0.230 ns or more)
+   * - M2
+     - Release 1.4.1. In every earlier release ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high at ``axi_clk``
+       edges B, B+1 and B+2 with ``axi_rst_n`` low, so a response handshake completes during the reset, against
+       AMBA AXI's rule for the reset and the specification's own sentence.
+     - high
+     - Both valids are cleared from the pin and held low through D by the synchronized register reset (row
+       S2), so they fall with the pin and rise only at an ``axi_clk`` edge. The pin is held high in ``shift``.
+     - bench ``test=axi`` (12 register resets with both responses waiting and the manager's readies raised
+       while the pin is low); the pin-to-port paths in ``make r141-flat-timing``
+   * - M3
+     - Release 1.4.1. The checks of ``strip_queue``, ``surface_store`` and ``patch_window`` are armed by the
+       reset alone, so in ``shift``, where every gated register captures scan data, they stop the simulation
+       within a few edges.
+     - medium
+     - The checks are disarmed while ``test_mode`` is 1 and stay disarmed until the next reset, so the two
+       edges before the synchronized reset reaches the partitions on the way back to ``func`` are not judged.
+     - bench ``test=resets`` (two rounds of 300 shift edges with events in flight and arbitrary data from the
+       macro, then a return to ``func`` through both resets, checked against the model)
+   * - M4
+     - Release 1.4.1. In every earlier release, bursts of 8 events per strip on the strips' edge columns miss
+       the sustained rate (0.433 events a cycle on the westmost columns): halo copies fill the neighbour's queue
+       of 8 and hold dispatch, and an update at the queue head costs a job cycle.
+     - high
+     - Jobs and each halo's updates have queues of their own, with updates ordered against the jobs that reach
+       their halo only (``plan.rst``, Partition and Throughput).
+     - bench ``test=workload`` (cases A and B at 0.5652 events a cycle or more), ``test=halo_bank`` (7.0
+       cycles), the model checks of every run, and ``make model`` (halo model)
+   * - M5
+     - Release 1.4.1. The new queue's logic loads ``msg_ready``, and with the partition's 3.0 ns output budget
+       its view arc grew from 2.11 to 3.08 ns. At the top it feeds the dispatch decision of all four strips
+       (row F1 of the review), and the repair on the global routes crowded the north band until global routing
+       failed.
+     - high
+     - The release 1.4.1 partition gives ``msg_ready`` an output budget of 6.0 ns, so the partition delivers it
+       within 1.74 ns of its mean clock arrival (``constraints/corner_strip_1_4_1_func.sdc``).
+     - sign-off timing of ``msg_ready`` in ``signoff/corner_strip_1_4_1.toml`` and the top's global route
+       (``runs/release_1_4_1_layout.rst``)

@@ -187,11 +187,11 @@ AXI inputs                      AXI       7.8, 0 ns        6.428 ns     0.143 ns
 hold margin, so the registers that drive them must not be clocked earlier than the block's mean insertion.
 In ``shift`` every port has 10 ns (25% of 40 ns) on each side, and the setup slacks exceed 25 ns.
 
-Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing`` on
-top-17 and the partition's sign-off run of the strip-12 layout). It gives setup +0.684 ns at slow and hold +0.058 ns at
-fast over the whole block in both modes, and +2.14 ns and +0.23 ns on the paths through the partitions'
-pins, whose own budgets are 3.0 ns in and out (``runs/top_17_flat_timing.txt``). ``make flat-timing`` also writes each
-port's slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
+Flat timing links both levels with their sign-off netlists and parasitics (``make flat-timing`` on top-17 and the
+partition's sign-off run of the strip-12 layout). It gives setup +0.684 ns at slow and hold +0.058 ns at fast over
+the whole block in both modes, and +2.14 ns and +0.23 ns on the paths through the partitions' pins, whose own
+budgets are 3.0 ns in and out (``runs/top_17_flat_timing.txt``). ``make flat-timing`` also writes each port's
+slacks and each clock's reference arrival to ``build/corner_detector/flat/MODE_CORNER.ports.txt``.
 
 Resets
 ------
@@ -296,11 +296,11 @@ Pins and outline
 ~~~~~~~~~~~~~~~~
 
 Both abstracts were compared pin by pin (``build/handoff/corner_detector.lef`` against
-``views/1.0/corner_detector.lef``). The size (4,615.20 x 2,075.22 um), class and origin are the same, and
-each of the 854 pins keeps its direction, use, layer and rectangles, so no chip wire has to move. The
-obstructions are also unchanged. Only the antenna figures of 23 pins differ, those of ``s_axi_araddr[2]``,
-``s_axi_arready``, 20 bits of ``s_axi_rdata`` and ``scan_in[19]``, whose nets the ECO routed again. ``make handoff`` repeats
-this comparison and fails on any change of a pin shape or of the outline.
+``views/1.0/corner_detector.lef``). The size (4,615.20 x 2,075.22 um), class and origin are the same, and each of
+the 854 pins keeps its direction, use, layer and rectangles, so no chip wire has to move. The obstructions are also
+unchanged. Only the antenna figures of 23 pins differ, those of ``s_axi_araddr[2]``, ``s_axi_arready``, 20 bits of
+``s_axi_rdata`` and ``scan_in[19]``, whose nets the ECO routed again. ``make handoff`` repeats this comparison and
+fails on any change of a pin shape or of the outline.
 
 Port timing
 ~~~~~~~~~~~
@@ -877,22 +877,98 @@ Ports             Arc                 Arcs moved Slow (ns)        Typical (ns)  
 The AXI inputs keep their budget of 7.8 ns: the worst of them, ``s_axi_awvalid`` into CTRL's gate enable,
 has 3.933 ns of slack at the slow corner in sign-off's timing of the whole top.
 
+Release 1.4.1: four faults mended
+---------------------------------
+
+Release 1.4.1 is release 1.4 with four faults mended that every earlier release shows at its ports
+(``doc/interface.rst``, Resets and Event output), laid out again at both levels. For your chip it replaces
+release 1.4 as it stands, except for the partitions' scan chains and the timing views. The partition and the
+top both have new layouts and new views (``views/1.4.1``). The figures come from the sign-off runs of
+r141-strip-02 and r141-top-13 and ``make handoff HANDOFF_RELEASE=1.4.1`` on those layouts
+(``runs/release_1_4_1_layout.rst``).
+
+Your side sees these changes:
+
+* ``event_ready`` falls just after the second core edge at which ``rst_n`` is sampled low, one edge earlier
+  than before, so no event transfer completes once the ingress is in reset. Your readout macro sees no other
+  change.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``axi_rst_n`` falls, without a clock edge, and stay low
+  while it is low. They rise again only at an ``axi_clk`` edge, as before. A manager held in the same reset
+  sees no response during it.
+* With events in bursts on the strips' edge columns, the block now keeps the rate of any other column
+  pattern.
+* The partitions' scan chains are longer, as below. The top's chains and every pin, the pin order, the
+  outline and the register map are release 1.4's.
+* The port timing moved, as the table below gives.
+
+Scan chains
+~~~~~~~~~~~
+
+======== ========================== ===================== ===================== ==========
+Bits     Chain                      Release 1.4 (cells)   Release 1.4.1 (cells) Difference
+======== ========================== ===================== ===================== ==========
+0 to 15  partition k, chain j on    764, 765, 764, 765    898, 898, 898, 899    +134
+         bit 4k + j                 (j = 0 to 3)          (j = 0 to 3)
+16 to 19 top                        828, 828, 828, 829    828, 829, 828, 829    0 or +1
+======== ========================== ===================== ===================== ==========
+
+The new flops are the partition's halo update queues. ``make handoff HANDOFF_RELEASE=1.4.1`` traces every chain
+of both levels in the hand-off netlists against release 1.3's, whose chains release 1.4 kept, and writes the
+lengths to ``build/handoff_checks/1.4.1/scan_chains.txt``.
+
+Pins, outline and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=1.4.1`` compares the top's abstract with release 1.4's: the size, class, pins,
+directions, pin shapes and obstructions are the same, and the antenna figures differ on 201 pins. The top's
+clock report gives the partitions' registers 0.010 to 0.053 ns before the port registers' mean at the slow
+corner and the port registers a spread of 0.338 ns (``make r141-clock TOP_CLOCK_STAGE=7_eco``). The timing
+view's clock tree path grew by 0.244 to 0.267 ns at the slow corner, so balance the chip's tree to the new
+figure.
+
+Port timing
+~~~~~~~~~~~
+
+The table lists the arcs of the release 1.4.1 timing views that moved by more than 0.5 ns from release 1.4's
+at the slow corner (``build/handoff_checks/1.4.1/release_changes.txt`` has every arc at every corner). The AXI
+inputs no longer pass release 1.4's spare cells, so their setup arcs fall back. No pin, register or arc was
+added or removed.
+
+================= =================== ========== ================
+Ports             Arc                 Arcs moved Slow (ns)
+================= =================== ========== ================
+``rst_n``         setup               2 of 2     -2.049 to -1.434
+``axi_rst_n``     setup               2 of 2     -1.184 to -1.022
+``s_axi_awvalid`` setup               2 of 2     -2.186 to -1.880
+``s_axi_wvalid``  setup               2 of 2     -2.154 to -1.848
+``s_axi_awaddr``  setup               12 of 12   -1.794 to -0.661
+``test_mode``     setup               2 of 2     -1.397 to -1.129
+``score_ready``   setup               2 of 2     -1.121 to -0.953
+``score_valid``   clock to output     4 of 4     +0.709 to +0.736
+``score_data``    clock to output     250 of 256 -0.753 to +1.866
+``s_axi_rdata``   clock to output     118 of 128 -0.657 to +0.338
+================= =================== ========== ================
+
+The register reset pin now also clears ``s_axi_bvalid`` and ``s_axi_rvalid``. Flat timing with the clears'
+arcs on gives the two ports 1.724 and 2.263 ns after the pin at the slow corner, within the reset pins' bound
+of 4.0 ns, and every path through ``event_ready``'s clear, the macro's 1.5 ns setup among them, keeps
++0.230 ns (``make r141-flat-timing``).
+
 Not checked
 -----------
 
 Both levels end in ``SIGNOFF PASS`` (strip-12, top-17, eco-10 for the release 1.1 top, g125-strip and g125-03 for
-the two levels of release 1.2, r13-strip-02 and r13-top-16 for those of release 1.3, and r14-01 for the release
-1.4 top). The items below were not checked or rest on models, and ``README.rst`` (Known weaknesses) carries them
-with their figures.
+the two levels of release 1.2, r13-strip-02 and r13-top-16 for those of release 1.3, r14-01 for the release 1.4
+top, and r141-strip-02 and r141-top-13 for both levels of release 1.4.1). The items below were not checked or rest
+on models, and ``README.rst`` (Known weaknesses) carries them with their figures.
 
-* The top's sign-off DRC runs the kit's main deck alone. Outside sign-off, the main deck on the top-13
-  layout flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``), and the kit's
-  extra rules found no error on the whole GDS of top-17 in a run of 2.5 hours
-  (``runs/top_17_drc_extra.rst``), nor on those of the release 1.1 top, eco-09 and eco-10, in 71 and 77 minutes
-  (``runs/eco_09_drc_extra.rst``, ``runs/eco_10_drc_extra.rst``), nor on release 1.2's (g125-03,
-  ``runs/grade_125_drc_extra.rst``), nor on release 1.3's (r13-top-16, ``runs/release_1_3_drc_extra.rst``) or release 1.4's (r14-01,
-  ``runs/release_1_4_drc_extra.rst``).
-  The partition's runs keep the extra rules.
+* The top's sign-off DRC runs the kit's main deck alone. Outside sign-off, the main deck on the top-13 layout
+  flagged only off-grid pin shapes inside the kit's SRAM cells (``runs/top_13.rst``), and the kit's extra rules
+  found no error on the whole GDS of top-17 in a run of 2.5 hours (``runs/top_17_drc_extra.rst``), nor on those of
+  the release 1.1 top, eco-09 and eco-10, in 71 and 77 minutes (``runs/eco_09_drc_extra.rst``,
+  ``runs/eco_10_drc_extra.rst``), nor on release 1.2's (g125-03, ``runs/grade_125_drc_extra.rst``), nor on release
+  1.3's (r13-top-16, ``runs/release_1_3_drc_extra.rst``) or release 1.4's (r14-01,
+  ``runs/release_1_4_drc_extra.rst``). The partition's runs keep the extra rules.
 * DRC and LVS take the kit's SRAMs as black boxes, and LVS the readout macro, which has no transistors
   drawn. The scan flush takes both as empty boxes.
 * The top's drop and power count each partition by the power of its own run, the SRAMs by their typical

@@ -188,7 +188,10 @@ Event output
 ``clk`` at which both are high. Once ``score_valid`` is high, it and ``score_data`` hold until the word is
 delivered, unless a core reset intervenes. The latency from the macro transfer to ``score_valid`` rising for an
 isolated event, with ``score_ready`` high and the surface clear finished, is at most 30 core cycles. With events
-spread evenly over the four strips, in bursts of 8 events per strip, the block accepts at least 65 Mevent/s.
+spread evenly over the four strips, in bursts of 8 events per strip, the block accepts at least 65 Mevent/s
+(70 Mevent/s at the 125 MHz grade), wherever the events fall within their strips. Releases 1.0 to 1.4 fall short of
+this when the bursts sit on the strips' edge columns, down to 49.8 Mevent/s at 115 MHz with every event on one
+of its strip's four westmost columns (``runs/release_1_4_1.rst``).
 
 Registers
 ---------
@@ -334,10 +337,15 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each passes through a two-stage synchronizer of its own
-domain, so that every register changes only at a clock edge, on assertion and on release. The registers that
-drive ``score_valid``, ``score_data``, the macro's ``event_ready``, the AXI outputs, K, THRESHOLD and CTRL are
-reset synchronously, through their D input, from the synchronized reset. Their reset is then timed as ordinary
-data.
+domain. The registers that drive ``score_valid``, ``score_data``, the AXI outputs other than ``s_axi_bvalid``
+and ``s_axi_rvalid``, K, THRESHOLD and CTRL are reset through their D input from the synchronized reset, so
+they change only at clock edges and their reset is timed as ordinary data. The macro's ``event_ready`` is
+cleared by the synchronized core reset, the same net that clears the ingress registers behind it, so the port
+closes at the edge at which that logic enters reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared from the
+``axi_rst_n`` pin itself and held low through D by the synchronized register reset, so they fall with the pin
+and rise again only at an ``axi_clk`` edge. Both clears are timed, to the macro's 1.5 ns setup and to the AXI
+output budget. This is the behaviour from release 1.4.1. Releases 1.0 to 1.4 reset ``event_ready`` and both
+valids through D, with the two faults given below.
 
 =============== ========================= =======================================================================
 Reset           Minimum length            Effect
@@ -359,14 +367,18 @@ alternating through both resets.
 First transfers after a reset. Let R be the first rising edge of the domain's clock at which the pin is sampled
 high.
 
-* ``axi_rst_n``: the AXI outputs are low from the second ``axi_clk`` edge after the pin is first sampled low.
-  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low up to and including the
-  second ``axi_clk`` edge after R. A request that is valid at that edge is accepted at the third edge after R at
-  the earliest, as for any idle slave. During the reset, no AXI handshake completes and ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low.
-* ``rst_n``: let A be the first core edge at which the pin is sampled low. ``score_valid`` and ``event_ready`` are
-  low from edge A+2 on, because the synchronizer takes two edges and these registers reset through D. An event
-  transfer that completes at edge A or A+1 is dropped with every other event in flight. After R, each partition
+* ``axi_rst_n``: let B be the first ``axi_clk`` edge at which the pin is sampled low. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low from the pin's fall and at every ``axi_clk`` edge at which the pin is low, so no
+  response handshake completes during the reset. The other AXI outputs are low from edge B+2. ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` stay low up to and including the second ``axi_clk`` edge after R. A
+  request that is valid at that edge is accepted at the third edge after R at the earliest, as for any idle
+  slave. In releases 1.0 to 1.4 both valids stay high at edges B, B+1 and B+2 when a response is waiting, so a
+  response handshake can complete while the pin is low.
+* ``rst_n``: let A be the first core edge at which the pin is sampled low. The synchronized reset asserts just
+  after edge A+1. ``event_ready`` falls with it, so no event transfer completes at edge A+2 or later, and a
+  transfer that completes at edge A or A+1 is dropped with every other event in flight. ``score_valid`` is low
+  from edge A+2 on, because its register resets through D. In releases 1.0 to 1.4 ``event_ready`` also resets
+  through D and stays high at edge A+2, where a transfer can complete whose event is lost. After R, each partition
   clears its surface banks (512 cycles). ``event_ready`` rises once every partition has finished, between 514 and
   520 core cycles after R, and STATUS bit 0 falls at the same time. A STATUS read whose address handshake is at or
   before the edge at which ``event_ready`` rises returns 1, and a later one returns 0. An event that is valid when

@@ -64,7 +64,13 @@ Messages arrive on the north edge in global arrival order, because dispatch is a
 order. A partition must keep that order for every set and clear that a window can see.
 
 ``strip_queue``
-  In-order queue of at least 8 messages behind the input register, with a bypass when empty.
+  Up to release 1.4, one in-order queue of 8 messages behind the input register, with a bypass when empty.
+  From release 1.4.1, jobs wait in an in-order queue of 8 behind the head register, with the same bypass, and
+  halo updates in a queue of 9 for each halo. Each update carries the count of earlier jobs that reach its
+  halo (with their window or their own clear), and is written once those jobs have read the banks. A job that
+  reaches a halo reads only after the earlier updates of that halo are written. Other pairs touch different
+  pixels and neither sees the other, so their order is free. One message a cycle, the head job when the window
+  stage is free and no earlier update of its halos waits, else a waiting update, enters the bank write FIFOs.
 
 ``surface_store``
   The strip and its halo as 8 x 8 tiles, 21 across (local columns 0 to 167) and 60 down. Tile (tx, ty) lives in
@@ -96,7 +102,11 @@ order. A partition must keep that order for every set and clear that a window ca
 Bank schedule. A window read takes all four banks for one cycle and has priority. Writes wait in one FIFO a
 bank (per-pixel order is kept, because a pixel always maps to one bank) and use the other cycles. The worst
 case for one bank is a job whose own clear and set and both neighbours' halo copies land in it: one read and six
-writes in the 7 cycles of a job at P = 7.
+writes, which fill the 7 cycles of a job at P = 7 exactly (bench ``test=halo_bank``, at most 7.0 cycles a job).
+The queue must then hand the bank FIFOs one message a cycle without losing a cycle of the job. Up to release
+1.4 an update at the head of the queue took a cycle of its own, so a job behind it read late although the
+window stage was free; from release 1.4.1 updates enter the FIFOs from their own queues in the cycles in which
+the head job waits for the window stage.
 
 Ordering rules
 --------------
@@ -111,6 +121,8 @@ the rules above, the models fixed these choices, which the RTL follows:
   a strip can take a message every cycle.
 * No deadlock depends on the sizes of the order FIFO, the queues or the result slots. Their sizes are set by
   throughput alone.
+* From release 1.4.1 a partition serves a job and an update out of arrival order only where the job's window
+  and own writes do not reach the update's halo (``models.rst``, halo model).
 
 Sizing
 ------
@@ -173,8 +185,15 @@ Throughput
 
 A partition starts a job every ceil(49/P) cycles. At P = 7 and with all four strips busy, the block takes
 4 x 115 / 7 = 65.7 Mevent/s. With events in bursts of 8 per strip, the strips take turns at being the one that
-holds dispatch back. A strip's queue then never runs empty as long as it holds one burst (8 messages) plus the
-job in the window stage and the job in the Sobel stage. Results of a strip that is not at the head of the order
+holds dispatch back. A strip's queue then never runs empty as long as it holds one burst (8 jobs) plus the
+job in the window stage and the job in the Sobel stage. Halo copies must not take those places. A burst on a
+strip's edge columns sends its neighbour up to 8 updates. Up to release 1.4 they shared the neighbour's queue
+of 8, filled it, dropped its ``msg_ready`` and held dispatch for all four strips, and an update at the queue head
+cost its strip a cycle (bank schedule above), so bursts on the strips' edge columns missed the rate. From
+release 1.4.1 each halo has a queue of 9, one more than a burst, because ``msg_ready`` cannot tell the next
+message's kind, and updates are written in the cycles that jobs leave free. The strips then keep one job every
+7 cycles with the bursts on any columns, the 4/7 events a cycle of the job interval (bench ``test=workload``,
+cases A and B in ``runs/release_1_4_1.rst``). Results of a strip that is not at the head of the order
 wait in its result slots: a strip runs about 14 cycles behind the previous one, so up to 6 of its results finish
 while the previous strip completes its burst. The order FIFO holds 64 events, four strips of 16 each.
 
@@ -195,9 +214,14 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` each enter their domain through ``reset_sync`` (two flip-flops on that domain's
 clock, bypassed in ``test_mode``). The synchronizer's output changes only at clock edges. Registers that drive
-the south ports, the macro's ``event_ready``, K and THRESHOLD take the synchronized reset through D, so their
-outputs change only at edges and their reset is timed as data. Other registers may use it as an asynchronous
-clear. The partitions get the top's synchronized core reset on their ``rst_n``.
+the south ports, K and THRESHOLD take the synchronized reset through D, so their outputs change only at edges
+and their reset is timed as data. Other registers may use it as an asynchronous clear. A port's handshake
+register takes its reset as the logic behind the port does. From release 1.4.1 the macro's ``event_ready`` is
+cleared by the synchronized core reset together with the ingress registers, so no transfer completes once they
+are in reset, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared from the ``axi_rst_n`` pin and held low
+through D by the synchronized register reset, since AXI wants both valids low while the reset is asserted.
+Both clears are timed as paths to the ports. Up to release 1.4 these three registers reset through D
+(``interface.rst``, Resets). The partitions get the top's synchronized core reset on their ``rst_n``.
 
 Test structures
 ---------------
@@ -222,6 +246,7 @@ Ports                               Input delay      Output delay
 ``msg_*``, ``cfg_*``, ``res_ready`` 0.2 to 3.0 ns
 ``msg_ready``, ``res_*``,                            0.0 to 3.0 ns
 ``clear_done``
+``msg_ready`` from release 1.4.1                     0.0 to 6.0 ns
 scan ports in ``shift``             25% of 40 ns     25% of 40 ns
 =================================== ================ ================
 
@@ -390,8 +415,8 @@ as kept nets beside the release 1.3 logic. The configuration is ``signoff/corner
 ``[frozen]`` table starts from release 1.3's final DEF and keeps the cells, their places, the pins and the
 outline, with TopVia1, TopMetal1, TopVia2 and TopMetal2 held as they are.
 
-The change is a scripted stage on release 1.3's top as ``make`` rebuilds it (``mk/top_grade_1_4.mk``, build
-folder ``build/corner_detector_1_4``):
+The change is a scripted stage on release 1.3's top as ``make`` rebuilds it (``mk/top_grade_1_4.mk`` at commit
+4d1179d, kept in ``mk/retired``, build folder ``build/corner_detector_1_4``):
 
 #. The patched design is synthesized as release 1.3's top was.
 #. ``flow/lib/spare_eco.py`` simulates both netlists on random patterns, registers and ports paired by name,
@@ -411,6 +436,49 @@ folder ``build/corner_detector_1_4``):
 No cell is added, removed, moved or resized, and no net with wires on the upper masks is tapped or changed.
 Before the spares are chosen, the tapped nets and the moved inputs are timed on release 1.3's sign-off
 parasitics, setup at the slow corner and hold at the fast one (``reports/tap_timing_*.txt``).
+
+Release 1.4.1: four faults mended, both levels laid out again
+-------------------------------------------------------------
+
+Release 1.4.1 is release 1.4 with four RTL faults mended that show at the block's ports in every earlier
+release: a readout transfer lost at edge A+2 of a core reset, the AXI response valids high in the register
+reset, the partition's RTL checks firing in scan shift, and the sustained rate missed with bursts on the
+strips' edge columns (``interface.rst``, Resets and Event output; ``design_review.rst``, rows M1 to M5). Its
+function and clocks are otherwise those of release 1.4, and it is a drop-in for release 1.4 except for the
+scan chains' lengths and the timing views. The mends change the partition, so both levels are laid out
+again, by release 1.3's stages and with its spare clusters. The layout scripts of release 1.1's ECO and
+release 1.4's metal change are not used; they run at commit 4d1179d.
+
+The sources are the release 1.1 and 1.4 patches with ``eco/release_1_4_1/1_mends_rtl.patch`` (RTL) and
+``eco/release_1_4_1/2_mends_bench.patch`` (bench), applied to a copy (``make r141-sources``). The
+configurations are ``signoff/corner_strip_1_4_1.toml`` and ``signoff/corner_detector_1_4_1.toml``, on the
+grade's locked limits. The partition is built in ``build/corner_strip_1_4_1`` and the top in
+``build/corner_detector_1_4_1`` (``mk/top_grade_1_4_1.mk``).
+
+Each halo now has a queue of 9 updates beside the 8 jobs, so a partition synthesizes to 3,523 registers (2,988 in
+release 1.3, run r141-strip-02). These layout settings differ from release 1.3's:
+
+* The partition gives ``msg_ready`` an output budget of 6.0 ns (``constraints/corner_strip_1_4_1_func.sdc``).
+  The new queue's logic loads the ``msg_ready`` register, and at 3.0 ns its view arc grew from 2.11 to 3.08 ns.
+  The top, whose dispatch decision it feeds for all four strips, then failed global route.
+* The top repairs on the global routes with 0.5 ns of setup margin (``flow/release_1_4_1/top_settings.tcl``).
+  At 1.0 ns the repair buffered every endpoint within a nanosecond of the period and crowded the north band.
+* Each 400 um tile of the core reset nets' loads gets a buffer of its own (``flow/release_1_4_1/reset_tree.tcl``).
+    The repairs had chained these nets, which reach both bands across the die, to 5.65 ns from ``rst_n``,
+  against the 4.0 ns bound of the reset pins and the clock period of the synchronized reset.
+* The ingress capture registers are clocked about 0.45 ns early (``flow/release_1_4_1/ingress_clock.tcl``).
+  Their paths through the region lookup into the pointer table, the slot registers and the region memories'
+  addresses are the top's longest, while the macro's data reaches them with 4.5 ns to spare.
+* The ECO on sign-off's parasitics runs twice, the second time on the extraction of the first
+  (``TOP_ECO_ROUNDS=2``). Both rounds time the register reset pin's paths to the two AXI valids' clears as
+  sign-off counts them, from the register clock's arrival (``flow/release_1_4_1/eco_resets.tcl``).
+* The last round ties off the redundant term of the core reset synchronizer's bypass, which synthesis built of
+  gates (``flow/release_1_4_1/reset_bypass.tcl``). Without it ``rst_n`` reaches the core's register clears in
+  ``func`` past its synchronizer, since case analysis of ``test_mode`` can't cut that term.
+
+The layout aims of release 1.3 are measured again by the same scripts, and the results are in
+``runs/release_1_4_1_layout.rst`` and the README. ``make handoff HANDOFF_RELEASE=1.4.1`` writes both levels'
+views to ``views/1.4.1`` and compares the top's with release 1.4's and the chains with release 1.3's.
 
 RTL freeze
 ----------

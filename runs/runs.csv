@@ -103,3 +103,18 @@ release-8,715583a,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,58.1,
 release-8,715583a,corner_strip_1_3,signoff,0.504,0.000,0.117,-,0,375690,54.0,22568
 release-8,715583a,corner_detector_1_3,signoff,0.341,0.000,0.086,-,0,383400,58.6,19539
 release-8,715583a,corner_detector_1_4,signoff,0.341,0.000,0.040,-,0,383395,58.6,19539
+r141-strip-01,-,corner_strip_1_4_1,final,0.416,0.000,0.094,-,-,412377,56.0,24315
+r141-strip-02,c0d22a8,corner_strip_1_4_1,signoff,0.496,0.000,0.112,149,0,428233,56.9,24533
+r141-top-01,-,corner_detector_1_4_1,5_1_grt,-,-,-,failed,-,-,-,-
+r141-top-02,-,corner_detector_1_4_1,5_1_grt,-,-,-,failed,-,-,-,-
+r141-top-03,-,corner_detector_1_4_1,6_final,-0.230,-,-,-,-,-,-,-
+r141-top-04,-,corner_detector_1_4_1,6_final,-0.330,-,-,-,-,-,-,-
+r141-top-05,-,corner_detector_1_4_1,signoff_slack,-1.654,-,0.037,-,-,-,-,-
+r141-top-06,-,corner_detector_1_4_1,7_eco,-3.274,-,0.144,-,-,-,-,-
+r141-top-07,-,corner_detector_1_4_1,signoff_slack,-0.762,-,0.048,-,-,-,-,-
+r141-top-08,-,corner_detector_1_4_1,5_1_grt,-,-,-,failed,-,-,-,-
+r141-top-09,-,corner_detector_1_4_1,signoff_slack,-0.007,-,-,-,-,-,-,-
+r141-top-10,-,corner_detector_1_4_1,signoff_slack,-0.006,-,0.045,-,-,-,-,-
+r141-top-11,-,corner_detector_1_4_1,signoff_slack,-0.093,-,0.042,-,-,-,-,-
+r141-top-12,-,corner_detector_1_4_1,signoff_slack,0.052,0.000,0.044,71,-,382310,58.4,18849
+r141-top-13,ce529f2,corner_detector_1_4_1,signoff,0.006,0.000,0.043,71,0,382318,58.4,18850

@@ -64,6 +64,23 @@ corner_detector_1_4,setup_slack_ns,0.341224
 corner_detector_1_4,synth_cells,9538
 corner_detector_1_4,timed_endpoints,18230
 corner_detector_1_4,wire_length_um,2.37216e+06
+corner_detector_1_4_1,bench_corner_ratio,0.3186
+corner_detector_1_4_1,bench_cycles,7213
+corner_detector_1_4_1,bench_latency_cycles,27
+corner_detector_1_4_1,bench_mevents_per_s,70.98
+corner_detector_1_4_1,cell_area_um2,382318
+corner_detector_1_4_1,core_area_um2,9.46624e+06
+corner_detector_1_4_1,die_area_um2,9.57756e+06
+corner_detector_1_4_1,excepted_endpoints,3752
+corner_detector_1_4_1,exceptions,6
+corner_detector_1_4_1,hold_slack_ns,0.042945
+corner_detector_1_4_1,max_delays_ns,14
+corner_detector_1_4_1,period_ns,8
+corner_detector_1_4_1,power_mw,73.5975
+corner_detector_1_4_1,setup_slack_ns,0.005709
+corner_detector_1_4_1,synth_cells,9577
+corner_detector_1_4_1,timed_endpoints,18238
+corner_detector_1_4_1,wire_length_um,2.31574e+06
 corner_detector_eco,bench_cycles,7213
 corner_detector_eco,bench_latency_cycles,27
 corner_detector_eco,bench_mevents_per_s,65.31
@@ -125,3 +142,19 @@ corner_strip_1_3,setup_slack_ns,0.503837
 corner_strip_1_3,synth_cells,18157
 corner_strip_1_3,timed_endpoints,13576
 corner_strip_1_3,wire_length_um,1.69417e+06
+corner_strip_1_4_1,bench_corner_ratio,0.3186
+corner_strip_1_4_1,bench_cycles,7213
+corner_strip_1_4_1,bench_latency_cycles,27
+corner_strip_1_4_1,bench_mevents_per_s,70.98
+corner_strip_1_4_1,cell_area_um2,428233
+corner_strip_1_4_1,core_area_um2,1.8092e+06
+corner_strip_1_4_1,die_area_um2,1.84815e+06
+corner_strip_1_4_1,excepted_endpoints,0
+corner_strip_1_4_1,exceptions,4
+corner_strip_1_4_1,hold_slack_ns,0.111998
+corner_strip_1_4_1,period_ns,8
+corner_strip_1_4_1,power_mw,12.6589
+corner_strip_1_4_1,setup_slack_ns,0.496015
+corner_strip_1_4_1,synth_cells,19369
+corner_strip_1_4_1,timed_endpoints,15832
+corner_strip_1_4_1,wire_length_um,1.93954e+06
