@@ -78,13 +78,13 @@ minutes, so the run was stopped (r141-top-03). At 0.5 ns the repair inserted 1,0
 ended clean (r141-top-05).
 
 Reset. Sign-off timed ``rst_n`` through the core reset synchronizer's bypass to every register's reset pin in
-``func``, against the 4.0 ns bound of the reset pins, because synthesis built the bypass of gates with a
-redundant term (see r141-top-13 below) that case analysis does not cut. In r141-top-05 the repairs had built the core reset nets, 1,678 and 1,554 reset pins across both bands,
-as chains of about 30 buffers that follow the route: 5.65 ns to the farthest pointer register in strip 0,
--1.654 ns. Bounding the bypass by the shift mode's 10 ns in the flow alone left the nets unrepaired and took
-them to 12.35 ns (r141-top-06). A buffer for each 400 um tile of loads, placed at the tile's centre before
-the chains are stitched (``flow/release_1_4_1/reset_tree.tcl``, 29 buffers), left the repairs a net of a few
-dozen loads, and recovery met with +0.23 ns in the flow (r141-top-07).
+``func``, against the 4.0 ns bound of the reset pins, because synthesis built the bypass of gates with a redundant
+term (see r141-top-13 below) that case analysis does not cut. In r141-top-05 the repairs had built the core reset
+nets, 1,678 and 1,554 reset pins across both bands, as chains of about 30 buffers that follow the route: 5.65 ns to
+the farthest pointer register in strip 0, -1.654 ns. Bounding the bypass by the shift mode's 10 ns in the flow
+alone left the nets unrepaired and took them to 12.35 ns (r141-top-06). A buffer for each 400 um tile of loads,
+placed at the tile's centre before the chains are stitched (``flow/release_1_4_1/reset_tree.tcl``, 29 buffers),
+left the repairs a net of a few dozen loads, and recovery met with +0.23 ns in the flow (r141-top-07).
 
 Region lookup. r141-top-07 then missed by 0.762 ns at sign-off on 217 endpoints, from the ingress registers
 through the 300-entry head lookup and the increment back to the pointer table, 7.72 ns of path that crosses
@@ -134,15 +134,16 @@ Static IR drop                              0.044%                0.227%
 Power, typical corner, workload             12.66 mW              73.60 mW
 =========================================== ===================== =====================
 
-On those layouts ``make r141-flat-timing`` passed in every mode and corner (setup +0.005 ns in ``func`` at the
-slow corner, hold +0.043 ns at the fast one), with the two AXI valids 1.724 and 2.263 ns behind the register
-reset pin and every path through ``event_ready``'s clear at +0.230 ns or more; ``make
-r141-flat-clear-negative`` failed as it should at a 1.0 ns bound. ``make r141-checks`` flushed all 20 chains
-at their lengths (partition chains 898 and 899 cells), passed the four-state reset run (``event_ready`` rose
-515 cycles after the release) and the readout rail (0.048 of TopMetal2's limit). ``make r141-spare-check``
-passed at both levels (35 and 40 clusters, reach 137.2 and 138.6 um), and ``make handoff
-HANDOFF_RELEASE=1.4.1`` passed 18 of 18 read-back checks. The partition's functional constraints were
-rewritten to source the grade's file as the hand-off inlines it after its sign-off run; the partition then
-rebuilt byte for byte (final DEF SHA-256 ``7ce68b40...``), with the same views. The top's final DEF is
-``da055015...``. The kit's extra DRC rules, which the top's sign-off leaves out, were not run on this top
-before it was committed.
+On those layouts ``make r141-flat-timing`` passed in every mode and corner (setup +0.005 ns in ``func`` at the slow
+corner, hold +0.043 ns at the fast one), with the two AXI valids 1.724 and 2.263 ns behind the register reset pin
+and every path through ``event_ready``'s clear at +0.230 ns or more; ``make r141-flat-clear-negative`` failed as it
+should at a 1.0 ns bound. ``make r141-checks`` flushed all 20 chains at their lengths (partition chains 898 and 899
+cells), passed the four-state reset run (``event_ready`` rose 515 cycles after the release) and the readout rail
+(0.048 of TopMetal2's limit). ``make r141-spare-check`` passed at both levels (35 and 40 clusters, reach 137.2 and
+138.6 um), and ``make handoff HANDOFF_RELEASE=1.4.1`` passed 18 of 18 read-back checks. The partition's functional
+constraints were rewritten to source the grade's file as the hand-off inlines it after its sign-off run; the
+partition then rebuilt byte for byte (final DEF SHA-256 ``7ce68b40...``), with the same views. The top's final DEF
+is ``da055015...``. The kit's extra DRC rules, which the top's sign-off leaves out, were started outside sign-off
+on a copy of this top's GDS (SHA-256 ``1976841f...``) as for release 1.4 (``runs/release_1_4_drc_extra.rst``);
+beside release run release-9 (``runs/release_9.rst``) they had not ended after two hours, and this record has no
+verdict of theirs.
