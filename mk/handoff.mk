@@ -353,7 +353,7 @@ handoff_release = $(HANDOFF_READBACK) --results $(1) release --level corner_dete
 # Compare both levels' scan chains with those of the release named by HANDOFF_CHAINS_PREVIOUS_<release>: every
 # chain must trace end to end in both and run between the same ports, and the lengths are reported
 HANDOFF_CHAINS_PREVIOUS_1.3 := 1.2
-HANDOFF_CHAINS_STRIP_1.2 := build/handoff/corner_strip.v
+HANDOFF_CHAINS_STRIP_1.2 := build/handoff/1.2/corner_strip.v
 HANDOFF_CHAINS_TOP_1.2 := build/handoff/1.2/corner_detector.v
 HANDOFF_CHAINS_PREVIOUS_1.4 := 1.3
 HANDOFF_CHAINS_STRIP_1.3 := build/handoff/1.3/corner_strip.v
