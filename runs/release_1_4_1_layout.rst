@@ -144,6 +144,5 @@ cells), passed the four-state reset run (``event_ready`` rose 515 cycles after t
 constraints were rewritten to source the grade's file as the hand-off inlines it after its sign-off run; the
 partition then rebuilt byte for byte (final DEF SHA-256 ``7ce68b40...``), with the same views. The top's final DEF
 is ``da055015...``. The kit's extra DRC rules, which the top's sign-off leaves out, were started outside sign-off
-on a copy of this top's GDS (SHA-256 ``1976841f...``) as for release 1.4 (``runs/release_1_4_drc_extra.rst``);
-beside release run release-9 (``runs/release_9.rst``) they had not ended after two hours, and this record has no
-verdict of theirs.
+on a copy of this top's GDS (SHA-256 ``1976841f...``) as for release 1.4, and found no error in any of their
+292 rules (``runs/release_1_4_1_drc_extra.rst``).
