@@ -33,4 +33,8 @@ sim-four-state:
 
 .PHONY: sim-four-state
 
+# Run the bench in a folder that holds its sources and tb/bench.f, with the given plusargs, into a log:
+# $(call sim_folder,FOLDER,PLUSARGS,LOG); the status is the simulator's, and the verdict is the log's last line
+sim_folder = (cd $(1) && $(SIM) sim -f tb/bench.f $(POPPY_FLAGS) $(2)) > $(3) 2>&1
+
 endif
