@@ -99,3 +99,52 @@ r141-picture: doc/img/corner_detector_1_4_1_place.png doc/img/corner_detector_1_
 
 TARGETS += r141-picture
 .PHONY: r141-picture
+
+# The sustained rate with bursts of 8 events per strip (runs/release_1_4_1_rate.rst). The release 1.4.1 bench's
+# rate cases A and B (test=boundary_rate) run on release 1.4.1's RTL, where each must pass, and on release 1.4's
+# RTL, where each must fail on the rate. The probe tb/probes/rate_order.patch adds test=order_rate, which prints
+# the rate with the strips' bursts in a new order each round and in six fixed orders and checks nothing; it runs
+# on both RTLs in copies of their own. Each seed is a run of its own, in the project's simulator.
+R141_RATE       := build/r141_rate
+R141_RATE_SEEDS ?= 1 2 3 4
+R141_RATE_PROBE := tb/probes/rate_order.patch
+R141_RATE_RTLS  := 1.4.1 1.4
+
+
+r141-rate: $(R141_SOURCES)/sources.done $(R14_SOURCES)/sources.done $(R141_RATE_PROBE)
+	@rm -rf $(R141_RATE); mkdir -p $(R141_RATE)
+	@set -e; for rtl in $(R141_RATE_RTLS); do \
+	  for copy in $$rtl $$rtl-probe; do \
+	    cp -r $(R141_SOURCES)/src $(R141_RATE)/$$copy; rm -rf $(R141_RATE)/$$copy/rtl; \
+	    cp -r $$(test $$rtl = 1.4 && echo $(R14_SOURCES) || echo $(R141_SOURCES))/src/rtl $(R141_RATE)/$$copy/rtl; \
+	  done; \
+	  patch -s -p1 -d $(R141_RATE)/$$rtl-probe < $(R141_RATE_PROBE); \
+	done
+	@failed=0; \
+	for rtl in $(R141_RATE_RTLS); do for seed in $(R141_RATE_SEEDS); do \
+	  log=$(R141_RATE)/$$rtl/boundary_rate.seed$$seed.log; \
+	  $(call sim_folder,$(R141_RATE)/$$rtl,+test=boundary_rate +seed=$$seed +period_ns=$(SIM_PERIOD_NS),$$log); \
+	  last=$$(tail -1 $$log); \
+	  figures=$$(sed -n 's/.*rate: \(case [AB]\), .* \([0-9.]*\) events per cycle$$/\1 \2/p' $$log | paste -sd, -); \
+	  if [ $$rtl = 1.4.1 ]; then \
+	    if [ "$$last" = "BENCH PASS" ] && [ $$(grep -c ' events per cycle$$' $$log) -eq 2 ]; then verdict=PASS; \
+	    else verdict="FAIL, $$last"; failed=$$((failed + 1)); fi; \
+	  else \
+	    if echo "$$last" | grep -q '^BENCH FAIL: ' && [ $$(grep -c 'ERROR case [AB], .* below ' $$log) -eq 2 ]; then \
+	      verdict="PASS, both cases fail on the rate as expected"; \
+	    else verdict="FAIL, both cases were to fail on the rate: $$last"; failed=$$((failed + 1)); fi; \
+	  fi; \
+	  echo "rate: RTL $$rtl, seed $$seed, cases A and B: $$figures events per cycle: $$verdict"; \
+	done; done; \
+	for rtl in $(R141_RATE_RTLS); do for seed in $(R141_RATE_SEEDS); do \
+	  log=$(R141_RATE)/$$rtl-probe/order_rate.seed$$seed.log; \
+	  $(call sim_folder,$(R141_RATE)/$$rtl-probe,+test=order_rate +seed=$$seed +period_ns=$(SIM_PERIOD_NS),$$log); \
+	  last=$$(tail -1 $$log); \
+	  if [ "$$last" != "BENCH PASS" ] || [ $$(grep -c 'probe: columns case' $$log) -ne 15 ]; then \
+	    echo "rate: RTL $$rtl, seed $$seed, order probe: FAIL, $$last"; failed=$$((failed + 1)); continue; fi; \
+	  sed -n "s/.*probe: \(columns case [0-9]\), \(.*\): .* \([0-9.]*\) events per cycle$$/rate: RTL $$rtl, seed $$seed, probe, \1, \2: \3/p" $$log; \
+	done; done; \
+	echo "rate: $$failed failed"; test $$failed -eq 0
+
+TARGETS += r141-rate
+.PHONY: r141-rate
