@@ -78,7 +78,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        neighbours' halo copies need 1 read and 6 writes in one bank, which misses a 6-cycle job at P = 9.
      - low
      - Bank {ty[0], tx[0] xor ty[1]}, and P above 8 only where that pattern still meets ceil(49/P).
-          - bench ``test=halo_bank`` (job interval at most 7.0 cycles, then windows merged from write queues two and
+     - bench ``test=halo_bank`` (job interval at most 7.0 cycles, then windows merged from write queues two and
        three deep in every bank of every strip)
    * - R11
      - The plan both balanced the macro's 1.1 ns insertion and gave ingress under two thirds of the period,
@@ -99,7 +99,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
        recovery limits. ``event_ready`` or ``score_valid`` then change inside the receivers' setup windows, and
        static timing does not see it.
      - medium
-          - Registers that drive the south ports, K and THRESHOLD are reset through their D input, so their reset is
+     - Registers that drive the south ports, K and THRESHOLD are reset through their D input, so their reset is
        timed as data. A port's handshake register takes its reset as the logic behind the port does: from
        release 1.4.1 ``event_ready`` is cleared by the synchronized core reset with the ingress registers, and
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared from the ``axi_rst_n`` pin and held low through D
@@ -312,7 +312,7 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
      - high
      - ``event_ready`` is cleared by the same net as the ingress registers (row S2), so no transfer completes
        at A+2 or later, and ``doc/interface.rst`` states it.
-          - bench ``test=resets`` (16 resets under a full stream, each transfer at A or A+1 dropped with the events
+     - bench ``test=resets`` (16 resets under a full stream, each transfer at A or A+1 dropped with the events
        in flight and none later); the paths through the clear to the macro's 1.5 ns setup in ``make
        r141-flat-timing`` (+0.230 ns or more)
    * - M2
@@ -341,7 +341,8 @@ the test or run that covers it. Bench runs are named by their plusargs (``make s
      - Jobs and each halo's updates have queues of their own, with updates ordered against the jobs that reach
        their halo only (``plan.rst``, Partition and Throughput).
      - bench ``test=workload`` (cases A and B at 0.5652 events a cycle or more), ``test=halo_bank`` (7.0
-       cycles), the model checks of every run, and ``make model`` (halo model)
+       cycles), the model checks of every run, ``make model`` (halo model), and ``make r141-rate`` (cases A
+       and B pass on release 1.4.1's RTL and fail on release 1.4's, ``runs/release_1_4_1_rate.rst``)
    * - M5
      - Release 1.4.1. The new queue's logic loads ``msg_ready``, and with the partition's 3.0 ns output budget
        its view arc grew from 2.11 to 3.08 ns. At the top it feeds the dispatch decision of all four strips

@@ -896,7 +896,7 @@ Your side sees these changes:
   while it is low. They rise again only at an ``axi_clk`` edge, as before. A manager held in the same reset
   sees no response during it.
 * With events in bursts on the strips' edge columns, the block now keeps the rate of any other column
-  pattern.
+  pattern, with the strips taking their bursts in turn (``doc/interface.rst``, Event output).
 * The partitions' scan chains are longer, as below. The top's chains and every pin, the pin order, the
   outline and the register map are release 1.4's.
 * The port timing moved, as the table below gives.

@@ -188,10 +188,12 @@ Event output
 ``clk`` at which both are high. Once ``score_valid`` is high, it and ``score_data`` hold until the word is
 delivered, unless a core reset intervenes. The latency from the macro transfer to ``score_valid`` rising for an
 isolated event, with ``score_ready`` high and the surface clear finished, is at most 30 core cycles. With events
-spread evenly over the four strips, in bursts of 8 events per strip, the block accepts at least 65 Mevent/s
-(70 Mevent/s at the 125 MHz grade), wherever the events fall within their strips. Releases 1.0 to 1.4 fall short of
-this when the bursts sit on the strips' edge columns, down to 49.8 Mevent/s at 115 MHz with every event on one
-of its strip's four westmost columns (``runs/release_1_4_1.rst``).
+spread evenly over the four strips, in bursts of 8 events per strip that the strips take in turn, in one fixed
+order, the block accepts at least 65 Mevent/s (70 Mevent/s at the 125 MHz grade), wherever the events fall within
+their strips. Bursts whose order changes from round to round, so that a strip gets two bursts closer together
+than every fourth, are outside this figure. Releases 1.0 to 1.4 fall short of it when the bursts sit on the
+strips' edge columns, down to 49.8 Mevent/s at 115 MHz with every event on one of its strip's four westmost
+columns (``runs/release_1_4_1_rate.rst``).
 
 Registers
 ---------

@@ -187,13 +187,12 @@ A partition starts a job every ceil(49/P) cycles. At P = 7 and with all four str
 4 x 115 / 7 = 65.7 Mevent/s. With events in bursts of 8 per strip, the strips take turns at being the one that
 holds dispatch back. A strip's queue then never runs empty as long as it holds one burst (8 jobs) plus the
 job in the window stage and the job in the Sobel stage. Halo copies must not take those places. A burst on a
-strip's edge columns sends its neighbour up to 8 updates. Up to release 1.4 they shared the neighbour's queue
-of 8, filled it, dropped its ``msg_ready`` and held dispatch for all four strips, and an update at the queue head
-cost its strip a cycle (bank schedule above), so bursts on the strips' edge columns missed the rate. From
-release 1.4.1 each halo has a queue of 9, one more than a burst, because ``msg_ready`` cannot tell the next
-message's kind, and updates are written in the cycles that jobs leave free. The strips then keep one job every
-7 cycles with the bursts on any columns, the 4/7 events a cycle of the job interval (bench ``test=workload``,
-cases A and B in ``runs/release_1_4_1.rst``). Results of a strip that is not at the head of the order
+strip's edge columns sends its neighbour up to 8 updates. Each halo has a queue of 9 updates, one more than a
+burst, because ``msg_ready`` cannot tell the next message's kind, and updates are written in the cycles that
+jobs leave free (release 1.4.1; releases 1.0 to 1.4 keep jobs and updates in one queue of 8). With the strips
+taking their bursts in one fixed order, they then keep one job every 7 cycles with the bursts on any columns,
+the 4/7 events a cycle of the job interval (bench ``test=workload``, cases A and B;
+``runs/release_1_4_1_rate.rst``). Results of a strip that is not at the head of the order
 wait in its result slots: a strip runs about 14 cycles behind the previous one, so up to 6 of its results finish
 while the previous strip completes its burst. The order FIFO holds 64 events, four strips of 16 each.
 
@@ -464,7 +463,7 @@ release 1.3, run r141-strip-02). These layout settings differ from release 1.3's
 * The top repairs on the global routes with 0.5 ns of setup margin (``flow/release_1_4_1/top_settings.tcl``).
   At 1.0 ns the repair buffered every endpoint within a nanosecond of the period and crowded the north band.
 * Each 400 um tile of the core reset nets' loads gets a buffer of its own (``flow/release_1_4_1/reset_tree.tcl``).
-    The repairs had chained these nets, which reach both bands across the die, to 5.65 ns from ``rst_n``,
+  The repairs had chained these nets, which reach both bands across the die, to 5.65 ns from ``rst_n``,
   against the 4.0 ns bound of the reset pins and the clock period of the synchronized reset.
 * The ingress capture registers are clocked about 0.45 ns early (``flow/release_1_4_1/ingress_clock.tcl``).
   Their paths through the region lookup into the pointer table, the slot registers and the region memories'

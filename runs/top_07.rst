@@ -23,19 +23,19 @@ Trials
 
 Each trial ran from placement to global route:
 
-=================================================== ================ ======================
+=================================================== ================= ======================
 Setting                                             Overflow (tracks) WNS after placement
-=================================================== ================ ======================
-partition's adjustments (first route)               13,461           +0.94
-adjustments 0.4 / 0.2 / 0.1 / 0.1                   1,613            +0.94
-adjustments 0.2 / 0.1 / 0.05 / 0.05                 119 (1.6% of the +0.94
+=================================================== ================= ======================
+partition's adjustments (first route)               13,461            +0.94
+adjustments 0.4 / 0.2 / 0.1 / 0.1                   1,613             +0.94
+adjustments 0.2 / 0.1 / 0.05 / 0.05                 119 (1.6% of the  +0.94
                                                     die over 100%)
-routability-driven placement, density 0.9           3,452            -0.38
-routability-driven placement, density 0.75          3,910            -0.56
-timed placement, density 0.8                        3,104            +0.48
-timed placement, density 0.65                       3,994            -1.60
-0.4 / 0.2 / 0.1 / 0.1, clock trees without rules    690              +0.94
-=================================================== ================ ======================
+routability-driven placement, density 0.9           3,452             -0.38
+routability-driven placement, density 0.75          3,910             -0.56
+timed placement, density 0.8                        3,104             +0.48
+timed placement, density 0.65                       3,994             -1.60
+0.4 / 0.2 / 0.1 / 0.1, clock trees without rules    690               +0.94
+=================================================== ================= ======================
 
 Lower densities spread the band's logic along the band and lengthened its wires. The flow keeps a density
 of 0.9, builds the clock leaves with ``-apply_ndr none``, and routes with adjustments of 0.4, 0.2, 0.1 and

@@ -54,14 +54,14 @@ router's extraction, and sign-off read -0.039 ns on one SRAM address pin. One EC
 (``make top-eco``, with the 0.75 ns limit: 183 cells resized, 109 buffers, 878 nets routed again, no
 router violation) gave run 5:
 
-============================= ================ ================
-Figure                        Router's extraction  Sign-off
-============================= ================ ================
-Setup, func, slow (ns)        +0.654           +0.180
-Hold, worst corner (ns)       +0.073 (fast)    +0.056 (fast)
-Clock latency / skew (ns)     2.96 / 0.25      3.17 / 0.33
-Port skew (ns)                -                0.084
-============================= ================ ================
+============================= =================== ================
+Figure                        Router's extraction Sign-off
+============================= =================== ================
+Setup, func, slow (ns)        +0.654              +0.180
+Hold, worst corner (ns)       +0.073 (fast)       +0.056 (fast)
+Clock latency / skew (ns)     2.96 / 0.25         3.17 / 0.33
+Port skew (ns)                -                   0.084
+============================= =================== ================
 
 Flat timing
 -----------
