@@ -118,3 +118,18 @@ r141-top-10,-,corner_detector_1_4_1,signoff_slack,-0.006,-,0.045,-,-,-,-,-
 r141-top-11,-,corner_detector_1_4_1,signoff_slack,-0.093,-,0.042,-,-,-,-,-
 r141-top-12,-,corner_detector_1_4_1,signoff_slack,0.052,0.000,0.044,71,-,382310,58.4,18849
 r141-top-13,ce529f2,corner_detector_1_4_1,signoff,0.006,0.000,0.043,71,0,382318,58.4,18850
+release-10,c8cfb71,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-10,c8cfb71,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,-,16798
+release-10,c8cfb71,corner_strip_125,signoff,0.457,0.000,0.094,-,0,363715,53.3,21817
+release-10,c8cfb71,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,-,18601
+release-10,c8cfb71,corner_strip_1_3,signoff,0.504,0.000,0.117,-,0,375688,54.0,22568
+release-10,c8cfb71,corner_detector_1_3,signoff,0.341,0.000,0.086,-,0,383395,-,19539
+release-10,c8cfb71,corner_strip_1_4_1,signoff,0.496,0.000,0.112,-,0,428233,56.9,24533
+release-11,4895d38,corner_strip,signoff,1.152,0.000,0.094,-,0,363715,53.3,21817
+release-11,4895d38,corner_detector,signoff,0.687,0.000,0.080,-,0,342339,-,16798
+release-11,4895d38,corner_strip_125,signoff,0.457,0.000,0.094,-,0,363715,53.3,21817
+release-11,4895d38,corner_detector_125,signoff,0.308,0.000,0.048,-,0,372313,-,18601
+release-11,4895d38,corner_strip_1_3,signoff,0.504,0.000,0.117,-,0,375688,54.0,22568
+release-11,4895d38,corner_detector_1_3,signoff,0.341,0.000,0.086,-,0,383395,-,19539
+release-11,4895d38,corner_strip_1_4_1,signoff,0.496,0.000,0.112,-,0,428233,56.9,24533
+release-11,4895d38,corner_detector_1_4_1,signoff,0.006,0.000,0.043,-,0,382318,-,18850
