@@ -109,7 +109,8 @@ R141_RATE       := build/r141_rate
 R141_RATE_SEEDS ?= 1 2 3 4
 R141_RATE_PROBE := tb/probes/rate_order.patch
 R141_RATE_RTLS  := 1.4.1 1.4
-
+# The RTL whose cases must pass; the other's must fail
+R141_RATE_PASS  ?= 1.4.1
 
 r141-rate: $(R141_SOURCES)/sources.done $(R14_SOURCES)/sources.done $(R141_RATE_PROBE)
 	@rm -rf $(R141_RATE); mkdir -p $(R141_RATE)
@@ -126,7 +127,7 @@ r141-rate: $(R141_SOURCES)/sources.done $(R14_SOURCES)/sources.done $(R141_RATE_
 	  $(call sim_folder,$(R141_RATE)/$$rtl,+test=boundary_rate +seed=$$seed +period_ns=$(SIM_PERIOD_NS),$$log); \
 	  last=$$(tail -1 $$log); \
 	  figures=$$(sed -n 's/.*rate: \(case [AB]\), .* \([0-9.]*\) events per cycle$$/\1 \2/p' $$log | paste -sd, -); \
-	  if [ $$rtl = 1.4.1 ]; then \
+	  if [ $$rtl = $(R141_RATE_PASS) ]; then \
 	    if [ "$$last" = "BENCH PASS" ] && [ $$(grep -c ' events per cycle$$' $$log) -eq 2 ]; then verdict=PASS; \
 	    else verdict="FAIL, $$last"; failed=$$((failed + 1)); fi; \
 	  else \
@@ -146,5 +147,20 @@ r141-rate: $(R141_SOURCES)/sources.done $(R14_SOURCES)/sources.done $(R141_RATE_
 	done; done; \
 	echo "rate: $$failed failed"; test $$failed -eq 0
 
-TARGETS += r141-rate
-.PHONY: r141-rate
+# Negative case: one seed with release 1.4's RTL as the one whose cases must pass. It passes only when the target
+# fails and judges release 1.4's cases, and release 1.4.1's, as failed.
+R141_RATE_NEGATIVE := build/r141_rate_negative
+
+r141-rate-negative:
+	@mkdir -p $(R141_RATE_NEGATIVE)
+	@$(MAKE) --no-print-directory r141-rate R141_RATE=$(R141_RATE_NEGATIVE)/run R141_RATE_PASS=1.4 R141_RATE_SEEDS=1 \
+	  > $(R141_RATE_NEGATIVE)/make.log 2>&1; status=$$?; \
+	grep '^rate: RTL [0-9.]*, seed 1, cases' $(R141_RATE_NEGATIVE)/make.log; \
+	if [ $$status -ne 0 ] && grep -q '^rate: RTL 1.4, seed 1, cases A and B: .*: FAIL, BENCH FAIL' $(R141_RATE_NEGATIVE)/make.log \
+	  && grep -q '^rate: RTL 1.4.1, seed 1, cases A and B: .*: FAIL, both cases were to fail' $(R141_RATE_NEGATIVE)/make.log \
+	  && grep -q '^rate: 2 failed$$' $(R141_RATE_NEGATIVE)/make.log; then \
+	  echo "r141-rate-negative: PASS, the target fails with release 1.4's RTL judged as the one to pass"; \
+	else echo "r141-rate-negative: FAIL, the target did not fail as expected (exit $$status)"; exit 1; fi
+
+TARGETS += r141-rate r141-rate-negative
+.PHONY: r141-rate r141-rate-negative

@@ -4,7 +4,9 @@ Sustained rate of release 1.4.1: bursts on the strips' edge columns, and the str
 Run r141-rate-01 is ``make r141-rate`` at commit eb46260, in the project's simulator, 4 threads, seeds 1 to 4,
 each seed a run of its own; its rate lines are ``runs/release_1_4_1_rate.txt``. Every case offers an event in
 every cycle, with ``score_ready`` high and the surface clear finished, in bursts of 8 events per strip at random
-rows, and counts the transfers over 20,000 cycles after 3,000. 65 Mevent/s at 115 MHz is 0.5652 events a cycle;
+rows, and counts the transfers over 20,000 cycles after 3,000. The target's negative case, ``make
+r141-rate-negative``, judges release 1.4's RTL as the one whose cases must pass (seed 1) and passes only when the
+target then fails on both RTLs; it passed in 103 s on the commit that adds it. 65 Mevent/s at 115 MHz is 0.5652 events a cycle;
 the job interval of 7 cycles in four strips gives at most 4/7 = 0.5714.
 
 Cases A and B: bursts on the edge columns
