@@ -60,6 +60,9 @@ step r14-front signoff run -j 8 signoff/corner_detector_1_4.toml --only lock,des
 step r141-sources make r141-sources
 step r141-strip-front signoff run -j 8 signoff/corner_strip_1_4_1.toml --only lock,design,bench --out "$out/r141-strip-front"
 step r141-front signoff run -j 8 signoff/corner_detector_1_4_1.toml --only lock,design,bench --out "$out/r141-front"
+# The score range case kills the carry-word mutant of the score multiplier, which the other cases leave alive
+step bench-mutants make bench-mutants
+step bench-mutants-negative make bench-mutants-negative
 
 # Proof that the frozen list's slot 3 stays empty
 step formal make formal
