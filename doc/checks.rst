@@ -489,6 +489,47 @@ Negative cases, ``make r141-mutant-proofs-negative``, which passed in 554 s:
 Rerun with the new bench (``--only lock,design,bench,coverage,mutants``), the partition's mutants check catches
 mutant 99 in the ``latency`` run and keeps every other verdict, and the top's verdicts are unchanged.
 
+Mutants that one bench case kills
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some one-line faults pass every run of the releases' benches, and a case of the release 1.4.1 bench kills them.
+``make bench-mutants`` plants each in a copy of release 1.4.1's patched sources under ``build/bench_mutants``,
+runs its case on the sources, where it must pass, and on the copy, where the log must end in ``BENCH FAIL`` with
+at least one error of the kind that its entry names (``mk/top_grade_1_4_1_mutants.mk``); a copy that does not
+build or run is no catch. ``make bench-mutants-negative`` judges the first entry by a case that cannot catch it
+and passes only when the target then fails. CI runs both. ``rtl/strip/harris_score.sv`` is the same file in
+every release, but the benches of releases 1.0 to 1.4 are locked and have no such case.
+
+=========== ================================== ================================================ ===============
+Name        Line                               Change                                           Case
+=========== ================================== ================================================ ===============
+score_carry ``rtl/strip/harris_score.sv:77``   ``carry_high = middle(...) + 1`` becomes ``- 1`` ``score_range``
+=========== ================================== ================================================ ===============
+
+``score_carry``: the score multiplier reduces its 16 partial products to a sum word and a carry word, and keeps
+of each only the bits that the tree can set, from bounds that follow every operand's bit span down the tree.
+The mutant takes the carry's upper bound one below the middle of three spans instead of one above, so the carry
+word keeps bits 7 to 38 instead of 7 to 42. Of the four products on the multiplier only K trace\ :sup:`2` can
+reach 2\ :sup:`39`: Sxx Syy and Sxy\ :sup:`2` stay below 2\ :sup:`25` and trace\ :sup:`2` below
+2\ :sup:`27`. At a trace of 4096 that takes K from 0x8000. The ``boundaries`` run's stripes give a trace of
+exactly 4096, at K's reset value 0x0A3D, and a trace that is a power of two squares to a single bit, whose
+partial products never share a column and form no carry at any K.
+
+The case ``score_range`` (``eco/release_1_4_1/3_score_range_bench.patch``, run at the end of ``boundaries``, or
+alone as ``+test=score_range``) writes K = 0xFFFF, 0xF0F0, 0xC000 and 0x8000 in turn and offers 12 windows at
+each: the stripes of the ``boundaries`` run, vertical and horizontal in turn, with each event but the centre
+kept at 95 %, so that the trace stays close to 4096 and is seldom a power of two. Each window is centred on a
+region corner of its own, 64 pixels from the next (x 64 to 576, y 64 to 384), so no region holds events of two
+windows. The case then writes K back to 0x0A3D. The bench checks every scored word against the model, as in
+every run.
+
+Run bm-01 (``runs/bench_mutants_01.rst``), at commit 05f5cc0: ``make bench-mutants`` passed in 4 s. The case
+passed on the sources and failed on the copy with 4 errors, the bench's limit, the first at the centre of the
+first window (score -31718, expected -32768). ``make bench-mutants-negative`` passed in 3 s: judged by
+``test=latency``, the mutant passes and the target fails. By hand, the twelve runs of the benches of releases
+1.0, 1.1 and 1.4 and of release 1.4.1's before the case all passed on the mutant, and the twelve runs of the
+release 1.4.1 bench with the case passed on the sources.
+
 Release 1.1
 -----------
 

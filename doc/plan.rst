@@ -448,8 +448,9 @@ scan chains' lengths and the timing views. The mends change the partition, so bo
 again, by release 1.3's stages and with its spare clusters. The layout scripts of release 1.1's ECO and
 release 1.4's metal change are not used; they run at commit 4d1179d.
 
-The sources are the release 1.1 and 1.4 patches with ``eco/release_1_4_1/1_mends_rtl.patch`` (RTL) and
-``eco/release_1_4_1/2_mends_bench.patch`` (bench), applied to a copy (``make r141-sources``). The
+The sources are the release 1.1 and 1.4 patches with ``eco/release_1_4_1/1_mends_rtl.patch`` (RTL),
+``eco/release_1_4_1/2_mends_bench.patch`` (bench) and ``eco/release_1_4_1/3_score_range_bench.patch`` (the bench
+case ``score_range``, ``checks.rst``, Mutant proofs), applied to a copy (``make r141-sources``). The
 configurations are ``signoff/corner_strip_1_4_1.toml`` and ``signoff/corner_detector_1_4_1.toml``, on the
 grade's locked limits. The partition is built in ``build/corner_strip_1_4_1`` and the top in
 ``build/corner_detector_1_4_1`` (``mk/top_grade_1_4_1.mk``).
