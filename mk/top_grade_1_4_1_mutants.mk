@@ -1,13 +1,12 @@
-# Mutants that a case of the release 1.4.1 bench kills where the releases' locked benches do not
-#
-# Each mutant is one line of a source file, planted in a copy of release 1.4.1's patched sources. Its case must
-# pass on the sources and fail on the copy, with BENCH FAIL as the log's last line and the error that the mutant
-# entry names; a copy that does not build or run is no catch. Each case runs in the project's simulator.
+# Bench mutants of release 1.4.1
+
+# Plant each one-line mutant in a copy of release 1.4.1's sources. Its case must pass on the sources and fail on
+# the copy with BENCH FAIL and the error that its entry names, since a copy that does not build or run is no catch.
 BENCH_MUTANTS      := build/bench_mutants
 BENCH_MUTANT_NAMES := score_carry
 
-# The carry word's upper bit bound taken one below the middle operand's instead of one above it: the carry word
-# loses its bits 39 to 42, which only K trace^2 of 2^39 and more reaches, with K from 0xC000 on a trace near 4096
+# Carry word bound one below the middle span, not one above. The carry word then loses its bits 39 to 42, which
+# only K trace^2 of 2^39 and more reaches.
 BENCH_MUTANT_score_carry_FILE := rtl/strip/harris_score.sv
 BENCH_MUTANT_score_carry_LINE := carry_high = middle(high[base], high[base + 1], high[base + 2]) + 1;
 BENCH_MUTANT_score_carry_NEW  := carry_high = middle(high[base], high[base + 1], high[base + 2]) - 1;
@@ -16,6 +15,7 @@ BENCH_MUTANT_score_carry_SAYS := ERROR word .* score -*[0-9]* sequence [0-9]*, e
 
 bench_mutant = $(BENCH_MUTANT_$(1)_$(2))
 
+# Run the case on the sources, then on the mutant
 $(addprefix bench-mutant-,$(BENCH_MUTANT_NAMES)): bench-mutant-%: $(R141_SOURCES)/sources.done
 	@rm -rf $(BENCH_MUTANTS)/$*; mkdir -p $(BENCH_MUTANTS)/$*
 	@cp -r $(R141_SOURCES)/src $(BENCH_MUTANTS)/$*/sources
@@ -42,8 +42,7 @@ $(addprefix bench-mutant-,$(BENCH_MUTANT_NAMES)): bench-mutant-%: $(R141_SOURCES
 
 bench-mutants: $(addprefix bench-mutant-,$(BENCH_MUTANT_NAMES))
 
-# Negative case: the carry mutant judged by a case that never sets K above its reset value (test=latency). It
-# passes only when the target fails because the mutant is not caught.
+# Judge the carry mutant by test=latency, which keeps K at its reset value, and pass only when the target fails
 BENCH_MUTANTS_NEGATIVE := build/bench_mutants_negative
 
 bench-mutants-negative:

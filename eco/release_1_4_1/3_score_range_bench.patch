@@ -1,11 +1,11 @@
 diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
 --- a/tb/corner_tests_pkg.sv
 +++ b/tb/corner_tests_pkg.sv
-@@ -1621,6 +1621,40 @@
+@@ -1621,6 +1621,38 @@
        drain();
      endtask
  
-+    // Offer the stripes of offer_stripes with each event but the centre kept at the given percent, its centre last
++    // Offer stripes with some events left out, the centre kept and last
 +    function void offer_thinned_stripes(int centre_x, int centre_y, bit vertical, int keep_percent);
 +      int stripes[5] = '{-4, -3, 0, 1, 4};
 +      foreach (stripes[s])
@@ -16,11 +16,9 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
 +      offer_at(centre_x, centre_y);
 +    endfunction
 +
-+    // Score with K and the trace at the top of their ranges. Full stripes give a trace of 4096, whose square has
-+    // one bit set, so the multiplier's partial products never share a column and its carry word stays 0; with
-+    // one event in twenty left out the trace stays close to 4096 but is seldom a power of two. K from 0xC000 then
-+    // takes K trace^2 past 2^39, into the top bits of the carry word. Each window is centred on a region corner
-+    // of its own, 64 pixels from the next, so no region holds events of two windows.
++    // Score K from 0x8000 up on thinned stripes. A trace of exactly 4096 squares to one bit and leaves the
++    // multiplier's carry word at 0, so about one event in twenty is left out to keep the trace near 4096 but
++    // uneven. Windows stand 64 pixels apart on region corners, so no region holds events of two windows.
 +    task automatic score_range();
 +      logic [15:0] k_values[4] = '{16'hFFFF, 16'hF0F0, 16'hC000, 16'h8000};
 +      int          window;
@@ -42,7 +40,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
      // Replay the protocol models' counterexamples
      task automatic test_model_cases();
        int strips[4] = '{0, 160, 320, 480};
-@@ -2280,7 +2314,10 @@
+@@ -2280,7 +2312,10 @@
            scan_and_return(1);
          end
          "axi_phase":    test_axi_phase();
@@ -54,7 +52,7 @@ diff -ruN a/tb/corner_tests_pkg.sv b/tb/corner_tests_pkg.sv
          "backpressure": begin
            test_backpressure();
            restart();
-@@ -2305,6 +2342,7 @@
+@@ -2305,6 +2340,7 @@
            scan_and_return(3);
            scan_and_return(1);
          end
