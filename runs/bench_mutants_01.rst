@@ -20,7 +20,7 @@ Command                                     Time     Result
                                                      wrong score
 ``make bench-mutants-negative``             3 s      pass. Judged by ``test=latency`` the mutant is not caught (0
                                                      errors, ``BENCH PASS``), so the target fails, as it must
-``signoff run -j 8``                        62 s     ``SIGNOFF PARTIAL`` with lock, design and bench passing: 12
+``signoff run -j 8``                        61 s     ``SIGNOFF PARTIAL`` with lock, design and bench passing: 12
 ``signoff/corner_detector_1_4_1.toml``               of 12 runs pass, the boundaries run with ``score_range`` from
 ``--only lock,design,bench``                         edge 5,126 (2,783 events, 18,290 edges); figures 70.98
                                                      Mevent/s, 7,213 cycles, 27 cycles latency, corner ratio
